@@ -1,0 +1,138 @@
+Clocks, resets and crossings
+============================
+
+Clocks
+------
+
+==============  ==========  ============================================
+clock           frequency   registers
+==============  ==========  ============================================
+``clk_route``   1.0 GHz     every partition, request and route, hints,
+                            route-domain settings and counters
+``clk_fabric``  600 MHz     AHB-Lite slave and setting registers
+==============  ==========  ============================================
+
+The two clocks are asynchronous. In the shift mode both run at 100 MHz with
+``scan_en`` and ``test_mode`` high.
+
+Resets
+------
+
+Each domain has one active-low reset input. A synchroniser of two flops with
+an asynchronous clear turns it into a synchronous reset, so both its
+assertion and its release act at clock edges. The route reset then passes a
+register in the top and a register at each partition boundary, and the top's
+own route-domain logic takes it through two registers as well, so every
+route-domain register leaves reset at the same edge. Every other register
+resets synchronously.
+
+The ready outputs are gated by the registered reset: ``req_ready``,
+``route_valid`` and ``ahb_hreadyout`` are low in every cycle whose closing
+edge resets the registers behind them, and hints are not taken in that
+cycle. No transfer therefore completes at the edge at which the registers
+reset. With ``test_mode`` high the synchronisers are bypassed and the reset
+inputs act directly.
+
+Route-domain start
+------------------
+
+After a route reset the route domain passes through these states.
+
+============  =============================================================
+state         what happens
+============  =============================================================
+initialise    128 cycles; the slices clear their banks in the first 64 and
+              the path unit its flowlet macros in all 128; the counters
+              start from zero
+wait          until a complete committed setting set has arrived from the
+              fabric domain
+drain         DRAIN.TICKS ticks of TICK.CYCLES + 1 cycles; hints are taken
+run           ``req_ready`` follows the credits
+============  =============================================================
+
+Requests are refused until the run state, and hints are dropped (and counted
+once the counters are out of reset) before the drain state. The flowlet time
+and the aging walker start in the run state: until then the top holds the
+path unit's ``route_hold`` high and sends the slices an aging period of zero.
+The route domain's state in the first cycle of the run state is therefore
+fixed by the settings and by the hints taken in the drain state. The drain state
+keeps requests out for the drain time because the flowlet table no longer
+knows the paths of packets that are still in the fabric.
+
+Setting transfer
+----------------
+
+AHB-Lite writes land in fabric-domain staging registers. A write of 1 to
+CTRL.COMMIT copies the staging registers into a committed set, marks it
+valid and starts a transfer, which moves the committed set into the
+route-domain shadow registers. The transfer is a toggle handshake: the
+fabric domain inverts its request toggle, the route domain sees the
+synchronised toggle differ from its own acknowledge toggle, loads the whole
+set and inverts its acknowledge toggle. The committed set does not change
+while a transfer is outstanding, so the route domain loads stable data
+(a qualified crossing). A commit written while a transfer is outstanding
+waits, with ``ahb_hreadyout`` low, until it has completed.
+
+- A fabric reset alone returns the staging registers and the committed set
+  to their defaults and marks the set invalid. No transfer follows, so the
+  route domain keeps routing with the settings that it has until software
+  commits a complete new set.
+- A route reset alone marks the route domain's settings invalid and sends a
+  reload request to the fabric domain by a second toggle pair. The fabric
+  domain answers with a transfer of the committed set as soon as it holds a
+  valid one. The route domain then leaves the wait state. When a commit was
+  already outstanding at the route reset, the route domain may load the set
+  twice, and both loads carry the same data.
+- At power-up both domains are reset, no set is valid, and the block takes no
+  request until software has written and committed the settings.
+
+In each pair the requesting side, on leaving its own reset, restores its
+toggle from the other side's synchronised toggle, and the answering side's
+toggle is never reset. A reset of either side therefore never starts a
+transfer by itself and never loses one, whatever the number of earlier
+transfers.
+
+Counter reads
+-------------
+
+The counters are in the route domain. An AHB read of a counter starts a
+snapshot by a third toggle pair: the fabric domain holds the counter number
+and inverts its request toggle, and the route domain copies that counter
+into a snapshot register and inverts its acknowledge toggle. The AHB data
+phase waits with ``ahb_hreadyout`` low and then returns the snapshot. The
+fabric domain sees the route domain's state through a synchronised flag
+that is high only in the drain and run states. A counter read while the flag
+is low, or that sees the flag fall while it waits, ends with an ERROR
+response. The route domain answers a snapshot request only while the flag
+is high.
+
+AHB-Lite access during a fabric reset
+-------------------------------------
+
+The address phase is sampled at every ``clk_fabric`` edge at which
+``ahb_hready`` is high, also while the fabric domain is held in reset, since
+the bus may complete an address phase to this slave while another slave
+drives ``ahb_hready``. The bus master drives IDLE while ``rst_fabric_n`` is
+low. An access sampled during the internal reset holds its data phase with
+``ahb_hreadyout`` low and is performed, with its response, in the first
+cycle after the reset ends.
+
+Crossings
+---------
+
+=====================  ==================  ==========================================
+signal                 scheme              note
+=====================  ==================  ==========================================
+``rst_route_n``        reset               two-flop synchroniser with clear
+``rst_fabric_n``       reset               two-flop synchroniser with clear
+transfer request       synchroniser        toggle, fabric to route
+transfer acknowledge   synchroniser        toggle, route to fabric
+reload request         synchroniser        toggle, route to fabric
+reload acknowledge     synchroniser        toggle, fabric to route
+snapshot request       synchroniser        toggle, fabric to route
+snapshot acknowledge   synchroniser        toggle, route to fabric
+route-domain state     synchroniser        level, route to fabric
+committed set          qualified           loaded when the transfer toggle differs
+counter number         qualified           held while a snapshot is outstanding
+snapshot               qualified           read when the acknowledge toggle matches
+=====================  ==================  ==========================================

@@ -1,0 +1,100 @@
+Floorplan, power and clock
+==========================
+
+Arrangement
+-----------
+
+The outline is a rectangle. A band across the middle holds the path unit in
+the centre, the west arm of top logic (request intake and route output)
+between it and the west edge, and the east arm (hints, AHB-Lite, registers
+and counters) between it and the east edge. The slices sit above and below
+the band, two on each side.
+
+===========  ========  ============  ==================================
+instance     place     orientation   port edge
+===========  ========  ============  ==================================
+u_slice0     north-west  R0          south, clock pin at its south-east corner
+u_slice1     north-east  MY          south, clock pin at its south-west corner
+u_slice2     south-west  MX          north, clock pin at its north-east corner
+u_slice3     south-east  R180        north, clock pin at its north-west corner
+u_path       centre      R0          scores north and south, broadcast and
+                                     route west, settings and events east
+===========  ========  ============  ==================================
+
+Every slice port edge faces the band and every slice clock pin faces the
+centre. Plain channels of at most 10 um run between the two slices of a row
+and between each slice row and the band. The top's ports lie on the edges
+that face their neighbours in the NIC: requests and routes on the west
+edge, hints on the east, AHB-Lite on the north, clocks and resets on the
+north edge at the centre line, and test ports on the south.
+
+A slice's eight banks stand in a column along its outer (west, as drawn)
+edge, turned so that their pins, which are on the macros' left edge on M4,
+face the slice's logic. The path unit's four flowlet macros stand in its
+centre with their pins towards the selection logic.
+
+Derived sizes
+-------------
+
+Each partition's outline gives 56% utilisation of its core by standard
+cells (scan flops included) and macros, because the NIC die's area budget is
+fixed. The sizes below come from the first synthesis (see runs/ for the run
+that made them).
+
+.. include:: ../runs/derived_sizes.rst
+
+Layers and power grid
+---------------------
+
+Partitions route and strap on M1 to M5, with their supply pins on M5. The
+top routes on M1 to M7, and its grid is an M8/M9 mesh that drops by via
+stacks onto the partitions' M5 straps and onto the arms' rails. M8 and M9
+carry nothing but power.
+
+Static IR drop is shared between the levels because their drops add: 0.75%
+of the supply inside a partition and 2.25% at the top. The macros alone
+dissipate about 64 mW (1.5 mW per 64x28 bank and 4 mW per 128x64 flowlet
+macro), about 1.4 W/mm2 over the die and about 3 W/mm2 with logic over the
+path unit, so the top's M8/M9 straps over the band are sized for 3 W/mm2
+rather than for the die average.
+
+Clock tree
+----------
+
+The route clock enters at the north edge and runs down the north channel to
+the root buffer, just north of the path unit's centre. A scripted H-tree on
+M6 (horizontal) and M7 (vertical) runs from the root to five taps, which
+are the path unit's clock pin and the four slices' clock pins, with its
+buffers in the channels. Inside each partition, and for the top's own
+registers, the stock tree builder runs from the tap, and the top's branch is
+matched to the partitions' internal insertion delay.
+
+======================  =============
+segment                 budget at SS
+======================  =============
+port to root            100 ps
+root to tap             120 ps
+tap to flop             250 ps
+total with 5% derate    495 ps
+======================  =============
+
+The limit is 595 ps of insertion to any flop, 100 ps of skew and 20 ps of
+arrival spread across the five taps. The fabric clock has its own small
+tree in the east arm.
+
+Hold repair must stay under 10% of the cell area. The flowlet macros' inputs
+need about 50 ps of hold at every corner, about four buffers on each of
+their 580 inputs, so they take delay cells.
+
+Scan
+----
+
+Every register is a scan flop except the reset synchronisers, whose flops
+have an asynchronous clear. Synthesis maps the registers to plain flops, and
+a flow script swaps them for scan flops and stitches them by location after
+placement, because the kit's scan flop has no asynchronous reset and the
+tool's own replacement crashes on this kit. Each partition has four chains
+and the top four of its own, 24 in all at the top's ports, and no chain ends
+on a synchroniser's first stage. Clock gates are ICGx1 cells with
+``scan_en`` on their test enable. The shift mode runs both clocks at
+100 MHz with ``scan_en`` and ``test_mode`` high.
