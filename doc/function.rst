@@ -167,9 +167,12 @@ In each cycle every bank does at most one access, decided in this order.
    write takes it.
 
 A read of a group's row by a candidate also serves an entry of the same group
-in wait read, which then moves to reading. A write writes the entry's merged
-value, including a hint or aging step merged in the same cycle, and frees the
-entry at the same edge. A read moves its entry to reading, and in the next
+in wait read, which then moves to reading. A write writes the entry's value
+as it stood at the start of the cycle and frees the entry at the same edge.
+When a hint or aging step merges into the entry in the cycle of its write,
+the entry is not freed: it keeps the merged value, stays in wait write and
+restarts its wait count. This keeps the merge out of the path to the bank's
+write data. A read moves its entry to reading, and in the next
 cycle the read data is merged with the pending hint and aging step and the
 entry moves to wait write. Entering a state clears the entry's wait count.
 
@@ -228,10 +231,14 @@ request.
 3. Otherwise a Valiant candidate is drawn. With diff the score minus the
    best Valiant score, each Valiant candidate has the weight 0 when diff >
    MARGIN, and otherwise 1 + [diff <= MARGIN / 2] + [diff <= MARGIN / 4] +
-   [diff <= MARGIN / 8] (integer division). With total the sum of the
-   weights and r = (u x total) / 65536 for a 16-bit random number u, the
-   chosen candidate is the first, in order plane 0 candidate 1 to plane 3
-   candidate ``VALIANT_COUNT``, whose running sum of weights exceeds r.
+   [diff <= MARGIN / 8] (integer division). The weights add up to at most
+   16 x ``VALIANT_COUNT``, and L is the smallest number of bits that holds
+   that many values (6 for ``VALIANT_COUNT`` = 3). With r the low L bits of
+   the random number u, the chosen candidate is the first, in order plane 0
+   candidate 1 to plane 3 candidate ``VALIANT_COUNT``, whose running sum of
+   weights exceeds r. When r is at least the sum of all weights, the best
+   Valiant candidate is chosen, so it takes the probability that the weights
+   leave over.
 
 The random number u is bits [15:0] of a 32-bit xorshift generator in the path
 unit, 0x2545F491 after a route reset, which steps once for every request at
@@ -262,8 +269,13 @@ which ``route_hold`` is high at the path unit's boundary register, which is
 two cycles after a cycle in which the route output was stalled
 (``route_valid`` high and ``route_ready`` low) or the route domain was not
 yet in the run state. When the tick count reaches a multiple of 512, every entry's
-first use bit moves to the second and the first is cleared. A flowlet write
-sets the first use bit of its entry. All use bits are cleared by a route
+first use bit moves to the second and the first is cleared, so the first
+bit marks a use in the current window of 512 ticks and the second a use in
+the previous one. A flowlet write sets the bit of the window in which its
+last-use time lies, seen from the tick count after the write edge: the first
+bit when bit 9 of the last-use time equals bit 9 of that tick count, and the
+second bit otherwise. A decision taken in the last tick of a window and
+written after the shift is therefore marked in the previous window. All use bits are cleared by a route
 reset, and the macros are cleared in the first 128 cycles after it.
 
 The decision at edge 9 takes the tick count and the use bits as they stand

@@ -32,7 +32,8 @@ route_data         out  64     the route word (function chapter)
 =================  ===  =====  ==================================================
 
 Routes leave in the order in which their requests were taken. A route is
-held, unchanged, until it is taken.
+held, unchanged, until it is taken. While ``route_valid`` is low,
+``route_data`` keeps the last route offered (zero after a route reset).
 
 Load hints (``clk_route``, valid only, east edge)
 

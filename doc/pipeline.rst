@@ -17,10 +17,12 @@ edge   level      registered at this edge
 4      path unit  flowlet entry
 5      slice      scores, at the slice boundary
 6      path unit  boundary registers of the 16 candidates
-7      path unit  best minimal and best Valiant candidate
-8      path unit  threshold test, weighted draw, flowlet entry after the
-                  bypass of seven decisions
-9      path unit  flowlet decision, with the previous decision's bypass
+7      path unit  best minimal and best Valiant candidate, and the four
+                  margin bounds of the best Valiant score
+8      path unit  threshold test, weights and their running sums, flowlet
+                  entry after the bypass of seven decisions
+9      path unit  weighted pick and flowlet decision, with the previous
+                  decision's bypass
 10     path unit  route with its hop list, at the boundary; flowlet write
 11     top        route port register, or the output queue
 =====  =========  ===========================================================
@@ -32,8 +34,9 @@ edge. The slice merges them in the cycle after that.
 Output queue and credits
 ------------------------
 
-The west arm holds a 16-route queue in front of the route port register. A
-credit count starts at 16. It falls by one for every accepted request and
+The west arm holds a queue of 15 routes in front of the route port register,
+and the two hold the 16 routes that the credits allow. A credit count starts
+at 16. It falls by one for every accepted request and
 rises by one for every route taken at the port. ``req_ready`` is a register,
 set for the next cycle when the route domain is running and at least one
 credit remains after the changes of the current cycle, so a request is only

@@ -1,0 +1,34 @@
+Implementation
+==============
+
+Partition budgets
+-----------------
+
+Every partition port is registered at the partition's boundary, so the logic
+between a port and its register is a port buffer and a short wire, about
+100 ps with the register's setup or clock-to-output. The budgets therefore
+give most of the period to the channel. The broadcast, settings, stall flag
+and reset leave the top's channel registers and run up to 210 um to the
+farthest slice, which takes 100 to 150 ps when buffered and about 310 ps
+with the register and its fanout buffers. A score crosses only one 10 um
+channel, so the period is split evenly between the slice and the path unit,
+and 30 ps is left for the channel.
+
+===========================================  ===========  =======  =============
+ports                                        partition    dir      budget
+===========================================  ===========  =======  =============
+``rst_route_n``, ``bcast_*``, ``cfg_*``      both         in       550 ps
+``hint_*``                                   plane_slice  in       550 ps
+``route_hold``                               path_unit    in       550 ps
+``score_*``                                  plane_slice  out      500 ps
+``score_*``                                  path_unit    in       500 ps
+``stat_*``                                   plane_slice  out      550 ps
+``route_valid``, ``route_data``, ``stat_*``  path_unit    out      550 ps
+``scan_in``, ``scan_out``                    both         in, out  40% of period
+===========================================  ===========  =======  =============
+
+A budget is the time outside the partition, counted from the mean clock
+arrival at the partition's registers, and the minimum delay is zero. With
+the 30 ps of setup uncertainty, a partition keeps 420 ps behind an input or
+ahead of an output that faces the top, and 470 ps on either side of a score.
+In the shift mode every port takes 40% of the 10 ns period.

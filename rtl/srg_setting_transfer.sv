@@ -1,0 +1,115 @@
+module srg_setting_transfer #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk_fabric,
+  input  logic             fabric_reset,
+  input  logic             commit,
+  input  logic             committed_valid,
+  input  logic [WIDTH-1:0] committed_set,
+  output logic             busy,
+
+  input  logic             clk_route,
+  input  logic             route_reset,
+  input  logic             scan_en,
+  output logic [WIDTH-1:0] shadow_set,
+  output logic             settings_valid
+);
+
+  logic transfer_request;
+  logic transfer_request_sync;
+  logic transfer_acknowledge;
+  logic transfer_acknowledge_sync;
+  logic reload_request;
+  logic reload_request_sync;
+  logic reload_acknowledge;
+  logic reload_acknowledge_sync;
+  logic reload_pending;
+  logic start;
+  logic reload_send;
+  logic load;
+
+  // fabric side
+  srg_sync u_transfer_acknowledge_sync (
+    .clk      (clk_fabric),
+    .data_in  (transfer_acknowledge),
+    .data_out (transfer_acknowledge_sync)
+  );
+
+  srg_sync u_reload_request_sync (
+    .clk      (clk_fabric),
+    .data_in  (reload_request),
+    .data_out (reload_request_sync)
+  );
+
+  assign busy = (transfer_request != transfer_acknowledge_sync);
+  assign reload_pending = (reload_request_sync != reload_acknowledge);
+
+  // a commit also answers a pending reload, since its transfer carries a complete set
+  assign start = ~fabric_reset & (commit | (reload_pending & committed_valid & ~busy));
+
+  always_ff @(posedge clk_fabric) begin
+    if (fabric_reset) begin
+      transfer_request <= transfer_acknowledge_sync;
+    end else if (start) begin
+      transfer_request <= ~transfer_request;
+    end
+  end
+
+  always_ff @(posedge clk_fabric) begin
+    if (start) begin
+      reload_acknowledge <= reload_request_sync;
+    end
+  end
+
+  // route side
+  srg_sync u_transfer_request_sync (
+    .clk      (clk_route),
+    .data_in  (transfer_request),
+    .data_out (transfer_request_sync)
+  );
+
+  srg_sync u_reload_acknowledge_sync (
+    .clk      (clk_route),
+    .data_in  (reload_acknowledge),
+    .data_out (reload_acknowledge_sync)
+  );
+
+  assign load = ~route_reset & (transfer_request_sync != transfer_acknowledge);
+
+  always_ff @(posedge clk_route) begin
+    if (load) begin
+      transfer_acknowledge <= transfer_request_sync;
+    end
+  end
+
+  srg_gated_register #(.WIDTH(WIDTH)) u_shadow (
+    .clk      (clk_route),
+    .reset    (route_reset),
+    .scan_en  (scan_en),
+    .load     (load),
+    .data_in  (committed_set),
+    .data_out (shadow_set)
+  );
+
+  always_ff @(posedge clk_route) begin
+    if (route_reset) begin
+      settings_valid <= 1'b0;
+    end else if (load) begin
+      settings_valid <= 1'b1;
+    end
+  end
+
+  // reload request, sent once in the first cycle after a route reset
+  always_ff @(posedge clk_route) begin
+    if (route_reset) begin
+      reload_request <= reload_acknowledge_sync;
+      reload_send <= 1'b1;
+    end else begin
+      if (reload_send) begin
+        reload_request <= ~reload_request;
+      end
+      reload_send <= 1'b0;
+    end
+  end
+
+endmodule
