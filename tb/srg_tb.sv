@@ -1,0 +1,1108 @@
+module srg_tb;
+  import srg_pkg::*;
+  import srg_tb_pkg::*;
+
+  // clocks
+  real route_period = 1.0;
+  real fabric_high = 0.833;
+  real fabric_low = 0.834;
+  logic clk_route = 1'b0;
+  logic clk_fabric = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", route_period));
+    forever #(route_period / 2.0) clk_route = ~clk_route;
+  end
+
+  initial begin
+    #0.291;
+    forever begin
+      clk_fabric = 1'b1;
+      #(fabric_high);
+      clk_fabric = 1'b0;
+      #(fabric_low);
+    end
+  end
+
+  int route_cycle = 0;
+  int fabric_cycle = 0;
+
+  always @(posedge clk_route) route_cycle <= route_cycle + 1;
+  always @(posedge clk_fabric) fabric_cycle <= fabric_cycle + 1;
+
+  // design
+  logic rst_route_n = 1'b1;
+  logic rst_fabric_n = 1'b1;
+  logic req_valid = 1'b0;
+  logic req_ready;
+  logic [18:0] req_dest = '0;
+  logic [71:0] req_flow_key = '0;
+  logic [3:0] req_class = '0;
+  logic req_ordered = 1'b0;
+  logic route_valid;
+  logic route_ready = 1'b1;
+  logic [63:0] route_data;
+  logic hint_valid = 1'b0;
+  logic [31:0] hint_data = '0;
+  logic ahb_hsel = 1'b0;
+  logic [11:0] ahb_haddr = '0;
+  logic [1:0] ahb_htrans = 2'b00;
+  logic ahb_hwrite = 1'b0;
+  logic [2:0] ahb_hsize = 3'd2;
+  logic [2:0] ahb_hburst = 3'd0;
+  logic [3:0] ahb_hprot = 4'b0011;
+  logic [31:0] ahb_hwdata = '0;
+  logic ahb_hready;
+  logic ahb_hreadyout;
+  logic ahb_hresp;
+  logic [31:0] ahb_hrdata;
+  logic test_mode = 1'b0;
+  logic [23:0] scan_out;
+
+  srg_top dut (
+    .clk_route     (clk_route),
+    .clk_fabric    (clk_fabric),
+    .rst_route_n   (rst_route_n),
+    .rst_fabric_n  (rst_fabric_n),
+    .req_valid     (req_valid),
+    .req_ready     (req_ready),
+    .req_dest      (req_dest),
+    .req_flow_key  (req_flow_key),
+    .req_class     (req_class),
+    .req_ordered   (req_ordered),
+    .route_valid   (route_valid),
+    .route_ready   (route_ready),
+    .route_data    (route_data),
+    .hint_valid    (hint_valid),
+    .hint_data     (hint_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_hrdata    (ahb_hrdata),
+    .scan_en       (1'b0),
+    .test_mode     (test_mode),
+    .scan_in       (24'd0),
+    .scan_out      (scan_out)
+  );
+
+  // results
+  int errors = 0;
+  string vector_folder = "tests/cases/vectors";
+  int max_errors = 20;
+  string test_name = "workload";
+
+  bit finished = 1'b0;
+
+  task automatic finish_bench();
+    if (finished) return;
+    finished = 1'b1;
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fail(string text);
+    if (finished) return;
+    errors++;
+    $display("BENCH FAIL route cycle %0d fabric cycle %0d: %s", route_cycle, fabric_cycle, text);
+    if (errors >= max_errors) finish_bench();
+  endtask
+
+  int limit_us = 20;
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    #(limit_us * 1000.0);
+    fail("watchdog expired");
+    finish_bench();
+  end
+
+  // bus with a second slave
+  logic owner_dut = 1'b0;
+  logic other_select = 1'b0;
+  logic [1:0] other_wait = 2'd0;
+  logic other_ready;
+
+  assign ahb_hready = owner_dut ? ahb_hreadyout : other_ready;
+
+  always @(posedge clk_fabric) begin
+    if (ahb_hready) owner_dut <= ahb_hsel;
+  end
+
+  srg_tb_bus_slave u_other (
+    .clk         (clk_fabric),
+    .select      (other_select),
+    .trans       (ahb_htrans),
+    .ready       (ahb_hready),
+    .wait_cycles (other_wait),
+    .ready_out   (other_ready)
+  );
+
+  // AHB-Lite master
+  typedef struct {
+    logic [11:0] addr;
+    logic write;
+    logic [2:0] size;
+    logic [2:0] burst;
+    logic [1:0] trans;
+    logic [3:0] prot;
+    logic [31:0] wdata;
+    bit other;
+  } transfer_t;
+
+  transfer_t pending[$];
+  int issued = 0;
+  int popped = 0;
+  int completed = 0;
+  logic [31:0] result_data [64];
+  logic result_error [64];
+  int result_waits [64];
+  int result_cycle [64];
+  event transfer_done;
+  event address_sampling;
+  int sampling_ticket = -1;
+
+  bit trace_bus = 1'b0;
+  logic address_taken = 1'b1;
+  logic address_active = 1'b0;
+  int address_ticket = 0;
+  transfer_t address_transfer;
+  logic data_active = 1'b0;
+  transfer_t data_transfer;
+  int data_waits = 0;
+
+  always @(negedge clk_fabric) begin
+    other_wait = 2'($urandom_range(0, 3));
+    if (address_taken) begin
+      data_active = address_active;
+      data_transfer = address_transfer;
+      data_waits = 0;
+      address_active = 1'b0;
+      if (rst_fabric_n && pending.size() != 0) begin
+        address_transfer = pending.pop_front();
+        address_ticket = popped;
+        popped++;
+        address_active = 1'b1;
+      end
+      if (address_active) begin
+        ahb_hsel = !address_transfer.other;
+        other_select = address_transfer.other;
+        ahb_haddr = address_transfer.addr;
+        ahb_htrans = address_transfer.trans;
+        ahb_hwrite = address_transfer.write;
+        ahb_hsize = address_transfer.size;
+        ahb_hburst = address_transfer.burst;
+        ahb_hprot = address_transfer.prot;
+      end else begin
+        ahb_hsel = 1'b0;
+        other_select = 1'b0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = 1'b0;
+      end
+    end
+    if (data_active && data_transfer.write) ahb_hwdata = data_transfer.wdata;
+    if (ahb_hready) begin
+      if (data_active) begin
+        result_data[completed % 64] = owner_dut ? ahb_hrdata : 32'd0;
+        result_error[completed % 64] = owner_dut ? ahb_hresp : 1'b0;
+        result_waits[completed % 64] = data_waits;
+        result_cycle[completed % 64] = fabric_cycle;
+        if (trace_bus) begin
+          $display("ahb %0t %s %h write %b size %0d data %h resp %b waits %0d owner %b", $realtime,
+                   data_transfer.other ? "other" : "dut", data_transfer.addr, data_transfer.write,
+                   data_transfer.size, data_transfer.write ? data_transfer.wdata : ahb_hrdata, ahb_hresp, data_waits, owner_dut);
+        end
+        completed++;
+        ->transfer_done;
+      end
+      if (address_active) begin
+        sampling_ticket = address_ticket;
+        ->address_sampling;
+      end
+      address_taken = 1'b1;
+    end else begin
+      if (data_active) data_waits++;
+      address_taken = 1'b0;
+    end
+  end
+
+  function automatic int ahb_queue(logic [11:0] addr, logic write, logic [31:0] wdata,
+                                   logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10,
+                                   logic [2:0] burst = 3'd0, logic [3:0] prot = 4'b0011, bit other = 1'b0);
+    transfer_t transfer;
+    transfer.addr = addr;
+    transfer.write = write;
+    transfer.wdata = wdata;
+    transfer.size = size;
+    transfer.trans = trans;
+    transfer.burst = burst;
+    transfer.prot = prot;
+    transfer.other = other;
+    pending.push_back(transfer);
+    issued++;
+    return issued - 1;
+  endfunction
+
+  task automatic ahb_wait(int ticket, output logic [31:0] rdata, output logic error, output int waits);
+    while (completed <= ticket) @(transfer_done);
+    rdata = result_data[ticket % 64];
+    error = result_error[ticket % 64];
+    waits = result_waits[ticket % 64];
+  endtask
+
+  task automatic ahb_access(logic [11:0] addr, logic write, logic [31:0] wdata, logic [2:0] size,
+                            output logic [31:0] rdata, output logic error);
+    int waits;
+    int ticket;
+    ticket = ahb_queue(addr, write, wdata, size);
+    ahb_wait(ticket, rdata, error, waits);
+  endtask
+
+  task automatic reg_write(logic [11:0] addr, logic [31:0] data);
+    logic [31:0] rdata;
+    logic error;
+    ahb_access(addr, 1'b1, data, 3'd2, rdata, error);
+    if (error) fail($sformatf("write of %h to %h answered ERROR", data, addr));
+  endtask
+
+  task automatic reg_read(logic [11:0] addr, output logic [31:0] data);
+    logic error;
+    ahb_access(addr, 1'b0, 32'd0, 3'd2, data, error);
+    if (error) fail($sformatf("read of %h answered ERROR", addr));
+  endtask
+
+  task automatic reg_expect(logic [11:0] addr, logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) fail($sformatf("register %h expected %h seen %h", addr, expected, data));
+  endtask
+
+  task automatic expect_error(logic [11:0] addr, logic write, logic [2:0] size);
+    logic [31:0] rdata;
+    logic error;
+    ahb_access(addr, write, 32'hFFFF_FFFF, size, rdata, error);
+    if (error !== 1'b1) fail($sformatf("access to %h size %0d write %0b expected ERROR seen OKAY", addr, size, write));
+  endtask
+
+  // two-cycle ERROR
+  logic error_first = 1'b0;
+
+  always @(negedge clk_fabric) begin
+    if (owner_dut && ahb_hresp && ahb_hreadyout && !error_first) fail("ERROR response without its first cycle");
+    if (error_first && !(owner_dut && ahb_hresp && ahb_hreadyout)) fail("ERROR response without its second cycle");
+    error_first = owner_dut && ahb_hresp && !ahb_hreadyout;
+  end
+
+  // route port
+  typedef enum logic [1:0] {PORT_IDLE, PORT_START, PORT_REPLAY, PORT_FREE} port_mode_t;
+
+  typedef struct {
+    logic [18:0] dest;
+    logic [3:0] cls;
+    logic ordered;
+    int cycle;
+  } taken_t;
+
+  word_t vectors [MAX_WORDS];
+  string vector_name = "";
+  int vector_cycles = 0;
+  settings_t vector_settings;
+  int window_start = 0;
+  int window_end = 0;
+
+  port_mode_t port_mode = PORT_IDLE;
+  port_mode_t after_replay = PORT_IDLE;
+  int replay_index = 0;
+  int replay_stop = 0;
+  bit replaying = 1'b0;
+  bit run_started = 1'b0;
+  int run_start_cycle = 0;
+  logic [8:0] route_own_group = '0;
+  logic [4:0] route_own_router = '0;
+  taken_t in_flight[$];
+  int idle_hints = 0;
+  int max_latency = 0;
+  int window_routes = 0;
+
+  int free_ready_permille = 1000;
+  int free_hint_permille = 300;
+  bit free_valid = 1'b0;
+  logic [71:0] free_keys [16];
+
+  initial begin
+    foreach (free_keys[n]) free_keys[n] = {$urandom(), $urandom(), 8'($urandom())};
+  end
+
+  task automatic free_next();
+    logic [8:0] group;
+    group = ($urandom_range(0, 3) == 0) ? route_own_group : 9'($urandom_range(0, 511));
+    req_dest = {group, 5'($urandom_range(0, 31)), 5'($urandom_range(0, 31))};
+    req_flow_key = free_keys[$urandom_range(0, 15)];
+    req_class = 4'($urandom_range(0, 15));
+    req_ordered = 1'($urandom_range(0, 1));
+  endtask
+
+  always @(negedge clk_route) begin
+    cycle_t entry;
+    bit taking_request;
+    bit taking_route;
+    bit in_replay;
+    int index;
+    string problem;
+    taken_t request;
+
+    if (port_mode == PORT_START && req_ready) begin
+      port_mode = PORT_REPLAY;
+      replay_index = 0;
+      run_start_cycle = route_cycle;
+      run_started = 1'b1;
+    end
+
+    index = replay_index;
+    in_replay = port_mode == PORT_REPLAY;
+    case (port_mode)
+      PORT_IDLE: begin
+        req_valid = 1'b0;
+        route_ready = 1'b1;
+        hint_valid = idle_hints > 0;
+        hint_data = $urandom();
+        if (idle_hints > 0) idle_hints--;
+      end
+      PORT_START: begin
+        entry = unpack_cycle(vectors[HEADER_WORDS]);
+        req_valid = entry.req_valid;
+        req_dest = entry.dest;
+        req_flow_key = entry.key;
+        req_class = entry.cls;
+        req_ordered = entry.ordered;
+        route_ready = 1'b1;
+        hint_valid = 1'b0;
+      end
+      PORT_REPLAY: begin
+        entry = unpack_cycle(vectors[HEADER_WORDS + replay_index]);
+        if (req_ready !== entry.exp_req_ready) begin
+          fail($sformatf("%s cycle %0d req_ready expected %b seen %b", vector_name, replay_index, entry.exp_req_ready, req_ready));
+        end
+        if (route_valid !== entry.exp_route_valid) begin
+          fail($sformatf("%s cycle %0d route_valid expected %b seen %b", vector_name, replay_index, entry.exp_route_valid, route_valid));
+        end
+        if (route_data !== entry.exp_route_data) begin
+          fail($sformatf("%s cycle %0d route_data expected %h seen %h", vector_name, replay_index, entry.exp_route_data, route_data));
+        end
+        req_valid = entry.req_valid;
+        req_dest = entry.dest;
+        req_flow_key = entry.key;
+        req_class = entry.cls;
+        req_ordered = entry.ordered;
+        route_ready = entry.route_ready;
+        hint_valid = entry.hint_valid;
+        hint_data = entry.hint_data;
+        replay_index++;
+        if (replay_index >= replay_stop) begin
+          port_mode = after_replay;
+          replaying = 1'b0;
+          free_valid = req_valid && !req_ready;
+        end
+      end
+      PORT_FREE: begin
+        if (!free_valid) begin
+          free_next();
+          free_valid = 1'b1;
+        end
+        req_valid = free_valid;
+        route_ready = $urandom_range(0, 999) < free_ready_permille;
+        hint_valid = route_reset_edges < 0 && $urandom_range(0, 999) < free_hint_permille;
+        hint_data = $urandom();
+      end
+      default: begin
+      end
+    endcase
+
+    taking_request = req_valid && req_ready;
+    taking_route = route_valid && route_ready;
+    if (taking_request) begin
+      request.dest = req_dest;
+      request.cls = req_class;
+      request.ordered = req_ordered;
+      request.cycle = route_cycle;
+      in_flight.push_back(request);
+      if (port_mode == PORT_FREE) free_valid = 1'b0;
+    end
+    if (taking_route) begin
+      if (in_flight.size() == 0) begin
+        fail($sformatf("route %h taken with no request in flight", route_data));
+      end else begin
+        request = in_flight.pop_front();
+        problem = route_error(route_data, request.dest, request.cls, request.ordered, route_own_group, route_own_router);
+        if (problem != "") begin
+          fail($sformatf("route %h for destination %h: %s", route_data, request.dest, problem));
+        end
+        if (route_cycle - request.cycle > max_latency) max_latency = route_cycle - request.cycle;
+      end
+      if (in_replay && index >= window_start && index < window_end) window_routes++;
+    end
+  end
+
+  // nothing may complete while a domain resets
+  int route_reset_edges = -1;
+  int route_quiet_until = 0;
+  int route_release_cycle = 0;
+  int fabric_release_edges = -1;
+  int fabric_release_cycle = 0;
+  bit fabric_in_reset = 1'b1;
+
+  always @(posedge clk_route) begin
+    if (route_reset_edges >= 0 && route_reset_edges < 4) route_reset_edges++;
+    if (route_reset_edges >= 3 && route_cycle < route_quiet_until) begin
+      if (req_ready !== 1'b0) fail("req_ready high while the route domain resets or starts");
+      if (route_valid !== 1'b0) fail("route_valid high while the route domain resets or starts");
+      if (route_reset_edges >= 4 && route_data !== 64'd0) begin
+        fail($sformatf("route_data %h after the edge of a route reset", route_data));
+      end
+      in_flight.delete();
+    end
+    if (route_reset_edges >= 3 && route_cycle >= route_quiet_until && req_ready) route_reset_edges = -1;
+  end
+
+  always @(posedge clk_fabric) begin
+    if (fabric_in_reset) begin
+      if (ahb_hreadyout !== 1'b0) fail("ahb_hreadyout high at an edge that resets the fabric domain");
+      if (fabric_release_edges >= 0) begin
+        fabric_release_edges++;
+        if (fabric_release_edges == 2) fabric_in_reset = 1'b0;
+      end
+    end
+  end
+
+  // vectors and settings
+  task automatic load_vectors(string name);
+    word_t header;
+    vector_name = name;
+    for (int n = 0; n < HEADER_WORDS; n++) vectors[n] = '0;
+    $readmemh({vector_folder, "/", name, ".hex"}, vectors);
+    header = vectors[0];
+    if (header[15:0] !== 16'h5352) begin
+      fail($sformatf("vector file %s is missing or unreadable", name));
+      finish_bench();
+    end else if (int'(header[23:16]) != VALIANT_COUNT) begin
+      fail($sformatf("vector file %s was made for VALIANT_COUNT %0d; rerun make_vectors.py", name, header[23:16]));
+      finish_bench();
+    end
+    vector_cycles = int'(header[55:24]);
+    window_start = int'(header[87:56]);
+    window_end = int'(header[119:88]);
+    vector_settings = unpack_settings(vectors[1]);
+  endtask
+
+  function automatic logic [31:0] threshold_image(int cls);
+    return {16'd0, vectors[2][16 * cls +: 16]};
+  endfunction
+
+  task automatic write_settings();
+    int tickets[$];
+    int ticket;
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    logic [11:0] addresses [7] = '{ADDR_OWN, ADDR_TICK, ADDR_DRAIN, ADDR_AGE, ADDR_HINT, ADDR_STALE, ADDR_MARGIN};
+    logic [31:0] images [7];
+    images[0] = own_image(vector_settings);
+    images[1] = {24'd0, vector_settings.tick_cycles};
+    images[2] = {23'd0, vector_settings.drain_ticks};
+    images[3] = age_image(vector_settings);
+    images[4] = {29'd0, vector_settings.alpha};
+    images[5] = {18'd0, vector_settings.stale_load};
+    images[6] = {16'd0, vector_settings.margin};
+    foreach (addresses[n]) begin
+      ticket = ahb_queue(addresses[n], 1'b1, images[n]);
+      tickets.push_back(ticket);
+      ticket = ahb_queue(12'h800 + 12'(4 * n), 1'b1, 32'(n), 3'd2, 2'b10, 3'd0, 4'b0011, 1'b1);
+    end
+    for (int cls = 0; cls < 16; cls++) begin
+      ticket = ahb_queue(ADDR_THRESHOLD + 12'(4 * cls), 1'b1, threshold_image(cls), 3'd2, cls == 0 ? 2'b10 : 2'b11, 3'd1);
+      tickets.push_back(ticket);
+    end
+    foreach (tickets[n]) begin
+      ahb_wait(tickets[n], rdata, error, waits);
+      if (error) fail("setting write answered ERROR");
+    end
+  endtask
+
+  task automatic check_settings();
+    reg_expect(ADDR_OWN, own_image(vector_settings));
+    reg_expect(ADDR_TICK, {24'd0, vector_settings.tick_cycles});
+    reg_expect(ADDR_DRAIN, {23'd0, vector_settings.drain_ticks});
+    reg_expect(ADDR_AGE, age_image(vector_settings));
+    reg_expect(ADDR_HINT, {29'd0, vector_settings.alpha});
+    reg_expect(ADDR_STALE, {18'd0, vector_settings.stale_load});
+    reg_expect(ADDR_MARGIN, {16'd0, vector_settings.margin});
+    for (int cls = 0; cls < 16; cls++) reg_expect(ADDR_THRESHOLD + 12'(4 * cls), threshold_image(cls));
+  endtask
+
+  int commits = 0;
+
+  task automatic commit();
+    reg_write(ADDR_CTRL, 32'd1);
+    commits++;
+  endtask
+
+  task automatic wait_not_busy();
+    logic [31:0] status;
+    for (int n = 0; n < 100; n++) begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[1]) return;
+    end
+    fail("STATUS.BUSY stays high after a commit");
+  endtask
+
+  task automatic check_counters(int refused_before_run);
+    logic [31:0] expected;
+    logic [31:0] seen;
+    for (int n = 0; n < COUNTERS; n++) begin
+      expected = (n < 8) ? vectors[3][32 * n +: 32] : vectors[4][32 * (n - 8) +: 32];
+      if (n == HINT_REFUSED) expected += 32'(refused_before_run);
+      reg_read(ADDR_COUNTER + 12'(4 * n), seen);
+      if (seen !== expected) fail($sformatf("%s counter %0d expected %0d seen %0d", vector_name, n, expected, seen));
+    end
+  endtask
+
+  // run state
+  task automatic allow_run_after(int cycle, int drain);
+    route_quiet_until = ((cycle > route_release_cycle + 128) ? cycle : route_release_cycle + 128) + drain;
+  endtask
+
+  task automatic report_status();
+    logic [31:0] status;
+    logic error;
+    ahb_access(ADDR_STATUS, 1'b0, 32'd0, 3'd2, status, error);
+    $display("STATUS %h", status);
+  endtask
+
+  task automatic wait_route_up(int slack);
+    while (!req_ready) begin
+      @(negedge clk_route);
+      if (route_cycle > route_quiet_until + slack) begin
+        fail($sformatf("req_ready still low %0d cycles after the settings and the drain time", route_cycle - route_quiet_until));
+        report_status();
+        finish_bench();
+      end
+    end
+  endtask
+
+  task automatic replay(string name, int cut = -1, port_mode_t next = PORT_IDLE, int slack = 40);
+    load_vectors(name);
+    route_own_group = vector_settings.own_group;
+    route_own_router = vector_settings.own_router;
+    max_latency = 0;
+    window_routes = 0;
+    replay_stop = (cut < 0) ? vector_cycles : cut;
+    after_replay = next;
+    run_started = 1'b0;
+    replaying = 1'b1;
+    @(negedge clk_route);
+    port_mode = PORT_START;
+    while (!run_started) begin
+      @(negedge clk_route);
+      if (route_cycle > route_quiet_until + slack) begin
+        fail($sformatf("%s: the run did not start %0d cycles after the settings and the drain time", name, slack));
+        report_status();
+        finish_bench();
+      end
+    end
+    $display("segment %s starts at route cycle %0d, %0d cycles after the earliest start", name,
+             run_start_cycle, run_start_cycle - route_quiet_until);
+    while (replaying) @(negedge clk_route);
+  endtask
+
+  task automatic replay_and_check(string name, int refused_before_run = 0);
+    load_vectors(name);
+    fork
+      replay(name);
+      check_settings();
+    join
+    repeat (8) @(negedge clk_route);
+    check_counters(refused_before_run);
+  endtask
+
+  // resets
+  task automatic power_up();
+    #0.05;
+    rst_route_n = 1'b0;
+    rst_fabric_n = 1'b0;
+    route_reset_edges = 0;
+    route_quiet_until = 32'h7FFF_FFFF;
+    fabric_in_reset = 1'b1;
+    fabric_release_edges = -1;
+    #20.37;
+    rst_fabric_n = 1'b1;
+    fabric_release_edges = 0;
+    fabric_release_cycle = fabric_cycle;
+    #6.11;
+    rst_route_n = 1'b1;
+    route_release_cycle = route_cycle;
+    repeat (4) @(negedge clk_fabric);
+  endtask
+
+  task automatic route_reset(real phase, int low_cycles, int drain, bit settings_valid = 1'b1);
+    @(posedge clk_route);
+    #(phase * route_period);
+    rst_route_n = 1'b0;
+    route_reset_edges = 0;
+    route_quiet_until = 32'h7FFF_FFFF;
+    repeat (low_cycles) @(posedge clk_route);
+    #(0.41 * route_period);
+    rst_route_n = 1'b1;
+    route_release_cycle = route_cycle;
+    if (settings_valid) route_quiet_until = route_cycle + 128 + drain;
+  endtask
+
+  task automatic fabric_reset(real phase, int low_cycles);
+    @(posedge clk_fabric);
+    #(phase * (fabric_high + fabric_low));
+    rst_fabric_n = 1'b0;
+    fabric_in_reset = 1'b1;
+    fabric_release_edges = -1;
+    repeat (low_cycles) @(posedge clk_fabric);
+    #((1.0 - phase) * (fabric_high + fabric_low) * 0.9);
+    rst_fabric_n = 1'b1;
+    fabric_release_edges = 0;
+    fabric_release_cycle = fabric_cycle;
+  endtask
+
+  task automatic check_reset_values(logic [31:0] margin, logic route_up);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_expect(ADDR_CTRL, 32'd0);
+    reg_expect(ADDR_STATUS, {29'd0, route_up, 2'b00});
+    reg_expect(ADDR_OWN, 32'd0);
+    reg_expect(ADDR_TICK, 32'd0);
+    reg_expect(ADDR_DRAIN, 32'd0);
+    reg_expect(ADDR_AGE, 32'd0);
+    reg_expect(ADDR_HINT, 32'd2);
+    reg_expect(ADDR_STALE, 32'h2000);
+    reg_expect(ADDR_MARGIN, margin);
+    for (int cls = 0; cls < 16; cls++) reg_expect(ADDR_THRESHOLD + 12'(4 * cls), 32'h0100);
+  endtask
+
+  task automatic program_settings(string name);
+    load_vectors(name);
+    write_settings();
+    commit();
+    allow_run_after(route_cycle, drain_cycles(vector_settings));
+  endtask
+
+  // scenarios
+  task automatic test_workload();
+    power_up();
+    program_settings("workload");
+    replay_and_check("workload");
+    $display("FIGURE routes_per_cycle %0.4f", real'(window_routes) / real'(window_end - window_start));
+    $display("FIGURE route_latency_cycles %0d", max_latency);
+    $display("FIGURE cycles %0d", vector_cycles);
+  endtask
+
+  task automatic test_backpressure();
+    power_up();
+    program_settings("backpressure");
+    replay_and_check("backpressure");
+  endtask
+
+  task automatic test_single_dest();
+    power_up();
+    program_settings("single_dest");
+    replay_and_check("single_dest");
+  endtask
+
+  task automatic test_ordered_gaps();
+    power_up();
+    program_settings("ordered");
+    replay_and_check("ordered");
+    program_settings("alias");
+    wait_not_busy();
+    route_reset(0.37, 7, drain_cycles(vector_settings));
+    replay_and_check("alias");
+  endtask
+
+  task automatic test_route_reset_hints();
+    power_up();
+    program_settings("single_dest");
+    replay_and_check("single_dest");
+    program_settings("hints_reset");
+    wait_not_busy();
+    route_reset(0.62, 12, drain_cycles(vector_settings));
+    replay_and_check("hints_reset");
+  endtask
+
+  task automatic test_flowlet_wrap();
+    power_up();
+    program_settings("flowlet");
+    replay_and_check("flowlet");
+    program_settings("use_sweep");
+    wait_not_busy();
+    route_reset(0.71, 6, drain_cycles(vector_settings));
+    replay_and_check("use_sweep");
+  endtask
+
+  task automatic counter_error_during_route_reset();
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[2] !== 1'b0) fail("STATUS.ROUTE_UP high during a route reset");
+    expect_error(ADDR_COUNTER, 1'b0, 3'd2);
+    expect_error(ADDR_COUNTER + 12'h030, 1'b0, 3'd2);
+  endtask
+
+  task automatic free_traffic(int cycles);
+    wait_not_busy();
+    repeat (100) @(negedge clk_route);
+    route_own_group = vector_settings.own_group;
+    route_own_router = vector_settings.own_router;
+    free_ready_permille = 800;
+    port_mode = PORT_FREE;
+    repeat (cycles) @(negedge clk_route);
+  endtask
+
+  task automatic test_route_reset(int extra_commits);
+    power_up();
+    program_settings("stream_a");
+    repeat (extra_commits) commit();
+    replay("stream_a", 700, PORT_FREE);
+    fork
+      route_reset(0.37, 40, drain_cycles(vector_settings));
+      begin
+        repeat (10) @(posedge clk_fabric);
+        counter_error_during_route_reset();
+      end
+    join
+    replay_and_check("stream_a");
+
+    program_settings("stream_b");
+    commit();
+    free_traffic(300);
+    route_reset(0.62, 9, drain_cycles(vector_settings));
+    replay_and_check("stream_b");
+    $display("route resets after %0d and %0d commits", 1 + extra_commits, commits);
+    hints_through_start();
+  endtask
+
+  task automatic hints_through_start();
+    logic [31:0] taken;
+    logic [31:0] refused;
+    int sent;
+    int drain;
+    drain = drain_cycles(vector_settings);
+    route_reset(0.3, 5, drain);
+    repeat (12) @(negedge clk_route);
+    idle_hints = 1000000;
+    wait_route_up(40);
+    sent = 1000000 - idle_hints;
+    idle_hints = 0;
+    repeat (16) @(negedge clk_route);
+    reg_read(ADDR_COUNTER + 12'h018, taken);
+    reg_read(ADDR_COUNTER + 12'h01C, refused);
+    $display("hints through the start: %0d sent, %0d taken, %0d refused, drain %0d cycles", sent, taken, refused, drain);
+    if (int'(taken + refused) != sent) begin
+      fail($sformatf("%0d hints sent through the start, %0d taken and %0d refused", sent, taken, refused));
+    end
+    if (int'(taken) < drain - 2 || int'(taken) > drain + 4) begin
+      fail($sformatf("%0d hints taken in a drain time of %0d cycles", taken, drain));
+    end
+  endtask
+
+  task automatic fabric_reset_with_write(real phase, logic [31:0] margin);
+    int ticket;
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    ticket = ahb_queue(12'h800, 1'b0, 32'd0, 3'd2, 2'b10, 3'd0, 4'b0011, 1'b1);
+    ahb_wait(ticket, rdata, error, waits);
+    fork
+      fabric_reset(phase, 6);
+      begin
+        repeat (3) @(posedge clk_fabric);
+        ticket = ahb_queue(ADDR_MARGIN, 1'b1, margin);
+      end
+    join
+    check_first_write(ticket);
+    check_reset_values(margin, 1'b1);
+  endtask
+
+  task automatic check_first_write(int ticket);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    ahb_wait(ticket, rdata, error, waits);
+    if (error) fail("write in the first cycle after the fabric reset answered ERROR");
+    if (result_cycle[ticket % 64] != fabric_release_cycle + 2) begin
+      fail($sformatf("write after the fabric reset completed at the %0d. edge after the release, expected the third",
+                     result_cycle[ticket % 64] - fabric_release_cycle + 1));
+    end
+  endtask
+
+  task automatic test_fabric_reset();
+    logic [31:0] status;
+    power_up();
+    load_vectors("stream_a");
+    write_settings();
+    commit();
+    commit();
+    wait_not_busy();
+    allow_run_after(route_cycle, drain_cycles(vector_settings));
+    fork
+      replay("stream_a");
+      begin
+        while (replay_index < 200) @(negedge clk_route);
+        fabric_reset_with_write(0.29, 32'h0000_1234);
+        write_settings();
+        commit();
+        wait_not_busy();
+        while (replay_index < 900) @(negedge clk_route);
+        fabric_reset_with_write(0.71, 32'h0000_00A5);
+      end
+    join
+    repeat (8) @(negedge clk_route);
+    check_counters(0);
+
+    load_vectors("stream_b");
+    route_reset(0.5, 20, 0, 1'b0);
+    port_mode = PORT_FREE;
+    repeat (800) @(negedge clk_route);
+    reg_read(ADDR_STATUS, status);
+    if (status !== 32'd0) fail($sformatf("STATUS expected 0 with no committed set seen %h", status));
+    expect_error(ADDR_COUNTER + 12'h004, 1'b0, 3'd2);
+    write_settings();
+    commit();
+    allow_run_after(route_cycle, drain_cycles(vector_settings));
+    replay_and_check("stream_b");
+  endtask
+
+  task automatic test_first_cycle();
+    int ticket;
+    real phases [3] = '{0.18, 0.49, 0.83};
+    load_vectors("stream_b");
+    fork
+      power_up();
+      begin
+        #5.0;
+        ticket = ahb_queue(ADDR_OWN, 1'b1, own_image(vector_settings));
+      end
+    join
+    check_first_write(ticket);
+    reg_expect(ADDR_OWN, own_image(vector_settings));
+    write_settings();
+    commit();
+    allow_run_after(route_cycle, drain_cycles(vector_settings));
+    fork
+      replay("stream_b");
+      foreach (phases[n]) begin
+        while (replay_index < 100 + 200 * n) @(negedge clk_route);
+        fabric_reset_with_write(phases[n], 32'h0000_0100 * (n + 1));
+      end
+    join
+    repeat (8) @(negedge clk_route);
+    check_counters(0);
+  endtask
+
+  task automatic fabric_reset_in_data_phase(real phase);
+    int ticket;
+    ticket = ahb_queue(ADDR_ID, 1'b0, 32'd0);
+    while (sampling_ticket != ticket) @(address_sampling);
+    @(posedge clk_fabric);
+    #(phase * (fabric_high + fabric_low));
+    rst_fabric_n = 1'b0;
+    fabric_in_reset = 1'b1;
+    fabric_release_edges = -1;
+    repeat (5) @(posedge clk_fabric);
+    #0.2;
+    rst_fabric_n = 1'b1;
+    fabric_release_cycle = fabric_cycle;
+    if (test_mode) begin
+      fabric_in_reset = 1'b0;
+    end else begin
+      fabric_release_edges = 0;
+    end
+    while (completed <= ticket) @(transfer_done);
+  endtask
+
+  task automatic test_reset_phases();
+    real phases [4] = '{0.13, 0.37, 0.62, 0.88};
+    power_up();
+    program_settings("stream_a");
+    route_own_group = vector_settings.own_group;
+    route_own_router = vector_settings.own_router;
+    port_mode = PORT_FREE;
+    foreach (phases[n]) begin
+      wait_route_up(80);
+      repeat (40) @(negedge clk_route);
+      route_reset(phases[n], 2 + n, drain_cycles(vector_settings));
+    end
+    wait_route_up(80);
+    repeat (40) @(negedge clk_route);
+
+    // reset synchronisers bypassed
+    test_mode = 1'b1;
+    route_reset(0.45, 5, drain_cycles(vector_settings));
+    wait_route_up(80);
+    repeat (40) @(negedge clk_route);
+    fabric_reset_in_data_phase(0.55);
+    reg_expect(ADDR_ID, ID_VALUE);
+    repeat (4) @(negedge clk_fabric);
+    test_mode = 1'b0;
+    write_settings();
+    commit();
+
+    foreach (phases[n]) begin
+      fabric_reset_in_data_phase(phases[n]);
+      reg_expect(ADDR_ID, ID_VALUE);
+      reg_expect(ADDR_STATUS, 32'd4);
+    end
+    write_settings();
+    commit();
+    wait_not_busy();
+    route_reset(0.5, 4, drain_cycles(vector_settings));
+    replay_and_check("stream_a");
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] data;
+    logic error;
+    int ticket;
+    int waits;
+    logic [11:0] unused [8] = '{12'h00C, 12'h02C, 12'h03C, 12'h080, 12'h0FC, 12'h134, 12'h400, 12'hFFC};
+    logic [11:0] writable [7] = '{ADDR_OWN, ADDR_TICK, ADDR_DRAIN, ADDR_AGE, ADDR_HINT, ADDR_STALE, ADDR_MARGIN};
+    logic [31:0] masks [7] = '{32'h001F_01FF, 32'h0000_00FF, 32'h0000_01FF, 32'h0007_FFFF, 32'h0000_0007,
+                               32'h0000_3FFF, 32'h0000_FFFF};
+    logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0000_0000};
+
+    power_up();
+    check_reset_values(32'h0400, 1'b0);
+    repeat (300) @(negedge clk_route);
+    idle_hints = 37;
+    repeat (60) @(negedge clk_route);
+    expect_error(ADDR_COUNTER + 12'h01C, 1'b0, 3'd2);
+
+    foreach (writable[n]) begin
+      foreach (patterns[p]) begin
+        reg_write(writable[n], patterns[p]);
+        reg_expect(writable[n], patterns[p] & masks[n]);
+      end
+    end
+    for (int cls = 0; cls < 16; cls++) begin
+      reg_write(ADDR_THRESHOLD + 12'(4 * cls), 32'hDEAD_0000 | 32'(cls * 16'h1111));
+    end
+    for (int cls = 0; cls < 16; cls++) begin
+      reg_expect(ADDR_THRESHOLD + 12'(4 * cls), 32'(cls * 16'h1111));
+    end
+    reg_write(ADDR_ID, 32'h0);
+    reg_expect(ADDR_ID, ID_VALUE);
+    reg_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    reg_expect(ADDR_STATUS, 32'd0);
+    reg_write(ADDR_COUNTER, 32'hFFFF_FFFF);
+    foreach (unused[n]) begin
+      reg_expect(unused[n], 32'd0);
+      reg_write(unused[n], 32'hFFFF_FFFF);
+      reg_expect(unused[n], 32'd0);
+    end
+
+    reg_write(ADDR_MARGIN, 32'h0000_1357);
+    ticket = ahb_queue(ADDR_MARGIN, 1'b1, 32'h0000_2468, 3'd2, 2'b00);
+    ahb_wait(ticket, data, error, waits);
+    if (error || waits != 0) fail("IDLE transfer not answered OKAY without wait states");
+    ticket = ahb_queue(ADDR_MARGIN, 1'b1, 32'h0000_2468, 3'd2, 2'b01);
+    ahb_wait(ticket, data, error, waits);
+    if (error || waits != 0) fail("BUSY transfer not answered OKAY without wait states");
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_STATUS, 32'd0);
+    expect_error(ADDR_MARGIN, 1'b1, 3'd0);
+    expect_error(ADDR_MARGIN + 12'd1, 1'b1, 3'd0);
+    expect_error(ADDR_MARGIN, 1'b1, 3'd1);
+    expect_error(ADDR_MARGIN + 12'd2, 1'b1, 3'd1);
+    expect_error(ADDR_MARGIN, 1'b1, 3'd3);
+    expect_error(ADDR_MARGIN + 12'd1, 1'b1, 3'd2);
+    expect_error(ADDR_MARGIN + 12'd2, 1'b1, 3'd2);
+    expect_error(ADDR_MARGIN + 12'd3, 1'b1, 3'd2);
+    expect_error(ADDR_MARGIN, 1'b0, 3'd0);
+    expect_error(ADDR_ID + 12'd2, 1'b0, 3'd1);
+    expect_error(ADDR_ID + 12'd1, 1'b0, 3'd2);
+    expect_error(12'h0FE, 1'b0, 3'd1);
+    reg_expect(ADDR_MARGIN, 32'h0000_1357);
+
+    for (int beat = 0; beat < 4; beat++) begin
+      ticket = ahb_queue(ADDR_THRESHOLD + 12'(4 * beat), 1'b0, 32'd0, 3'd2, beat == 0 ? 2'b10 : 2'b11, 3'd3, 4'(beat * 5));
+    end
+    for (int beat = 0; beat < 4; beat++) begin
+      ahb_wait(ticket - 3 + beat, data, error, waits);
+      if (error || data !== 32'(beat * 16'h1111)) fail($sformatf("burst beat %0d read %h", beat, data));
+    end
+
+    load_vectors("defaults");
+    write_settings();
+    allow_run_after(route_cycle, drain_cycles(vector_settings));
+    fork
+      replay("defaults");
+      begin
+        void'(ahb_queue(ADDR_CTRL, 1'b1, 32'd1));
+        void'(ahb_queue(ADDR_STATUS, 1'b0, 32'd0));
+        void'(ahb_queue(ADDR_CTRL, 1'b1, 32'd1));
+        ticket = ahb_queue(ADDR_MARGIN, 1'b1, 32'h0000_0777);
+        commits += 2;
+        ahb_wait(ticket - 2, data, error, waits);
+        if (data[1:0] !== 2'b11) fail($sformatf("STATUS during a transfer expected COMMITTED and BUSY seen %h", data));
+        ahb_wait(ticket - 1, data, error, waits);
+        if (error) fail("commit answered ERROR");
+        if (waits < 1) fail("commit during a transfer did not wait");
+        reg_expect(ADDR_MARGIN, 32'h0000_0777);
+        reg_write(ADDR_MARGIN, {16'd0, vector_settings.margin});
+        check_settings();
+      end
+    join
+    repeat (8) @(negedge clk_route);
+    check_counters(37);
+    reg_expect(ADDR_STATUS, 32'd5);
+
+    fork
+      route_reset(0.5, 30, drain_cycles(vector_settings));
+      begin
+        repeat (6) @(posedge clk_fabric);
+        counter_error_during_route_reset();
+      end
+    join
+    wait_route_up(80);
+    reg_expect(ADDR_STATUS, 32'd5);
+    for (int n = 0; n < COUNTERS; n++) reg_expect(ADDR_COUNTER + 12'(4 * n), 32'd0);
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    trace_bus = $test$plusargs("trace_bus");
+    void'($value$plusargs("vectors=%s", vector_folder));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    case (test_name)
+      "workload": test_workload();
+      "backpressure": test_backpressure();
+      "single_dest": test_single_dest();
+      "ordered_gaps": test_ordered_gaps();
+      "route_reset_odd": test_route_reset(0);
+      "route_reset_even": test_route_reset(1);
+      "route_reset_hints": test_route_reset_hints();
+      "fabric_reset": test_fabric_reset();
+      "first_cycle": test_first_cycle();
+      "reset_phases": test_reset_phases();
+      "flowlet_wrap": test_flowlet_wrap();
+      "registers": test_registers();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    repeat (20) @(negedge clk_route);
+    finish_bench();
+  end
+
+endmodule

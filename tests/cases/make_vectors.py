@@ -1,0 +1,618 @@
+#!/usr/bin/env python3
+import random
+import re
+import sys
+from collections import deque
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+VECTORS = Path(__file__).resolve().parent / "vectors"
+sys.path.insert(0, str(ROOT / "model"))
+
+import srg_model
+
+COUNTER_NAMES = [
+    "REQUESTS", "ROUTES", "MINIMAL", "VALIANT", "PINNED", "ALIAS", "HINTS",
+    "HINT_REFUSED", "HINT_DROPPED", "HINT_STALE", "STALE", "PARITY", "STALL",
+]
+DRAIN_CYCLES = 64
+HEADER_WORDS = 8
+MAGIC = 0x5352
+
+
+def package_valiant_count():
+    text = (ROOT / "rtl" / "srg_pkg.sv").read_text()
+    return int(re.search(r"VALIANT_COUNT\s*=\s*(\d+)", text).group(1))
+
+
+VALIANT_COUNT = package_valiant_count()
+
+
+def make_settings(**changes):
+    settings = dict(
+        own_group=0, own_router=0, tick_cycles=0, drain_ticks=0,
+        age_period=0, age_shift=0, alpha=2, stale_load=0x2000,
+        margin=0x400, threshold=[0x100] * 16,
+    )
+    settings.update(changes)
+    return settings
+
+
+def counter_list(counters):
+    if isinstance(counters, dict):
+        values = []
+        for number, name in enumerate(COUNTER_NAMES):
+            for key in (name, name.lower(), number):
+                if key in counters:
+                    values.append(counters[key])
+                    break
+            else:
+                raise KeyError(f"model has no counter {name}")
+        return values
+    return list(counters)
+
+
+def hint_word(plane, group, load, seq):
+    return (plane << 30) | (group << 21) | (load << 7) | seq
+
+
+def dest_word(group, router, terminal):
+    return (group << 10) | (router << 5) | terminal
+
+
+def route_path(word):
+    return (word & 3, (word >> 2) & 1, (word >> 48) & 0x1FF)
+
+
+def route_pinned(word):
+    return (word >> 62) & 1
+
+
+def route_type(word):
+    return (word >> 2) & 1
+
+
+def route_intermediate(word):
+    return (word >> 48) & 0x1FF
+
+
+class Request:
+    def __init__(self, dest, key, cls, ordered, label=None):
+        self.dest = dest
+        self.key = key
+        self.cls = cls
+        self.ordered = ordered
+        self.label = label
+
+    def flow(self):
+        return (self.dest, self.key, self.cls)
+
+
+class Scenario:
+    def __init__(self, name, settings, seed):
+        self.name = name
+        self.settings = settings
+        self.rng = random.Random(seed)
+        model_settings = srg_model.Settings(**settings)
+        self.domain = srg_model.RouteDomain(model_settings, valiant_count=VALIANT_COUNT)
+        self.rows = []
+        self.backlog = deque()
+        self.offered = None
+        self.in_flight = deque()
+        self.routes = []
+        self.window = (0, 0)
+        self.idle_fields = (0, 0, 0, 0)
+        self.garbage = False
+
+    def offer(self, request):
+        self.backlog.append(request)
+
+    def busy(self):
+        return self.offered is not None or bool(self.backlog) or bool(self.in_flight)
+
+    def cycle(self, route_ready=1, hint=None):
+        outputs = self.domain.outputs()
+        req_ready = int(outputs["req_ready"])
+        route_valid = int(outputs["route_valid"])
+        route_data = int(outputs["route_data"])
+        if self.offered is None and self.backlog:
+            self.offered = self.backlog.popleft()
+        request = self.offered
+        if request is not None:
+            fields = (1, request.dest, request.key, request.cls, request.ordered)
+            self.idle_fields = fields[1:]
+        elif self.garbage:
+            fields = (0, self.rng.getrandbits(19), self.rng.getrandbits(72),
+                      self.rng.getrandbits(4), self.rng.getrandbits(1))
+        else:
+            fields = (0,) + tuple(self.idle_fields)
+        hint_valid = int(hint is not None)
+        if hint is not None:
+            hint_data = hint
+        elif self.garbage:
+            hint_data = self.rng.getrandbits(32)
+        else:
+            hint_data = 0
+        self.domain.step(*fields, route_ready, hint_valid, hint_data)
+        cycle = len(self.rows)
+        if request is not None and req_ready:
+            self.in_flight.append((request, cycle))
+            self.offered = None
+        if route_valid and route_ready:
+            taken, taken_cycle = self.in_flight.popleft()
+            self.routes.append((taken, route_data, taken_cycle, cycle))
+        self.rows.append((fields, route_ready, hint_valid, hint_data, req_ready, route_valid, route_data))
+        return req_ready, route_valid, route_data
+
+    def run_until_idle(self, limit=400):
+        for _ in range(limit):
+            if not self.busy():
+                break
+            self.cycle()
+        for _ in range(DRAIN_CYCLES):
+            self.cycle()
+
+    def routes_of(self, label):
+        return [route for route in self.routes if route[0].label == label]
+
+    def write(self):
+        assert self.rows[0][0][0] == 1 and self.rows[0][4] == 1, "the first request must be taken in cycle 0"
+        settings = self.settings
+        counters = counter_list(self.domain.counters)
+        lines = [
+            "// generated by tests/cases/make_vectors.py from the reference model; rerun it after a model change",
+            f"// scenario {self.name}, VALIANT_COUNT {VALIANT_COUNT}, {len(self.rows)} cycles",
+            "// word 0 format, word 1 settings, word 2 thresholds, words 3 and 4 counters, cycles from word 8",
+            "// cycle fields: expected flags, route_data, input flags, class, dest, flow key, hint_data",
+        ]
+        start, end = self.window
+        lines.append(f"{end:08x}_{start:08x}_{len(self.rows):08x}_{VALIANT_COUNT:02x}_{MAGIC:04x}")
+        lines.append(
+            f"{settings['own_group']:03x}_{settings['own_router']:02x}_{settings['tick_cycles']:02x}_"
+            f"{settings['drain_ticks']:03x}_{settings['age_period']:04x}_{settings['age_shift']:01x}_"
+            f"{settings['alpha']:01x}_{settings['stale_load']:04x}_{settings['margin']:04x}"
+        )
+        lines.append("_".join(f"{value:04x}" for value in reversed(settings["threshold"])))
+        lines.append("_".join(f"{value & 0xFFFFFFFF:08x}" for value in reversed(counters[:8])))
+        lines.append("_".join(f"{value & 0xFFFFFFFF:08x}" for value in reversed(counters[8:])))
+        for _ in range(HEADER_WORDS - 5):
+            lines.append("0")
+        for fields, route_ready, hint_valid, hint_data, req_ready, route_valid, route_data in self.rows:
+            req_valid, dest, key, cls, ordered = fields
+            expected = req_ready | (route_valid << 1)
+            flags = req_valid | (ordered << 1) | (hint_valid << 2) | (route_ready << 3)
+            lines.append(
+                f"{expected:x}_{route_data:016x}_{flags:x}_{cls:x}_{dest:06x}_{key:018x}_{hint_data:08x}"
+            )
+        VECTORS.mkdir(parents=True, exist_ok=True)
+        (VECTORS / f"{self.name}.hex").write_text("\n".join(lines) + "\n")
+        print(f"{self.name}: {len(self.rows)} cycles, {len(self.routes)} routes, counters {counters}")
+
+
+def flow_index(request):
+    return srg_model.flow_hash(request.dest, request.key, request.cls) & 0x3FF
+
+
+def flow_tag(request):
+    return (srg_model.flow_hash(request.dest, request.key, request.cls) >> 10) & 0x3FF
+
+
+def covering_flows(make_flow):
+    flows = []
+    missing = {(shift, value) for shift in range(7) for value in range(16)}
+    while missing:
+        flow = make_flow(len(flows))
+        index = flow_index(flow)
+        covered = {(shift, (index >> shift) & 15) for shift in range(7)}
+        if covered & missing:
+            missing -= covered
+            flows.append(flow)
+    return flows
+
+
+def random_dest(rng, own_group, near=0.25):
+    if rng.random() < near:
+        group = own_group
+    else:
+        group = rng.randrange(512)
+    return dest_word(group, rng.randrange(32), rng.randrange(32))
+
+
+class HintSource:
+    def __init__(self, rng, stale_rate=0.05):
+        self.rng = rng
+        self.seq = {}
+        self.load = {}
+        self.stale_rate = stale_rate
+
+    def hint(self, plane=None, group=None, load=None):
+        rng = self.rng
+        plane = rng.randrange(4) if plane is None else plane
+        group = rng.randrange(512) if group is None else group
+        key = (plane, group)
+        seq = self.seq.get(key, rng.randrange(128))
+        if rng.random() < self.stale_rate:
+            sent = (seq - rng.randrange(1, 64)) & 0x7F
+        else:
+            seq = (seq + rng.randrange(1, 4)) & 0x7F
+            sent = seq
+        self.seq[key] = seq
+        if load is None:
+            level = self.load.get(key, rng.randrange(0x3000))
+            level = max(0, min(0x3FFF, level + rng.randrange(-0x400, 0x401)))
+            self.load[key] = level
+            load = level
+        return hint_word(plane, group, load, sent)
+
+
+def check_one_path(scenario, label):
+    routes = scenario.routes_of(label)
+    paths = {route_path(word) for _, word, _, _ in routes}
+    assert len(routes) >= 2, f"{scenario.name}: flow {label} has {len(routes)} routes"
+    assert len(paths) == 1, f"{scenario.name}: flow {label} took {paths}"
+    assert all(route_pinned(word) for _, word, _, _ in routes[1:]), f"{scenario.name}: flow {label} not pinned"
+
+
+def workload():
+    settings = make_settings(
+        own_group=200, own_router=5, tick_cycles=31, drain_ticks=4,
+        age_period=127, age_shift=2, alpha=2,
+        threshold=[0x80 + 0x20 * c for c in range(16)],
+    )
+    scenario = Scenario("workload", settings, 1)
+    rng = scenario.rng
+    hints = HintSource(rng)
+    flows = [Request(random_dest(rng, 200), rng.getrandbits(72), rng.randrange(16), rng.random() < 0.6, label=n)
+             for n in range(96)]
+    hot = sorted({flow.dest >> 10 for flow in flows})
+    total = 3000
+    for _ in range(total):
+        flow = rng.choice(flows)
+        scenario.offer(Request(flow.dest, flow.key, flow.cls, flow.ordered, flow.label))
+    for number in range(total):
+        hint = None
+        if rng.random() < 0.7:
+            if rng.random() < 0.6:
+                hint = hints.hint(group=rng.choice(hot), load=rng.randrange(0x400, 0x3000))
+            else:
+                hint = hints.hint(load=rng.randrange(0, 0x800))
+        scenario.cycle(hint=hint)
+    scenario.window = (100, total)
+    scenario.run_until_idle()
+    assert all(route_cycle - taken_cycle == 12 for _, _, taken_cycle, route_cycle in scenario.routes)
+    scenario.write()
+
+
+def backpressure():
+    settings = make_settings(
+        own_group=77, own_router=31, tick_cycles=3, drain_ticks=8,
+        age_period=31, age_shift=1, alpha=1, margin=0x300,
+        threshold=[0x40 * (c + 1) for c in range(16)],
+    )
+    scenario = Scenario("backpressure", settings, 2)
+    scenario.garbage = True
+    rng = scenario.rng
+    hints = HintSource(rng)
+    drain_cycles = settings["drain_ticks"] * (settings["tick_cycles"] + 1)
+    window_cycles = (min(settings["drain_ticks"] + 32, 511)) * (settings["tick_cycles"] + 1)
+    ordered = Request(dest_word(400, 3, 9), rng.getrandbits(72), 5, 1, label="held")
+
+    def other():
+        return Request(random_dest(rng, 77), rng.getrandbits(72), rng.randrange(16), rng.random() < 0.3)
+
+    for _ in range(40):
+        scenario.offer(other())
+    for _ in range(40):
+        scenario.cycle(hint=hints.hint() if rng.random() < 0.5 else None)
+
+    scenario.offer(ordered)
+    for _ in range(4):
+        scenario.offer(other())
+    while scenario.backlog or scenario.offered:
+        scenario.cycle(hint=hints.hint() if rng.random() < 0.5 else None)
+    stall = 0
+    while stall < drain_cycles + window_cycles + 100:
+        if stall == 200:
+            scenario.offer(Request(ordered.dest, ordered.key, ordered.cls, 1, label="held"))
+        scenario.cycle(route_ready=0, hint=hints.hint() if rng.random() < 0.7 else None)
+        stall += 1
+    for _ in range(30):
+        scenario.offer(other())
+    for _ in range(60):
+        scenario.cycle(hint=hints.hint(plane=ordered.dest >> 10 & 3) if rng.random() < 0.5 else None)
+
+    for _ in range(300):
+        scenario.offer(other())
+    for number in range(900):
+        if number % 97 == 0:
+            scenario.offer(Request(ordered.dest, ordered.key, ordered.cls, 1, label="held"))
+        ready = int(rng.random() < 0.55) if (number // 150) % 2 else int(number % 40 < 30)
+        scenario.cycle(route_ready=ready, hint=hints.hint() if rng.random() < 0.5 else None)
+    scenario.run_until_idle()
+    held = scenario.routes_of("held")
+    first, second = held[0], held[1]
+    assert second[2] > first[2] and first[3] - first[2] > drain_cycles, "the held route did not wait in the queue"
+    assert second[2] < first[3], "the second packet was not taken while the first waited"
+    assert route_path(first[1]) == route_path(second[1])
+    scenario.write()
+
+
+def ordered_interleave():
+    settings = make_settings(
+        own_group=150, own_router=20, tick_cycles=0, drain_ticks=12,
+        age_period=15, age_shift=3, alpha=0, margin=0x200,
+        threshold=[0x10 * c for c in range(16)],
+    )
+    scenario = Scenario("ordered", settings, 3)
+    scenario.garbage = True
+    rng = scenario.rng
+    hints = HintSource(rng, stale_rate=0.1)
+    flow_a = Request(dest_word(151, 7, 2), rng.getrandbits(72), 3, 1, label="a")
+    flow_b = Request(dest_word(480, 30, 31), rng.getrandbits(72), 12, 1, label="b")
+    for _ in range(120):
+        for flow in (flow_a, flow_b):
+            for _ in range(rng.randrange(1, 9)):
+                scenario.offer(Request(random_dest(rng, 150), rng.getrandbits(72), rng.randrange(16), rng.random() < 0.5))
+            scenario.offer(Request(flow.dest, flow.key, flow.cls, 1, label=flow.label))
+    while scenario.backlog or scenario.offered:
+        group = rng.choice([151, 480, rng.randrange(512)])
+        load = rng.choice([0, 0x3FFF, rng.randrange(0x4000)])
+        scenario.cycle(route_ready=int(rng.random() < 0.9), hint=hints.hint(group=group, load=load) if rng.random() < 0.8 else None)
+    scenario.run_until_idle()
+    check_one_path(scenario, "a")
+    check_one_path(scenario, "b")
+    scenario.write()
+
+
+def shared_index():
+    settings = make_settings(
+        own_group=10, own_router=31, tick_cycles=15, drain_ticks=20,
+        age_period=0, age_shift=0, alpha=0, margin=0x400,
+        threshold=[0x20] * 16,
+    )
+    scenario = Scenario("alias", settings, 4)
+    rng = scenario.rng
+    dest_a = dest_word(333, 4, 17)
+    flow_a = Request(dest_a, rng.getrandbits(72), 6, 1, label="a")
+    scenario.offer(Request(dest_word(5, 5, 5), rng.getrandbits(72), 0, 0))
+    for plane in range(4):
+        scenario.cycle(hint=hint_word(plane, 333, 0x3F00, 1))
+    for _ in range(40):
+        scenario.cycle()
+    scenario.offer(flow_a)
+    scenario.run_until_idle(limit=40)
+    word = scenario.routes_of("a")[-1][1]
+    assert route_type(word) == 1, "flow a did not take a Valiant path"
+    intermediate = route_intermediate(word)
+    index = flow_index(flow_a)
+    dest_b = dest_word(intermediate, 9, 1)
+    while True:
+        flow_b = Request(dest_b, rng.getrandbits(72), 6, 1, label="b")
+        if flow_index(flow_b) == index and flow_tag(flow_b) != flow_tag(flow_a):
+            break
+    flow_c = None
+    while flow_c is None:
+        candidate = Request(dest_word(rng.randrange(512), rng.randrange(32), 0), rng.getrandbits(72), 2, 1, label="c")
+        if flow_index(candidate) == index and flow_tag(candidate) != flow_tag(flow_a):
+            flow_c = candidate
+    for number in range(60):
+        for flow in (flow_b, flow_a, flow_c, flow_b):
+            scenario.offer(Request(flow.dest, flow.key, flow.cls, 1, label=flow.label))
+            for _ in range(rng.randrange(0, 4)):
+                scenario.offer(Request(random_dest(rng, 10), rng.getrandbits(72), rng.randrange(16), 1))
+        for _ in range(30):
+            scenario.cycle(hint=hint_word(rng.randrange(4), rng.randrange(512), rng.randrange(0x4000), rng.randrange(128)))
+    scenario.run_until_idle()
+    routes_b = scenario.routes_of("b")
+    assert routes_b and all(route_pinned(word) and route_type(word) == 0 for _, word, _, _ in routes_b)
+    scenario.write()
+
+
+def hint_storm():
+    settings = make_settings(
+        own_group=64, own_router=0, tick_cycles=9, drain_ticks=3,
+        age_period=2, age_shift=5, alpha=3, stale_load=0x1800, margin=0x600,
+        threshold=[0x100] * 16,
+    )
+    scenario = Scenario("single_dest", settings, 5)
+    rng = scenario.rng
+    seqs = {}
+    dest = dest_word(99, 12, 7)
+
+    def storm_hint(plane, group):
+        key = (plane, group)
+        step = rng.randrange(1, 3) if rng.random() < 0.9 else 64 + rng.randrange(60)
+        seqs[key] = (seqs.get(key, rng.randrange(128)) + step) & 0x7F
+        return hint_word(plane, group, rng.randrange(0x4000), seqs[key])
+
+    def walker(plane):
+        return getattr(scenario.domain.slices[plane], "walker_group", len(scenario.rows) // 3)
+
+    # every bank at full rate
+    for number in range(1400):
+        scenario.offer(Request(dest, rng.getrandbits(72), rng.randrange(16), 0))
+        plane = (number // 300) & 3 if number < 1200 else number & 3
+        group = 99 if number % 5 == 0 else (rng.randrange(64) << 3) | (number & 7)
+        scenario.cycle(hint=storm_hint(plane, group))
+
+    # hints around the aging walker, half of them in the busy bank
+    for number in range(1000):
+        scenario.offer(Request(dest, rng.getrandbits(72), rng.randrange(16), 0))
+        plane = number & 3
+        group = (walker(plane) + rng.randrange(-2, 4)) % 512
+        if rng.random() < 0.5:
+            group = (group & ~7) | 3
+        scenario.cycle(hint=storm_hint(plane, group))
+
+    # a lone hint for a busy-bank group just ahead of the walker
+    for number in range(1200):
+        scenario.offer(Request(dest, rng.getrandbits(72), rng.randrange(16), 0))
+        plane = number & 3
+        position = walker(plane)
+        target = position + 1 + (3 - position - 1) % 8
+        hint = None
+        if target - position <= 4:
+            hint = storm_hint(plane, target % 512)
+        elif rng.random() < 0.1:
+            hint = storm_hint(plane, rng.randrange(512))
+        scenario.cycle(hint=hint)
+
+    # fill each buffer with hints for the busy bank, then read those groups
+    filled = []
+    for number in range(400):
+        if number % 100 == 0:
+            chosen = [(row << 3) | 3 for row in rng.sample(range(64), 12)]
+            filled += chosen
+        scenario.offer(Request(dest, rng.getrandbits(72), rng.randrange(16), 0))
+        scenario.cycle(hint=storm_hint(number // 100, rng.choice(chosen)))
+    for number in range(600):
+        scenario.offer(Request(dest_word(rng.choice(filled), rng.randrange(32), rng.randrange(32)),
+                               rng.getrandbits(72), rng.randrange(16), 0))
+        hint = storm_hint(rng.randrange(4), rng.choice(filled)) if rng.random() < 0.5 else None
+        scenario.cycle(hint=hint)
+    scenario.run_until_idle()
+    scenario.write()
+    assert counter_list(scenario.domain.counters)[8] > 0, "no hint was dropped"
+    return seqs
+
+
+def hints_after_reset(seqs):
+    settings = make_settings(
+        own_group=64, own_router=0, tick_cycles=9, drain_ticks=3,
+        age_period=2000, age_shift=2, alpha=0, stale_load=0x1800, margin=0x600,
+        threshold=[0x100] * 16,
+    )
+    scenario = Scenario("hints_reset", settings, 6)
+    rng = scenario.rng
+    used = sorted(seqs)[:300]
+    for _ in range(100):
+        scenario.offer(Request(dest_word(rng.randrange(512), 1, 1), rng.getrandbits(72), rng.randrange(16), 0))
+    for number, (plane, group) in enumerate(used):
+        seq = (seqs[(plane, group)] + 64) & 0x7F
+        scenario.cycle(hint=hint_word(plane, group, 0x3000 + number, seq) if number % 3 else None)
+    stale = counter_list(scenario.domain.counters)[9]
+    assert stale == 0, f"hints after a route reset were discarded ({stale})"
+    scenario.run_until_idle()
+    scenario.write()
+
+
+def flowlet_ageing():
+    settings = make_settings(
+        own_group=500, own_router=17, tick_cycles=0, drain_ticks=500,
+        age_period=50, age_shift=1, alpha=1, threshold=[0x40] * 16,
+    )
+    scenario = Scenario("flowlet", settings, 7)
+    scenario.garbage = True
+    rng = scenario.rng
+    hints = HintSource(rng)
+    flows = {name: Request(random_dest(rng, 500, near=0), rng.getrandbits(72), rng.randrange(16), 1, label=name)
+             for name in "abcdef"}
+    plan = {0: "a", 3: "b", 5: "a", 10: "c", 20: "d", 400: "c", 530: "d", 700: "b",
+            1030: "e", 1035: "e", 1100: "a", 1105: "a", 1300: "c", 1560: "f", 1700: "f"}
+
+    # flows across both shifts of the use bits, on indices that cover every four-bit field
+    crossing = covering_flows(lambda number: Request(random_dest(rng, 500, near=0), rng.getrandbits(72),
+                                                     rng.randrange(16), 1, label=f"x{number}"))
+    assert len(crossing) <= 55
+    for number, flow in enumerate(crossing):
+        flows[flow.label] = flow
+        for start in (445, 560, 960, 1040):
+            plan[start + number] = flow.label
+
+    for number in range(1800):
+        if number in plan:
+            flow = flows[plan[number]]
+            scenario.offer(Request(flow.dest, flow.key, flow.cls, 1, label=flow.label))
+        elif rng.random() < 0.2:
+            scenario.offer(Request(random_dest(rng, 500), rng.getrandbits(72), rng.randrange(16), 0))
+        ready = 0 if 1200 <= number < 1500 and number % 50 < 45 else 1
+        scenario.cycle(route_ready=ready, hint=hints.hint() if rng.random() < 0.3 else None)
+    scenario.run_until_idle()
+    pinned = {name: [route_pinned(word) for _, word, _, _ in scenario.routes_of(name)] for name in flows}
+    assert pinned["a"] == [0, 1, 0, 1], pinned
+    assert pinned["e"] == [0, 1], pinned
+    assert all(pinned[flow.label] == [0, 1, 1, 1] for flow in crossing), pinned
+    scenario.write()
+
+
+def use_sweep():
+    settings = make_settings(
+        own_group=3, own_router=9, tick_cycles=3, drain_ticks=500,
+        age_period=100, age_shift=2, alpha=2, threshold=[0x80] * 16,
+    )
+    scenario = Scenario("use_sweep", settings, 11)
+    rng = scenario.rng
+    by_index = {}
+    while len(by_index) < 1024:
+        flow = Request(random_dest(rng, 3), rng.getrandbits(72), rng.randrange(16), 1)
+        by_index.setdefault(flow_index(flow), flow)
+    flows = [by_index[index] for index in sorted(by_index)]
+    for index, flow in enumerate(flows):
+        flow.label = index
+        scenario.offer(flow)
+    while len(scenario.rows) < 2040:
+        scenario.cycle(hint=hint_word(rng.randrange(4), rng.randrange(512), rng.randrange(0x4000), rng.randrange(128))
+                       if rng.random() < 0.3 else None)
+    for flow in flows:
+        scenario.offer(Request(flow.dest, flow.key, flow.cls, 1, label=flow.label))
+    scenario.run_until_idle(limit=1200)
+    pinned = [route_pinned(scenario.routes_of(index)[1][1]) for index in range(1024)]
+    assert all(pinned[16:]), "a flow lost its entry across the shift of the use bits"
+    scenario.write()
+
+
+def stream(name, settings, seed, total, ready_rate=1.0):
+    scenario = Scenario(name, settings, seed)
+    rng = scenario.rng
+    hints = HintSource(rng)
+    flows = [Request(random_dest(rng, settings["own_group"]), rng.getrandbits(72), rng.randrange(16), rng.random() < 0.5, label=n)
+             for n in range(40)]
+    early = covering_flows(lambda number: Request(random_dest(rng, settings["own_group"]), rng.getrandbits(72),
+                                                  rng.randrange(16), 1, label=f"e{number}"))
+    for flow in early:
+        scenario.offer(flow)
+    flows += early
+    for _ in range(total - len(early)):
+        flow = rng.choice(flows)
+        scenario.offer(Request(flow.dest, flow.key, flow.cls, flow.ordered, flow.label))
+    hot = sorted({flow.dest >> 10 for flow in flows})
+    for _ in range(total):
+        hint = None
+        if rng.random() < 0.5:
+            if rng.random() < 0.6:
+                hint = hints.hint(group=rng.choice(hot), load=rng.randrange(0x400, 0x3000))
+            else:
+                hint = hints.hint(load=rng.randrange(0, 0x800))
+        scenario.cycle(route_ready=int(rng.random() < ready_rate), hint=hint)
+    scenario.run_until_idle()
+    scenario.write()
+
+
+SETTINGS_A = make_settings(
+    own_group=37, own_router=12, tick_cycles=7, drain_ticks=6,
+    age_period=200, age_shift=1, alpha=2, stale_load=0x2000, margin=0x400,
+    threshold=[0x100 + 0x20 * c for c in range(16)],
+)
+SETTINGS_B = make_settings(
+    own_group=300, own_router=31, tick_cycles=3, drain_ticks=10,
+    age_period=0, age_shift=3, alpha=1, stale_load=0x1000, margin=0x800,
+    threshold=[0x40 * c for c in range(16)],
+)
+
+
+def main():
+    workload()
+    backpressure()
+    ordered_interleave()
+    shared_index()
+    seqs = hint_storm()
+    hints_after_reset(seqs)
+    flowlet_ageing()
+    use_sweep()
+    stream("stream_a", SETTINGS_A, 8, 1600, ready_rate=0.95)
+    stream("stream_b", SETTINGS_B, 9, 700, ready_rate=0.8)
+    stream("defaults", make_settings(), 10, 500, ready_rate=0.9)
+
+
+if __name__ == "__main__":
+    main()
