@@ -1,0 +1,38 @@
+create_clock -name clk_route -period 10000 [get_ports clk_route]
+set_clock_uncertainty -setup 50 [get_clocks clk_route]
+set_clock_uncertainty -hold 8 [get_clocks clk_route]
+
+# clock tree
+# the flow sets clock_tree_built before it reads this file again after the tree, and the clocks and port budgets then follow the tree.
+if {![info exists ::clock_tree_built]} {
+  set ::clock_tree_built 0
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# shift mode
+# scan_en high turns every scan flop to its scan input and holds the clock gates open.
+set_case_analysis 1 [get_ports scan_en]
+
+# variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# the flowlet macros ship only a typical view, so their own delays take twice the design's derate.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [get_ports clk_route]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L [all_inputs -no_clocks]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set route [at_mean_arrival clk_route]
+
+# every port from the tester
+set inputs [all_inputs -no_clocks]
+set_input_delay {*}$route -max 4000 $inputs
+set_input_delay {*}$route -min 0 $inputs
+set_output_delay {*}$route -max 4000 [all_outputs]
+set_output_delay {*}$route -min 0 [all_outputs]

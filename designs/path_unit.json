@@ -1,0 +1,62 @@
+{
+  "top": "path_unit",
+  "files": [
+    "rtl/srg_pkg.sv",
+    "rtl/path_unit.sv",
+    "rtl/path_tick.sv",
+    "rtl/path_flowlet_table.sv",
+    "rtl/path_use_bits.sv",
+    "rtl/path_select.sv",
+    "rtl/path_best_of.sv",
+    "rtl/path_decision.sv",
+    "rtl/path_hop_list.sv",
+    "rtl/srg_clock_gate.sv",
+    "rtl/srg_flowlet_ram.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_route", "period_ns": 1.0, "target_ns": 1.0}
+  ],
+  "reset": {"port": "rst_route_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "srg_tb",
+    "files": [
+      "rtl/srg_top.sv",
+      "rtl/srg_ahb_slave.sv",
+      "rtl/srg_counters.sv",
+      "rtl/srg_flow_hash.sv",
+      "rtl/srg_hint_intake.sv",
+      "rtl/srg_output_queue.sv",
+      "rtl/srg_registers.sv",
+      "rtl/srg_request_intake.sv",
+      "rtl/srg_route_control.sv",
+      "rtl/srg_setting_transfer.sv",
+      "rtl/srg_snapshot.sv",
+      "rtl/srg_valiant_draw.sv",
+      "rtl/plane_slice.sv",
+      "rtl/slice_aging_walker.sv",
+      "rtl/slice_write_buffer.sv",
+      "rtl/slice_merge.sv",
+      "rtl/slice_bank_arbiter.sv",
+      "rtl/slice_scorer.sv",
+      "rtl/srg_bank_ram.sv",
+      "rtl/srg_gated_register.sv",
+      "rtl/srg_reset_sync.sv",
+      "rtl/srg_sync.sv",
+      "tb/srg_tb_pkg.sv",
+      "tb/srg_tb_bus_slave.sv",
+      "tb/srg_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.u_path",
+    "data": ["tests/cases/vectors"],
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=single_dest", "+test=ordered_gaps", "+test=route_reset_odd", "+test=route_reset_even", "+test=route_reset_hints", "+test=fabric_reset", "+test=first_cycle", "+test=reset_phases", "+test=flowlet_wrap", "+test=registers"]
+  },
+  "spec": "doc/index.rst",
+  "model": "model/srg_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/path_unit.cfg", "sdc": ["constraints/path_unit.func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}
