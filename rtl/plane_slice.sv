@@ -169,7 +169,6 @@ module plane_slice
   logic [7:0]                       urgent;
   logic [GROUP_BITS-1:0] entry_group [8];
   logic [ENTRY_BITS-2:0] entry_value [8];
-  logic [7:0]            entry_parity;
 
   slice_write_buffer u_buffer (
     .clk              (clk_route),
@@ -192,7 +191,6 @@ module plane_slice
     .urgent           (urgent),
     .group            (entry_group),
     .value            (entry_value),
-    .value_parity     (entry_parity),
     .hint_drop_pulse  (stat_hint_drop),
     .hint_stale_pulse (stat_hint_stale)
   );
@@ -214,7 +212,6 @@ module plane_slice
     .urgent            (urgent),
     .group             (entry_group),
     .value             (entry_value),
-    .value_parity      (entry_parity),
     .bank_enable       (arbiter_enable),
     .bank_write        (arbiter_write),
     .bank_address      (arbiter_address),

@@ -10,7 +10,6 @@ module slice_bank_arbiter
   input  logic [7:0]                            urgent,
   input  logic [GROUP_BITS-1:0]                 group [8],
   input  logic [ENTRY_BITS-2:0]                 value [8],
-  input  logic [7:0]                            value_parity,
 
   output logic [7:0]                            bank_enable,
   output logic [7:0]                            bank_write,
@@ -98,7 +97,6 @@ module slice_bank_arbiter
       bank_write[b] = |(entry_winner[b] & wait_write);
       bank_address[b] = '0;
       data = '0;
-      parity = |(entry_winner[b] & value_parity);
       for (int e = 0; e < ENTRIES; e++) begin
         bank_address[b] = bank_address[b] | (entry_winner[b][e] ? group[e][8:3] : 6'd0);
         data = data | (entry_winner[b][e] ? value[e] : '0);
@@ -106,6 +104,8 @@ module slice_bank_arbiter
       for (int c = 0; c < CANDIDATES; c++) begin
         bank_address[b] = bank_address[b] | (candidate_winner[b][c] ? request_group[c][8:3] : 6'd0);
       end
+      // parity is formed here, on registered data, to keep it out of the merge paths
+      parity = ^data;
       bank_write_data[b] = {parity, data};
     end
   end

@@ -8,7 +8,6 @@ module slice_merge
   input  logic [SEQ_BITS-1:0]   hint_seq,
   input  logic [2:0]            alpha,
   output logic [ENTRY_BITS-2:0] merged,
-  output logic                  parity,
   output logic                  discard
 );
 
@@ -41,23 +40,5 @@ module slice_merge
 
   assign merged = accept ? {hint_seq, {AGE_BITS{1'b0}}, averaged} : {seq, aged, load};
   assign discard = has_hint && !accept;
-
-  // parity of the result; only the averaged load is late, so it gets its own balanced tree
-  function automatic logic tree_parity(input logic [15:0] bits);
-    logic [15:0] level;
-    level = bits;
-    for (int width = 8; width >= 1; width = width / 2) begin
-      for (int i = 0; i < width; i++) begin
-        level[i] = level[2*i] ^ level[2*i+1];
-      end
-    end
-    return level[0];
-  endfunction
-
-  logic kept_parity;
-  logic accepted_parity;
-  assign kept_parity = ^{seq, aged, load};
-  assign accepted_parity = tree_parity({2'b00, averaged}) ^ (^hint_seq);
-  assign parity = accept ? accepted_parity : kept_parity;
 
 endmodule

@@ -25,7 +25,6 @@ module slice_write_buffer
   output logic [7:0]                            urgent,
   output logic [GROUP_BITS-1:0]                 group [8],
   output logic [ENTRY_BITS-2:0]                 value [8],
-  output logic [7:0]                            value_parity,
 
   output logic                                  hint_drop_pulse,
   output logic                                  hint_stale_pulse
@@ -51,8 +50,6 @@ module slice_write_buffer
   logic [ENTRIES-1:0] occupied;
 
   logic [ENTRY_BITS-2:0] next_value [ENTRIES];
-  logic [ENTRIES-1:0]    next_parity;
-  logic [ENTRIES-1:0]    read_parity_bits;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -126,7 +123,6 @@ module slice_write_buffer
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_merge
     logic [ENTRY_BITS-1:0] stored;
-    logic                  read_parity;
     logic                  read_discard;
     logic                  write_discard;
 
@@ -140,7 +136,6 @@ module slice_write_buffer
       .hint_seq  (pending_seq[e]),
       .alpha     (alpha),
       .merged    (read_merged[e]),
-      .parity    (read_parity),
       .discard   (read_discard)
     );
 
@@ -152,12 +147,10 @@ module slice_write_buffer
       .hint_seq  (hint_seq),
       .alpha     (alpha),
       .merged    (next_value[e]),
-      .parity    (next_parity[e]),
       .discard   (write_discard)
     );
 
     assign discard[e] = reading[e] ? read_discard : write_discard;
-    assign read_parity_bits[e] = read_parity;
   end
 
   // entry states
@@ -212,7 +205,6 @@ module slice_write_buffer
     logic [LOAD_BITS-1:0]  entry_load;
     logic [SEQ_BITS-1:0]   entry_seq;
     logic [ENTRY_BITS-2:0] entry_value;
-    logic                  entry_parity;
 
     assign load_enable = reset || hint_alloc[e] || aging_alloc[e] || hint_store[e] || aging_mark[e]
                          || reading[e] || hint_merge[e] || aging_merge[e];
@@ -232,7 +224,6 @@ module slice_write_buffer
         entry_load <= '0;
         entry_seq <= '0;
         entry_value <= '0;
-        entry_parity <= 1'b0;
       end else begin
         if (hint_alloc[e]) begin
           entry_group <= hint_group;
@@ -263,10 +254,8 @@ module slice_write_buffer
 
         if (reading[e]) begin
           entry_value <= read_merged[e];
-          entry_parity <= read_parity_bits[e];
         end else if (hint_merge[e] || aging_merge[e]) begin
           entry_value <= next_value[e];
-          entry_parity <= next_parity[e];
         end
       end
     end
@@ -277,7 +266,6 @@ module slice_write_buffer
     assign pending_load[e] = entry_load;
     assign pending_seq[e] = entry_seq;
     assign value[e] = entry_value;
-    assign value_parity[e] = entry_parity;
   end
 
   // drop and discard pulses; several discards in one cycle leave one pulse per cycle
