@@ -43,6 +43,7 @@
       "rtl/srg_gated_register.sv",
       "rtl/srg_reset_sync.sv",
       "rtl/srg_sync.sv",
+      "rtl/macros/fakeram7_64x28.sv",
       "tb/srg_tb_pkg.sv",
       "tb/srg_tb_bus_slave.sv",
       "tb/srg_tb.sv"

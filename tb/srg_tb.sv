@@ -721,6 +721,10 @@ module srg_tb;
     power_up();
     program_settings("single_dest");
     replay_and_check("single_dest");
+    program_settings("buffer");
+    wait_not_busy();
+    route_reset(0.45, 8, drain_cycles(vector_settings));
+    replay_and_check("buffer");
   endtask
 
   task automatic test_ordered_gaps();

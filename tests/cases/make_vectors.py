@@ -519,6 +519,34 @@ def flowlet_ageing():
         for start in (445, 560, 960, 1040):
             plan[start + number] = flow.label
 
+    # one flow of index low bits 13 reaching the entry stage in each cycle around the shift at tick 1536
+    sweep_rng = random.Random(13)
+    sweep = []
+    taken = {flow_index(flow) for flow in flows.values()}
+    while len(sweep) < 24:
+        flow = Request(random_dest(sweep_rng, 500, near=0), sweep_rng.getrandbits(72), sweep_rng.randrange(16), 1,
+                       label=f"s{len(sweep)}")
+        if flow_index(flow) & 15 == 13 and flow_index(flow) not in taken:
+            taken.add(flow_index(flow))
+            sweep.append(flow)
+    for number, flow in enumerate(sweep):
+        flows[flow.label] = flow
+        plan[1580 + number] = flow.label
+        plan[1770 + number] = flow.label
+
+    # indices never written, 489 among them, asked for after the time wraps, when a last-use time of 0 looks recent
+    fresh = []
+    while len(fresh) < 8:
+        flow = Request(random_dest(sweep_rng, 500, near=0), sweep_rng.getrandbits(72), sweep_rng.randrange(16), 1,
+                       label=f"n{len(fresh)}")
+        index = flow_index(flow)
+        if index not in taken and (fresh or index == 489):
+            taken.add(index)
+            fresh.append(flow)
+    for number, flow in enumerate(fresh):
+        flows[flow.label] = flow
+        plan[1110 + number] = flow.label
+
     for number in range(1800):
         if number in plan:
             flow = flows[plan[number]]
@@ -532,6 +560,8 @@ def flowlet_ageing():
     assert pinned["a"] == [0, 1, 0, 1], pinned
     assert pinned["e"] == [0, 1], pinned
     assert all(pinned[flow.label] == [0, 1, 1, 1] for flow in crossing), pinned
+    assert all(pinned[flow.label] == [0, 1] for flow in sweep), pinned
+    assert all(pinned[flow.label] == [0] for flow in fresh), pinned
     scenario.write()
 
 
@@ -558,6 +588,140 @@ def use_sweep():
     scenario.run_until_idle(limit=1200)
     pinned = [route_pinned(scenario.routes_of(index)[1][1]) for index in range(1024)]
     assert all(pinned[16:]), "a flow lost its entry across the shift of the use bits"
+    scenario.write()
+
+
+# banks that the next request's candidates will read
+def draw_banks(scenario, dest_group):
+    domain = scenario.domain
+    draw = domain.draw
+    if domain.stages[0] is not None:
+        draw = srg_model.xorshift64(draw)
+    groups = srg_model.valiant_draw(draw, dest_group, scenario.settings["own_group"], VALIANT_COUNT)
+    return {dest_group % 8} | {group % 8 for group in groups}
+
+
+def bank_request(scenario, hit, avoid=None, row=40):
+    for bank in range(8):
+        group = row * 8 + bank
+        banks = draw_banks(scenario, group)
+        if hit in banks and avoid not in banks:
+            break
+    return Request(dest_word(group, 7, 1), scenario.rng.getrandbits(72), 0, 0)
+
+
+def buffer_corners():
+    settings = make_settings(
+        own_group=5, own_router=3, tick_cycles=1, drain_ticks=2,
+        age_period=999, age_shift=7, alpha=0, stale_load=0x2400,
+        threshold=[0x100] * 14 + [0x44C, 0],
+    )
+    scenario = Scenario("buffer", settings, 12)
+    seqs = {}
+
+    def hint(plane, group, load=0x3FF0, step=1):
+        seqs[plane, group] = (seqs.get((plane, group), 0) + step) & 0x7F
+        return hint_word(plane, group, load, seqs[plane, group])
+
+    def cycles(count, hints=(), request=None):
+        hints = list(hints)
+        for number in range(count):
+            if request is not None:
+                scenario.offer(request())
+            scenario.cycle(hint=hints[number] if number < len(hints) else None)
+
+    def forwarded(dest, number, minimal):
+        cycles(4, [hint(plane, dest, load) for plane, load in enumerate(minimal)])
+        cycles(20)
+        draw = scenario.domain.draw
+        for _ in range(3):
+            draw = srg_model.xorshift64(draw)
+        target = srg_model.valiant_draw(draw, dest, settings["own_group"], VALIANT_COUNT)[number - 1]
+        scenario.offer(Request(dest_word(1 + 8 * 62, 0, 0), scenario.rng.getrandbits(72), 0, 0))
+        scenario.offer(Request(dest_word(1 + 8 * 62, 0, 0), scenario.rng.getrandbits(72), 0, 0))
+        scenario.offer(Request(dest_word(target, 0, 0), scenario.rng.getrandbits(72), 0, 0))
+        scenario.offer(Request(dest_word(dest, 6, 6), scenario.rng.getrandbits(72), 0, 0))
+        cycles(40, [None, hint(0, target, 100)])
+
+    # plane 3 buffer filled in bank 5, then merges into the entries waiting to write
+    filled = [5 + 8 * row for row in range(1, 9)]
+    fill_hints = [hint(3, group) for group in filled] + [hint(3, filled[6]) for _ in range(40)]
+    cycles(2, request=lambda: bank_request(scenario, 5))
+    cycles(60, fill_hints, request=lambda: bank_request(scenario, 5))
+    cycles(40)
+    for group in filled:
+        scenario.offer(Request(dest_word(group, 1, 2), scenario.rng.getrandbits(72), 0, 0))
+    cycles(40)
+
+    # bank 0 held, then a bank 3 entry with no candidate in its bank: entry 5 of plane 3, entry 6 of plane 0
+    for plane, held in ((3, 5), (0, 6)):
+        lone = 3 + 8 * 10
+        held_hints = [hint(plane, 8 * row) for row in range(1, held + 1)] + [hint(plane, lone) for _ in range(14)]
+        cycles(2, request=lambda: bank_request(scenario, 0, avoid=3))
+        cycles(40, held_hints, request=lambda: bank_request(scenario, 0, avoid=3))
+        cycles(40)
+
+    # plane 0 bank 4 held until its two entries turn urgent, each meeting a request in that bank;
+    # the first request's minimal candidate is stale and competes at STALE.LOAD, the second shares the read
+    urgent_groups = [4 + 8 * 20, 4 + 8 * 21]
+    stale_dest = 4 + 8 * 22
+
+    def blocker():
+        return Request(dest_word(4 + 8 * 23, 0, 0), scenario.rng.getrandbits(72), 0, 0)
+
+    cycles(3, [hint(plane, stale_dest, 0x3FFF) for plane in (1, 2, 3)])
+    cycles(2, [hint(0, group) for group in urgent_groups], request=blocker)
+    buffer = scenario.domain.slices[0].buffer
+    for _ in range(20):
+        if buffer[0].state == srg_model.WAIT_READ and buffer[0].wait == 5:
+            break
+        cycles(1, request=blocker)
+    assert buffer[0].wait == 5, "the bank 4 entries were read before they turned urgent"
+    scenario.offer(Request(dest_word(stale_dest, 4, 4), scenario.rng.getrandbits(72), 14, 0))
+    scenario.offer(Request(dest_word(urgent_groups[1], 4, 4), scenario.rng.getrandbits(72), 0, 0))
+    cycles(60)
+
+    # Valiant draws among equal untouched scores, whose margin bounds cross 8192
+    crowded = 6 + 8 * 50
+    cycles(6, [hint(plane, crowded, 0x3FFF) for plane in range(4)])
+    for _ in range(40):
+        scenario.offer(Request(dest_word(crowded, 5, 5), scenario.rng.getrandbits(72), 0, 0))
+    cycles(60)
+
+    # Valiant candidates 2 and 3 of plane 0 read while their entries merge a hint, so their scores come
+    # from the buffer; the second request's minimal score lies 2 above the forwarded one plus THRESHOLD
+    forwarded(dest=7 + 8 * 52, number=2, minimal=(0x3FFF,) * 4)
+    forwarded(dest=7 + 8 * 54, number=min(3, VALIANT_COUNT), minimal=(100 + 0x100 + 2,) + (0x3FFF,) * 3)
+
+    # plane 0 bank 0 held; entry 1 waits to read until the first Valiant candidate of a request reads
+    # its group, and then takes the next hints for it while it waits to write
+    cycles(20)
+    draw = scenario.domain.draw
+    for _ in range(6):
+        draw = srg_model.xorshift64(draw)
+    dest = (-1 - (draw & 7) % 7) % 8 + 8 * 57
+    shared = srg_model.valiant_draw(draw, dest, settings["own_group"], VALIANT_COUNT)[0]
+    for number in range(21):
+        group = dest if number == 6 else 8 * 61
+        scenario.offer(Request(dest_word(group, 0, 0), scenario.rng.getrandbits(72), 0, 0))
+    cycles(60, [hint(0, 8 * 59), hint(0, shared)] + [None] * 6 + [hint(0, shared) for _ in range(12)])
+
+    # group 0 of plane 1 just below the untouched score 63 << 7, other planes far above
+    walker = scenario.domain.slices[1]
+    cycles(20, [hint(0, 0, 0x3FFF), hint(1, 0, 8000), hint(2, 0, 0x3FFF), hint(3, 0, 0x3FFF)])
+    assert walker.walker_count < settings["age_period"] - 14, "the walker reached group 0 too early"
+    while walker.walker_count != settings["age_period"] - 14:
+        cycles(1)
+
+    # bank 0 held; when the walker ages group 0, a stale hint for it waits for its read in plane 1,
+    # and in plane 0 the step takes entry 5 and a stale hint joins it there
+    aging_hints = [None] * 4 + [hint(1, 0, 0x1000, step=64)] + [hint(0, 8 * row) for row in range(1, 6)]
+    aging_hints += [None] * 2 + [hint(0, 0, 0x1000, step=64)]
+    cycles(34, aging_hints, request=lambda: bank_request(scenario, 0, row=30))
+    cycles(30)
+    scenario.offer(Request(dest_word(0, 2, 2), scenario.rng.getrandbits(72), 15, 0))
+    scenario.run_until_idle()
+    assert route_type(scenario.routes[-1][1]) == 1, "the aged entry did not lose to the Valiant candidates"
     scenario.write()
 
 
@@ -612,6 +776,7 @@ def main():
     stream("stream_a", SETTINGS_A, 8, 1600, ready_rate=0.95)
     stream("stream_b", SETTINGS_B, 9, 700, ready_rate=0.8)
     stream("defaults", make_settings(), 10, 500, ready_rate=0.9)
+    buffer_corners()
 
 
 if __name__ == "__main__":
