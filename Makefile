@@ -1,0 +1,127 @@
+THREADS ?= 4
+CPUS ?=
+RTL ?= rtl
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+BUILD := build/flow
+PARTITIONS := plane_slice path_unit
+LEVELS := $(PARTITIONS) srg_top
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must point at the OpenROAD flow installation)
+endif
+
+SOURCES := rtl/srg_pkg.sv $(sort $(filter-out rtl/srg_pkg.sv,$(wildcard $(addsuffix /*.sv,$(RTL)))))
+sdc = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(BUILD)/sdc/$(1).$(2).sdc)
+pin = $(if $(CPUS),taskset -c $(CPUS))
+key = $(PYTHON) scripts/flow_key.py $@ $(filter-out FORCE,$^)
+yosys_version := $(shell yosys -V)
+openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
+
+COMMON_TCL := flow/common.tcl flow/config.tcl
+OPENROAD_ENV = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(BUILD)/$(1) \
+  BUILD_DIR=$(BUILD) THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS)
+
+# openroad LEVEL SCRIPT [SDC MODE] [EXTRA ENV]
+define openroad
+	@echo "openroad $(2) $(1)"
+	@start=$$(date +%s); \
+	$(OPENROAD_ENV) SDC=$(call sdc,$(1),$(or $(3),func)) $(4) $(pin) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(BUILD)/$(1)/$(2).log \
+	  flow/$(2).tcl > $(BUILD)/$(1)/$(2).out 2>&1; status=$$?; \
+	echo "$(2) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2).time; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(BUILD)/$(1)/$(2).log | tail -5; exit $$status; fi
+endef
+
+.PHONY: FORCE synth place ci-place test-check-floorplan clean-flow \
+  $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
+  $(addprefix scan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
+FORCE:
+
+.SECONDARY:
+
+# synthesis
+$(BUILD)/%/synth.key: flow/synth.tcl flow/config.tcl flow/abc.script flow/%.cfg $(SOURCES) FORCE
+	@$(key) --text "$(yosys_version)" --text "$(RTL)"
+
+$(BUILD)/%/synth.v: $(BUILD)/%/synth.key
+	@echo "yosys synth $*"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(CURDIR)/flow CONFIG=flow/$*.cfg OUT_DIR=$(BUILD)/$* SOURCES="$(SOURCES)" $(pin) \
+	  yosys -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl > $(BUILD)/$*/synth.out 2>&1; status=$$?; \
+	echo "synth $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/synth.time; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|error" $(BUILD)/$*/synth.log | tail -5; exit $$status; fi
+	@$(PYTHON) scripts/synth_report.py $(BUILD)/$*/synth_stat.txt > $(BUILD)/$*/synth.cells.txt
+
+# floorplan
+$(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan_%.tcl flow/pins.tcl \
+  flow/pdn_block.tcl flow/pdn_top.tcl $(COMMON_TCL) flow/%.cfg FORCE
+	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+
+$(BUILD)/srg_top/floorplan.key: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
+  $(BUILD)/$(block)/$(block)_slow.lib)
+
+$(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key
+	$(call openroad,$*,floorplan)
+
+# scan swap
+$(BUILD)/%/scan.key: $(BUILD)/%/floorplan.odb flow/scan.tcl $(COMMON_TCL) flow/%.cfg FORCE
+	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+
+$(BUILD)/%/scan.odb: $(BUILD)/%/scan.key
+	$(call openroad,$*,scan)
+
+# placement
+$(BUILD)/%/place.key: $(BUILD)/%/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON_TCL) flow/%.cfg FORCE
+	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+
+$(BUILD)/%/place.odb: $(BUILD)/%/place.key flow/picture.py
+	$(call openroad,$*,place)
+	@cd $(BUILD)/$* && FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=place.def -rd png_file=place.png \
+	  -rd extra_lefs="$(foreach block,$(if $(filter srg_top,$*),$(PARTITIONS)),$(CURDIR)/$(BUILD)/$(block)/$(block).lef)" \
+	  -r $(CURDIR)/flow/picture.py > picture.out 2>&1
+
+# hardened views of a partition, one corner a session
+$(BUILD)/%/abstract.key: $(BUILD)/%/place.odb flow/abstract.tcl $(COMMON_TCL) flow/%.cfg FORCE
+	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+
+$(BUILD)/%/abstract.done: $(BUILD)/%/abstract.key
+	$(call openroad,$*,abstract)
+	@touch $@
+
+define partition_views
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/abstract.done
+	@test -f $$@
+endef
+$(foreach block,$(PARTITIONS),$(eval $(call partition_views,$(block))))
+
+# levels
+$(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
+$(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
+$(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/scan.odb
+$(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb
+	@$(PYTHON) scripts/check_floorplan.py --config flow/$*.cfg --def $(BUILD)/$*/place.def \
+	  $(if $(filter srg_top,$*),$(foreach block,$(PARTITIONS),--lef $(BUILD)/$(block)/$(block).lef))
+$(addprefix abstract-,$(PARTITIONS)): abstract-%: $(BUILD)/%/abstract.done
+
+synth: $(addprefix synth-,$(LEVELS))
+place: place-plane_slice place-path_unit
+	$(MAKE) place-srg_top
+
+# plane_slice to global placement, failing on a constraint or floorplan fault
+ci-place: $(BUILD)/plane_slice/scan.odb
+	$(call openroad,plane_slice,global)
+	@! grep -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD)/plane_slice/*.log \
+	  || { echo "ci-place: an SDC command matches nothing"; exit 1; }
+	@echo "ci-place: passed"
+
+# the checker must reject a bank turned away from the logic
+test-check-floorplan:
+	@! $(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg \
+	  --def tests/cases/plane_slice_bank_turned.def --skip utilisation,scan \
+	  || { echo "check_floorplan.py accepted a turned bank"; exit 1; }
+	@echo "test-check-floorplan: passed"
+
+clean-flow:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS))

@@ -1,0 +1,45 @@
+proc outline {} {
+  global cell_area scan_area macro_area
+  return [block_outline [expr {$cell_area + $scan_area + $macro_area}]]
+}
+
+proc place_macros {} {
+  global config dbu site_width row_height core_llx core_lly core_urx core_ury
+  # two back-to-back pairs in the middle, pins facing the selection logic
+  set tables [macros_of [setting macro_master]]
+  set master [[lindex $tables 0] getMaster]
+  set table_width [expr {[$master getWidth] / double($dbu)}]
+  set table_height [expr {[$master getHeight] / double($dbu)}]
+  set y [snap [expr {($core_lly + $core_ury - $table_height) / 2}] 0.048]
+  set core_span [expr {$core_urx - $core_llx}]
+  set index 0
+  foreach centre [setting macro_pair_centres] {
+    set x [snap [expr {$core_llx + $centre * $core_span - $table_width}] $site_width]
+    foreach side {0 1} {
+      set table [lindex $tables $index]
+      set orientation [lindex [setting macro_orientations] $index]
+      place_macro -macro_name [$table getName] -location [list $x $y] -orientation $orientation -exact
+      $table setPlacementStatus FIRM
+      set x [expr {$x + $table_width}]
+      incr index
+    }
+  }
+  dict set config macro_halo_y [setting macro_halo]
+
+  # room for hold buffers at the table pins
+  set band [setting hold_band]
+  foreach table $tables {
+    set box [$table getBBox]
+    set left [expr {[$box xMin] / double($dbu)}]
+    set right [expr {[$box xMax] / double($dbu)}]
+    set halo [setting macro_halo]
+    if {[$table getOrient] eq "R0"} {
+      set region [list [expr {$left - $halo - $band}] [expr {$y - $halo}] [expr {$left - $halo}] \
+        [expr {$y + $table_height + $halo}]]
+    } else {
+      set region [list [expr {$right + $halo}] [expr {$y - $halo}] [expr {$right + $halo + $band}] \
+        [expr {$y + $table_height + $halo}]]
+    }
+    create_blockage -region $region -soft
+  }
+}

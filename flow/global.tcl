@@ -1,0 +1,2 @@
+set ::env(STAGE) global
+source $::env(FLOW_DIR)/place.tcl

@@ -1,0 +1,127 @@
+proc flop_domains {} {
+  set domains [dict create]
+  foreach clock [all_clocks] {
+    foreach register [all_registers -cells -clock $clock] {
+      dict set domains [[sta::sta_to_db_inst $register] getName] [get_name $clock]
+    }
+  }
+  return $domains
+}
+
+proc flop_domain {inst} {
+  if {[dict exists $::flop_domain [$inst getName]]} {
+    return [dict get $::flop_domain [$inst getName]]
+  }
+  return unclocked
+}
+
+# order a list of flops as a serpentine through vertical stripes
+proc serpentine {flops stripes} {
+  set located {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    lappend located [list $inst $x $y]
+  }
+  set located [lsort -integer -index 1 $located]
+  set per_stripe [expr {int(ceil([llength $located] / double($stripes)))}]
+  set ordered {}
+  for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+    set members [lrange $located [expr {$stripe * $per_stripe}] [expr {($stripe + 1) * $per_stripe - 1}]]
+    set members [lsort -integer -index 2 $members]
+    if {$stripe % 2} {
+      set members [lreverse $members]
+    }
+    foreach member $members {
+      lappend ordered [lindex $member 0]
+    }
+  }
+  return $ordered
+}
+
+proc split_chains {flops count} {
+  set chains {}
+  set size [expr {int(ceil([llength $flops] / double($count)))}]
+  for {set index 0} {$index < $count} {incr index} {
+    lappend chains [lrange $flops [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+  }
+  return $chains
+}
+
+proc first_stage {inst} {
+  return [string match *first_stage* [$inst getName]]
+}
+
+proc stitch_chains {chain_count first_port} {
+  set block [ord::get_db_block]
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      lappend flops $inst
+    }
+  }
+
+  set ::flop_domain [flop_domains]
+
+  # chains stay within one clock domain, with chains shared out by flop count
+  set domains [dict create]
+  foreach inst $flops {
+    dict lappend domains [flop_domain $inst] $inst
+  }
+  set order [lsort -command {apply {{a b} {
+    expr {[llength [dict get $::domains_for_sort $b]] - [llength [dict get $::domains_for_sort $a]]}
+  }}} [set ::domains_for_sort $domains; dict keys $domains]]
+  set remaining $chain_count
+  set chains {}
+  foreach domain $order {
+    set members [dict get $domains $domain]
+    set left [expr {[llength $order] - [lsearch $order $domain] - 1}]
+    if {$domain eq [lindex $order end]} {
+      set share $remaining
+    } else {
+      set share [expr {max(1, min($remaining - $left,
+        int(round($chain_count * [llength $members] / double([llength $flops])))))}]
+    }
+    set stripes [expr {max(1, $share)}]
+    lappend chains {*}[split_chains [serpentine $members $stripes] $share]
+    set remaining [expr {$remaining - $share}]
+  }
+
+  set report [open $::out/scan_chains.txt w]
+  set index $first_port
+  foreach chain $chains {
+    # a chain must not end on a synchroniser's first stage
+    if {[llength $chain] > 1 && [first_stage [lindex $chain end]]} {
+      set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
+    }
+    set scan_port [$block findBTerm "scan_in\[$index\]"]
+    set previous [$scan_port getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "scan_in\[$index\]"]
+      $scan_port connect $previous
+    }
+    foreach inst $chain {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    set scan_output [$block findBTerm "scan_out\[$index\]"]
+    $scan_output disconnect
+    $scan_output connect $previous
+    puts $report "chain $index [llength $chain] [flop_domain [lindex $chain 0]] \
+      [[lindex $chain 0] getName] [[lindex $chain end] getName]"
+    incr index
+  }
+  close $report
+
+  # the ties that drove the scan outputs may now drive nothing
+  foreach inst [$block getInsts] {
+    if {[string match TIELO* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm L] getNet]
+      if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+      }
+    }
+  }
+}

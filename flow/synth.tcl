@@ -1,0 +1,71 @@
+yosys -import
+
+source $::env(FLOW_DIR)/config.tcl
+set config [read_config $::env(CONFIG)]
+set top [dict get $config top]
+set out $::env(OUT_DIR)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# libraries, slow corner, first Vt gives the flops
+set vt_libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend vt_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set macro_libs [list $lib_dir/fakeram7_64x28.lib $lib_dir/fakeregfile_128x64.lib]
+
+# DFFHQx4 has no scan twin, so every flop must come out as DFFHQN
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+set dont_use_args {}
+foreach cell $dont_use {
+  lappend dont_use_args -dont_use $cell
+}
+set liberty_args {}
+foreach lib [concat $vt_libs $macro_libs] {
+  lappend liberty_args -liberty $lib
+}
+
+# kit cells and macros as black boxes
+read_liberty -overwrite -setattr liberty_cell -lib {*}$vt_libs {*}$macro_libs
+
+# sources
+set slang_args [list -D SYNTHESIS --ignore-assertions --top $top]
+foreach module [dict get $config blackboxes] {
+  lappend slang_args --blackboxed-module $module
+}
+read_slang {*}$slang_args {*}$::env(SOURCES)
+setattr -unset init
+
+hierarchy -check -top $top
+
+# the black boxes carry their localparams, which a netlist reader rejects
+foreach module [dict get $config blackboxes] {
+  set dumped [tee -q -s result.string dump t:$module]
+  foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dumped] {
+    setparam -unset $name t:$module
+  }
+}
+synth -top $top -flatten -noabc
+opt -purge
+renames -wire
+
+# flops, then logic
+dfflibmap -liberty $flop_lib {*}$dont_use_args
+opt
+setundef -zero
+abc -script $::env(FLOW_DIR)/abc.script -D [dict get $config clock_period_ps] \
+  {*}$liberty_args {*}$dont_use_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+insbuf -buf BUFx2_ASAP7_75t_L A Y
+
+tee -o $out/synth_check.txt check
+tee -o $out/synth_stat.txt stat {*}$liberty_args
+check -assert -mapped
+write_verilog -noexpr -nohex -nodec $out/synth.v

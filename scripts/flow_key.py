@@ -1,0 +1,47 @@
+#!/usr/bin/env python3
+"""Write a stage's input key, touching the key file only when the key changes.
+
+Make then reruns a stage when the content of its inputs changes, and never
+for a new date alone.
+"""
+
+import argparse
+import hashlib
+import os
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("key_file")
+    parser.add_argument("inputs", nargs="*", help="files, or text after --text")
+    parser.add_argument("--text", action="append", default=[])
+    arguments = parser.parse_args()
+
+    digest = hashlib.sha256()
+    lines = []
+    for path in arguments.inputs:
+        if not os.path.isfile(path):
+            sys.exit(f"flow_key: missing input {path}")
+        with open(path, "rb") as handle:
+            file_digest = hashlib.sha256(handle.read()).hexdigest()
+        lines.append(f"{file_digest}  {path}")
+    for text in arguments.text:
+        lines.append(f"{hashlib.sha256(text.encode()).hexdigest()}  text:{text}")
+    for line in lines:
+        digest.update(line.encode() + b"\n")
+    content = digest.hexdigest() + "\n" + "\n".join(lines) + "\n"
+
+    try:
+        with open(arguments.key_file) as handle:
+            if handle.read() == content:
+                return
+    except FileNotFoundError:
+        pass
+    os.makedirs(os.path.dirname(arguments.key_file) or ".", exist_ok=True)
+    with open(arguments.key_file, "w") as handle:
+        handle.write(content)
+
+
+if __name__ == "__main__":
+    main()
