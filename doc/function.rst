@@ -131,7 +131,7 @@ state        meaning
 ===========  =========================================================
 free         unused
 wait read    holds a pending hint or aging step, needs the stored entry
-reading      its bank read is under way; the merge happens next cycle
+reading      its bank read is under way; it lasts two cycles
 wait write   holds the merged entry, which is newer than the bank's copy
 ===========  =========================================================
 
@@ -172,9 +172,11 @@ as it stood at the start of the cycle and frees the entry at the same edge.
 When a hint or aging step merges into the entry in the cycle of its write,
 the entry is not freed: it keeps the merged value, stays in wait write and
 restarts its wait count. This keeps the merge out of the path to the bank's
-write data. A read moves its entry to reading, and in the next
-cycle the read data is merged with the pending hint and aging step and the
-entry moves to wait write. Entering a state clears the entry's wait count.
+write data. A read moves its entry to reading for two cycles: the bank's
+read data is registered at the edge after the read, in the cycle after that
+it is merged with the pending hint and aging step, and the entry moves to
+wait write. The register keeps the macro's clock-to-output delay and the
+merge in separate cycles. Entering a state clears the entry's wait count.
 
 Candidate reads and forwarding
 ------------------------------

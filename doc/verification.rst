@@ -43,7 +43,10 @@ backpressure           long stalls, including an ordered flow whose first route
                        waits in the queue longer than the drain time while its second
                        packet is taken
 single_dest            one destination with full-rate hints to every bank, aging
-                       steps, full buffers; drop, stale and parity counters
+                       steps, full buffers; drop, stale and parity counters; then,
+                       after a route reset, one bank's buffer filled, merges into
+                       entries waiting to write, urgent entries under candidate
+                       reads, shared reads and aging steps with stale hints waiting
 ordered_gaps           two ordered flows interleaved with gaps of 1 to 8 requests;
                        two ordered flows on one flowlet index, one flow's Valiant
                        group being the other's destination
@@ -61,7 +64,8 @@ first_cycle            an AHB write in the first fabric cycle after each release
 reset_phases           resets asserted at four phases of the clock, in both domains,
                        with and without ``test_mode``
 flowlet_wrap           idle times beyond 1,024 ticks, entries never used since
-                       reset, flows across both use-bit shifts
+                       reset, flows across both use-bit shifts, decisions at the
+                       edge of a window written after its shift
 registers              reset values, masks, read-only and unused addresses, ERROR
                        responses, bursts, commit while busy, counters
 =====================  =============================================================

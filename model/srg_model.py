@@ -181,7 +181,7 @@ def flowlet_fields(entry):
 
 
 class BufferEntry:
-    __slots__ = ("state", "group", "value", "hint", "aging", "wait")
+    __slots__ = ("state", "group", "value", "hint", "aging", "wait", "phase", "read_value")
 
     def __init__(self):
         self.state = FREE
@@ -190,6 +190,8 @@ class BufferEntry:
         self.hint = None
         self.aging = False
         self.wait = 0
+        self.phase = 0
+        self.read_value = 0
 
 
 class Request:
@@ -319,13 +321,20 @@ class PlaneSlice:
         for entry, (hint, age_step) in updates.items():
             written_value[id(entry)] = entry.value
             entry.value = self._merge(entry, entry.value, hint, age_step)
+        # a read's data is registered at the edge after the read and merged
+        # in the cycle after that
         for number, entry in enumerate(buffer):
-            if before[number][0] == READING:
-                entry.value = self._merge(entry, self.read_data[entry.group % BANKS], entry.hint, entry.aging)
-                entry.state = WAIT_WRITE
-                entry.hint = None
-                entry.aging = False
-                entry.wait = 0
+            if before[number][0] != READING:
+                continue
+            if entry.phase == 0:
+                entry.read_value = self.read_data[entry.group % BANKS]
+                entry.phase = 1
+                continue
+            entry.value = self._merge(entry, entry.read_value, entry.hint, entry.aging)
+            entry.state = WAIT_WRITE
+            entry.hint = None
+            entry.aging = False
+            entry.wait = 0
 
         # bank arbitration
         candidate_bank = {}
@@ -358,6 +367,7 @@ class PlaneSlice:
                 for number, entry in enumerate(buffer):
                     if before[number][0] == WAIT_READ and entry.group == group:
                         entry.state = READING
+                        entry.phase = 0
                         entry.wait = 0
                 served[bank] = ("read", group, None)
                 continue
@@ -377,6 +387,7 @@ class PlaneSlice:
                 self.read_data[bank] = self.banks[bank][row]
                 served[bank] = ("read", entry.group, None)
                 entry.state = READING
+                entry.phase = 0
                 entry.wait = 0
 
         # wait counts of entries that stayed in their state

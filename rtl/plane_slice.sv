@@ -164,7 +164,7 @@ module plane_slice
   logic [7:0]                       start_read;
   logic [7:0]                       write_done;
   logic [7:0]                       wait_read;
-  logic [7:0]                       reading;
+  logic [7:0]                       merging;
   logic [7:0]                       wait_write;
   logic [7:0]                       urgent;
   logic [GROUP_BITS-1:0] entry_group [8];
@@ -186,7 +186,7 @@ module plane_slice
     .start_read       (start_read),
     .write_done       (write_done),
     .wait_read        (wait_read),
-    .reading          (reading),
+    .merging          (merging),
     .wait_write       (wait_write),
     .urgent           (urgent),
     .group            (entry_group),
@@ -207,7 +207,7 @@ module plane_slice
     .request_valid     (request_valid),
     .request_group     (request_group),
     .wait_read         (wait_read),
-    .reading           (reading),
+    .merging           (merging),
     .wait_write        (wait_write),
     .urgent            (urgent),
     .group             (entry_group),

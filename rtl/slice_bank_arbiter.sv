@@ -5,7 +5,7 @@ module slice_bank_arbiter
   input  logic [GROUP_BITS-1:0]                 request_group [CANDIDATES],
 
   input  logic [7:0]                            wait_read,
-  input  logic [7:0]                            reading,
+  input  logic [7:0]                            merging,
   input  logic [7:0]                            wait_write,
   input  logic [7:0]                            urgent,
   input  logic [GROUP_BITS-1:0]                 group [8],
@@ -145,7 +145,7 @@ module slice_bank_arbiter
         end
       end
       candidate_stale[c] = !fresh;
-      candidate_forward[c] = entry_match[c] & (wait_write | reading);
+      candidate_forward[c] = entry_match[c] & (wait_write | merging);
     end
   end
 

@@ -20,7 +20,7 @@ module slice_write_buffer
   input  logic [7:0]                            write_done,
 
   output logic [7:0]                            wait_read,
-  output logic [7:0]                            reading,
+  output logic [7:0]                            merging,
   output logic [7:0]                            wait_write,
   output logic [7:0]                            urgent,
   output logic [GROUP_BITS-1:0]                 group [8],
@@ -40,6 +40,8 @@ module slice_write_buffer
   } entry_state_t;
 
   entry_state_t         state [ENTRIES];
+  logic [ENTRIES-1:0]   read_phase;
+  logic [ENTRIES-1:0]   reading;
   logic [3:0]           wait_count [ENTRIES];
   logic [ENTRIES-1:0]   has_hint;
   logic [ENTRIES-1:0]   has_aging;
@@ -56,6 +58,7 @@ module slice_write_buffer
       free[e] = state[e] == FREE;
       wait_read[e] = state[e] == WAIT_READ;
       reading[e] = state[e] == READING;
+      merging[e] = reading[e] && read_phase[e];
       wait_write[e] = state[e] == WAIT_WRITE;
       occupied[e] = !free[e];
       urgent[e] = wait_count[e][3] && (wait_read[e] || wait_write[e]);
@@ -126,7 +129,7 @@ module slice_write_buffer
     logic                  read_discard;
     logic                  write_discard;
 
-    assign stored = bank_read_data[group[e][2:0]];
+    assign stored = bank_read_held[group[e][2:0]];
 
     slice_merge u_read_merge (
       .base      (stored[ENTRY_BITS-2:0]),
@@ -150,7 +153,31 @@ module slice_write_buffer
       .discard   (write_discard)
     );
 
-    assign discard[e] = reading[e] ? read_discard : write_discard;
+    assign discard[e] = merging[e] ? read_discard : write_discard;
+  end
+
+  // bank read data, held one cycle so that the macro's clock-to-output and the merge fall in separate cycles
+  logic [ENTRY_BITS-1:0] bank_read_held [8];
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      if (reset) begin
+        bank_read_held[b] <= '0;
+      end else begin
+        bank_read_held[b] <= bank_read_data[b];
+      end
+    end
+  end
+
+  // read phase: 0 in the cycle after the read edge, 1 in the cycle of the merge
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (reset) begin
+        read_phase[e] <= 1'b0;
+      end else begin
+        read_phase[e] <= reading[e] && !read_phase[e];
+      end
+    end
   end
 
   // entry states
@@ -176,7 +203,9 @@ module slice_write_buffer
             end
           end
           READING: begin
-            state[e] <= WAIT_WRITE;
+            if (read_phase[e]) begin
+              state[e] <= WAIT_WRITE;
+            end
             wait_count[e] <= '0;
           end
           default: begin
@@ -207,7 +236,7 @@ module slice_write_buffer
     logic [ENTRY_BITS-2:0] entry_value;
 
     assign load_enable = reset || hint_alloc[e] || aging_alloc[e] || hint_store[e] || aging_mark[e]
-                         || reading[e] || hint_merge[e] || aging_merge[e];
+                         || merging[e] || hint_merge[e] || aging_merge[e];
 
     srg_clock_gate u_gate (
       .clk         (clk),
@@ -231,7 +260,7 @@ module slice_write_buffer
           entry_group <= aging_group;
         end
 
-        if (reading[e]) begin
+        if (merging[e]) begin
           entry_has_hint <= 1'b0;
         end else if (hint_alloc[e] || hint_store[e]) begin
           entry_has_hint <= 1'b1;
@@ -239,7 +268,7 @@ module slice_write_buffer
           entry_has_hint <= 1'b0;
         end
 
-        if (reading[e]) begin
+        if (merging[e]) begin
           entry_has_aging <= 1'b0;
         end else if (aging_alloc[e] || aging_mark[e]) begin
           entry_has_aging <= 1'b1;
@@ -252,7 +281,7 @@ module slice_write_buffer
           entry_seq <= hint_seq;
         end
 
-        if (reading[e]) begin
+        if (merging[e]) begin
           entry_value <= read_merged[e];
         end else if (hint_merge[e] || aging_merge[e]) begin
           entry_value <= next_value[e];

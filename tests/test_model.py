@@ -375,20 +375,22 @@ def stream_planes(hint_group, hint_cycle, cycles=60):
     return bench, [route_fields(word)["plane"] for _, word in bench.taken]
 
 
-def test_hint_reaches_candidates_five_cycles_after_intake():
-    # handled in cycle 23, served by the candidate read of cycle 24 and merged
-    # in cycle 25, where the request taken in cycle 22 reads its bank
+def test_hint_reaches_candidates_six_cycles_after_intake():
+    # handled in cycle 23, served by the candidate read of cycle 24, its data
+    # registered in cycle 25 and merged in cycle 26, where the request taken
+    # in cycle 23 reads its bank
     bench, planes = stream_planes(300, 20)
-    assert planes == [0] * 22 + [1] * 38
+    assert planes == [0] * 23 + [1] * 37
     assert bench.model.counters["STALE"] == 0
 
 
 def test_long_wait_displaces_candidate_of_another_group():
     # group 308 shares bank 4 with the stream's group 300, so its entry takes
     # the bank after eight cycles in wait read (cycle 32) and again after
-    # eight in wait write (cycle 42), each time leaving one candidate stale
+    # eight in wait write (cycle 43, one cycle later for the read register),
+    # each time leaving one candidate stale
     bench, planes = stream_planes(308, 20)
-    stale = [29, 39]
+    stale = [29, 40]
     assert [number for number, plane in enumerate(planes) if plane] == stale
     assert bench.model.counters["STALE"] == 2
     bank = bench.model.slices[0].banks[4]
