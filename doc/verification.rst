@@ -77,8 +77,8 @@ Sign-off functional checks
 
 The sign-off command runs the bench on the RTL of every level and draws its
 mutants. The figures of the latest run are recorded in runs/ with the run
-that made them. Mutants that no test at the ports can show are listed in
-signoff/pending with their reason.
+that made them. Mutants that no test at the ports can show are listed with
+their reasons in the bench's run record.
 
 Checks of the project's own
 ---------------------------

@@ -637,11 +637,15 @@ def buffer_corners():
         for _ in range(3):
             draw = srg_model.xorshift64(draw)
         target = srg_model.valiant_draw(draw, dest, settings["own_group"], VALIANT_COUNT)[number - 1]
-        scenario.offer(Request(dest_word(1 + 8 * 62, 0, 0), scenario.rng.getrandbits(72), 0, 0))
+
+        # the second request reads the hinted group, so the fourth meets the entry in its merge cycle
         scenario.offer(Request(dest_word(1 + 8 * 62, 0, 0), scenario.rng.getrandbits(72), 0, 0))
         scenario.offer(Request(dest_word(target, 0, 0), scenario.rng.getrandbits(72), 0, 0))
-        scenario.offer(Request(dest_word(dest, 6, 6), scenario.rng.getrandbits(72), 0, 0))
-        cycles(40, [None, hint(0, target, 100)])
+        scenario.offer(Request(dest_word(1 + 8 * 62, 0, 0), scenario.rng.getrandbits(72), 0, 0))
+        scenario.offer(Request(dest_word(dest, 6, 6), scenario.rng.getrandbits(72), 0, 0, label=f"forwarded {number}"))
+        cycles(40, [hint(0, target, 100)])
+        word = scenario.routes_of(f"forwarded {number}")[0][1]
+        assert route_path(word) == (0, 1, target), f"Valiant candidate {number} was not taken from the buffer"
 
     # plane 3 buffer filled in bank 5, then merges into the entries waiting to write
     filled = [5 + 8 * row for row in range(1, 9)]
@@ -670,6 +674,7 @@ def buffer_corners():
         return Request(dest_word(4 + 8 * 23, 0, 0), scenario.rng.getrandbits(72), 0, 0)
 
     cycles(3, [hint(plane, stale_dest, 0x3FFF) for plane in (1, 2, 3)])
+    cycles(8)  # written back before bank 4 is held
     cycles(2, [hint(0, group) for group in urgent_groups], request=blocker)
     buffer = scenario.domain.slices[0].buffer
     for _ in range(20):
@@ -677,9 +682,10 @@ def buffer_corners():
             break
         cycles(1, request=blocker)
     assert buffer[0].wait == 5, "the bank 4 entries were read before they turned urgent"
-    scenario.offer(Request(dest_word(stale_dest, 4, 4), scenario.rng.getrandbits(72), 14, 0))
+    scenario.offer(Request(dest_word(stale_dest, 4, 4), scenario.rng.getrandbits(72), 14, 0, label="stale"))
     scenario.offer(Request(dest_word(urgent_groups[1], 4, 4), scenario.rng.getrandbits(72), 0, 0))
     cycles(60)
+    assert route_type(scenario.routes_of("stale")[0][1]) == 1, "the minimal candidate was not stale at STALE.LOAD"
 
     # Valiant draws among equal untouched scores, whose margin bounds cross 8192
     crowded = 6 + 8 * 50
@@ -722,6 +728,22 @@ def buffer_corners():
     scenario.offer(Request(dest_word(0, 2, 2), scenario.rng.getrandbits(72), 15, 0))
     scenario.run_until_idle()
     assert route_type(scenario.routes[-1][1]) == 1, "the aged entry did not lose to the Valiant candidates"
+
+    # plane 2 bank 4 held; entries 0 to 5 are read first, so entry 6 turns urgent alone under a candidate read
+    def holder():
+        return Request(dest_word(4 + 8 * 40, 0, 0), scenario.rng.getrandbits(72), 0, 0)
+
+    held_hints = [hint(2, 4 + 8 * row) for row in range(30, 37)]
+    buffer = scenario.domain.slices[2].buffer
+    alone = False
+    cycles(2, request=holder)
+    for step in range(30):
+        cycles(1, held_hints[step:step + 1], request=holder)
+        urgent = [number for number, entry in enumerate(buffer)
+                  if entry.state in (srg_model.WAIT_READ, srg_model.WAIT_WRITE) and entry.wait >= srg_model.LONG_WAIT]
+        alone = alone or urgent == [6]
+    assert alone, "entry 6 never turned urgent alone in bank 4"
+    scenario.run_until_idle()
     scenario.write()
 
 

@@ -1,0 +1,2 @@
+# expect: is not on the grid
+[[$block findInst capture] findITerm VDD] disconnect

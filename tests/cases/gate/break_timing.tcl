@@ -1,0 +1,2 @@
+# expect: unconstrained endpoints
+delete_clock [get_clocks clk]
