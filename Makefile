@@ -23,18 +23,21 @@ COMMON_TCL := flow/common.tcl flow/config.tcl
 OPENROAD_ENV = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(BUILD)/$(1) \
   BUILD_DIR=$(BUILD) THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS)
 
-# openroad LEVEL SCRIPT [SDC MODE] [EXTRA ENV]
+# openroad LEVEL SCRIPT [SDC MODE] [EXTRA ENV] [RUN NAME]
 define openroad
-	@echo "openroad $(2) $(1)"
+	@echo "openroad $(or $(5),$(2)) $(1)"
 	@start=$$(date +%s); \
 	$(OPENROAD_ENV) SDC=$(call sdc,$(1),$(or $(3),func)) $(4) $(pin) \
-	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(BUILD)/$(1)/$(2).log \
-	  flow/$(2).tcl > $(BUILD)/$(1)/$(2).out 2>&1; status=$$?; \
-	echo "$(2) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/$(2).time; \
-	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(BUILD)/$(1)/$(2).log | tail -5; exit $$status; fi
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(BUILD)/$(1)/$(or $(5),$(2)).log \
+	  flow/$(2).tcl > $(BUILD)/$(1)/$(or $(5),$(2)).out 2>&1; status=$$?; \
+	echo "$(or $(5),$(2)) $$(( $$(date +%s) - start )) s" > $(BUILD)/$(1)/$(or $(5),$(2)).time; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(BUILD)/$(1)/$(or $(5),$(2)).log | tail -5; exit $$status; fi
 endef
 
-.PHONY: FORCE synth place ci-place test-check-floorplan clean-flow \
+# an SDC command in LOG that matched no object
+sdc_unmatched = grep -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(1)
+
+.PHONY: FORCE synth place pictures ci-place ci-early ci-floorplan test-check-floorplan test-gate clean-flow \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
   $(addprefix scan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
 FORCE:
@@ -72,26 +75,39 @@ $(BUILD)/%/scan.key: $(BUILD)/%/floorplan.odb flow/scan.tcl $(COMMON_TCL) flow/%
 $(BUILD)/%/scan.odb: $(BUILD)/%/scan.key
 	$(call openroad,$*,scan)
 
-# placement
-$(BUILD)/%/place.key: $(BUILD)/%/scan.odb flow/place.tcl flow/scan_stitch.tcl $(COMMON_TCL) flow/%.cfg FORCE
-	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+# placement, then its timing in shift mode and its picture
+$(BUILD)/%/place.key: $(BUILD)/%/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(COMMON_TCL) \
+  flow/%.cfg FORCE
+	@$(key) $(call sdc,$*,func) $(call sdc,$*,shift) --text "$(openroad_version)"
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.key flow/picture.py
 	$(call openroad,$*,place)
+	$(call openroad,$*,timing,shift,STAGE=place.shift,place_shift)
 	@cd $(BUILD)/$* && FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=place.def -rd png_file=place.png \
 	  -rd extra_lefs="$(foreach block,$(if $(filter srg_top,$*),$(PARTITIONS)),$(CURDIR)/$(BUILD)/$(block)/$(block).lef)" \
 	  -r $(CURDIR)/flow/picture.py > picture.out 2>&1
+
+# global placement and the floorplan gate, for CI
+$(BUILD)/%/global.key: $(BUILD)/%/scan.odb flow/place.tcl flow/global.tcl flow/gate.tcl flow/scan_stitch.tcl \
+  $(COMMON_TCL) flow/%.cfg FORCE
+	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+
+$(BUILD)/%/global.odb: $(BUILD)/%/global.key
+	$(call openroad,$*,global)
 
 # hardened views of a partition, one corner a session
 $(BUILD)/%/abstract.key: $(BUILD)/%/place.odb flow/abstract.tcl $(COMMON_TCL) flow/%.cfg FORCE
 	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
 $(BUILD)/%/abstract.done: $(BUILD)/%/abstract.key
-	$(call openroad,$*,abstract)
+	$(call openroad,$*,abstract,,VIEW=slow,abstract_slow)
+	$(call openroad,$*,abstract,,VIEW=typical,abstract_typical)
+	$(call openroad,$*,abstract,,VIEW=fast,abstract_fast)
 	@touch $@
 
 define partition_views
-$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib: $(BUILD)/$(1)/abstract.done
+$(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.lib $(BUILD)/$(1)/$(1)_fast.lib: \
+  $(BUILD)/$(1)/abstract.done
 	@test -f $$@
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call partition_views,$(block))))
@@ -109,12 +125,36 @@ synth: $(addprefix synth-,$(LEVELS))
 place: place-plane_slice place-path_unit
 	$(MAKE) place-srg_top
 
+# pictures for the record
+pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.odb)
+	@for level in $(LEVELS); do cp $(BUILD)/$$level/place.png runs/$$level.png; done
+	@ls -l $(addprefix runs/,$(addsuffix .png,$(LEVELS)))
+
 # plane_slice to global placement, failing on a constraint or floorplan fault
-ci-place: $(BUILD)/plane_slice/scan.odb
-	$(call openroad,plane_slice,global)
-	@! grep -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(BUILD)/plane_slice/*.log \
-	  || { echo "ci-place: an SDC command matches nothing"; exit 1; }
+ci-place: $(BUILD)/plane_slice/global.odb
+	@! $(call sdc_unmatched,$(BUILD)/plane_slice/*.log) || { echo "ci-place: an SDC command matches nothing"; exit 1; }
 	@echo "ci-place: passed"
+
+# every level's constraints and taps, plane_slice from its global placement
+# and the others from their netlists. The top's configuration names the
+# partitions' views at every corner, so they must be built first.
+ci-early: ci-place synth-path_unit synth-srg_top \
+  $(foreach block,$(PARTITIONS),$(foreach view,slow typical fast,$(BUILD)/$(block)/$(block)_$(view).lib))
+	@mkdir -p build/ci
+	@status=0; \
+	for level in $(LEVELS); do \
+	  case $$level in plane_slice) input=$(BUILD)/plane_slice/global.odb;; *) input=$(BUILD)/$$level/synth.v;; esac; \
+	  start=$$(date +%s); \
+	  $(pin) signoff run signoff/$$level.toml --early $$input --out build/ci/$$level-early -j $(THREADS) \
+	    > build/ci/$$level-early.out 2>&1 || status=1; \
+	  echo "ci-early: $$level $$(tail -1 build/ci/$$level-early.out) ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	exit $$status
+
+# the checker on ci-place's database, and on inputs it must reject
+ci-floorplan: ci-place test-check-floorplan test-gate
+	@$(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg --def $(BUILD)/plane_slice/global.def
+	@echo "ci-floorplan: passed"
 
 # the checker must reject a bank turned away from the logic
 test-check-floorplan:
@@ -123,5 +163,29 @@ test-check-floorplan:
 	  || { echo "check_floorplan.py accepted a turned bank"; exit 1; }
 	@echo "test-check-floorplan: passed"
 
+# the gate must pass a sound block and fail each broken one with its own message
+GATE_CASES := $(basename $(notdir $(wildcard tests/cases/gate/break_*.tcl)))
+
+test-gate:
+	@mkdir -p $(BUILD)/tests
+	@status=0; \
+	for case in sound $(GATE_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' tests/cases/gate/$$case.tcl 2>/dev/null); \
+	  FLOW_DIR=$(CURDIR)/flow CASE=$$case OUT_DIR=$(BUILD)/tests/$$case $(pin) \
+	    openroad -no_init -no_splash -threads 1 -exit -log $(BUILD)/tests/$$case.log \
+	    tests/cases/gate/run.tcl > /dev/null 2>&1; result=$$?; \
+	  if $(call sdc_unmatched,$(BUILD)/tests/$$case.log) > /dev/null; then \
+	    echo "an SDC command matches nothing" >> $(BUILD)/tests/$$case/gate.txt; result=1; \
+	  fi; \
+	  if [ $$case = sound ]; then \
+	    [ $$result -eq 0 ] || { echo "test-gate: the sound block failed"; status=1; }; \
+	  elif [ $$result -eq 0 ] || ! grep -q "$$expect" $(BUILD)/tests/$$case/gate.txt; then \
+	    echo "test-gate: $$case was not failed for: $$expect"; status=1; \
+	  fi; \
+	done; \
+	[ $$status -eq 0 ] && echo "test-gate: passed"; exit $$status
+
 clean-flow:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS))
+
+include ci.mk

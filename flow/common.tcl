@@ -17,8 +17,9 @@ proc partitions {} {
   return {}
 }
 
-# kit views at the slow corner, first Vt first so that the SDC units are ps
-proc read_views {} {
+# kit views of one corner (slow, typical or fast), first Vt first so that the SDC units are ps
+proc read_views {{view slow}} {
+  set corner [dict get {slow SS typical TT fast FF} $view]
   set lef_dir $::platform/lef
   set lib_dir $::platform/lib/NLDM
   read_lef $lef_dir/asap7_tech_1x_201209.lef
@@ -28,17 +29,17 @@ proc read_views {} {
   read_lef $lef_dir/fakeram7_64x28.lef
   read_lef $lef_dir/fakeregfile_128x64.lef
   foreach vt {LVT RVT SLVT} {
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
   }
   read_liberty $lib_dir/fakeram7_64x28.lib
   read_liberty $lib_dir/fakeregfile_128x64.lib
   foreach block [partitions] {
     read_lef $::env(BUILD_DIR)/$block/$block.lef
-    read_liberty $::env(BUILD_DIR)/$block/${block}_slow.lib
+    read_liberty $::env(BUILD_DIR)/$block/${block}_$view.lib
   }
 }
 

@@ -105,13 +105,9 @@ tapcell -distance 25 \
 source $::env(FLOW_DIR)/pdn_[setting grid].tcl
 pdngen
 
-# a block grid that ends on its pin layer fails this check (PSM-0069) although
-# every via of the stacks is present, so the result is reported, not fatal
-set grid_report [open $out/floorplan.grid.txt w]
+# grid connectivity
 foreach net {VDD VSS} {
-  set failed [catch {check_power_grid -net $net} message]
-  puts $grid_report "$net [expr {$failed ? "failed: $message" : "connected"}]"
+  check_power_grid -net $net -error_file $out/floorplan.grid.$net.txt
 }
-close $grid_report
 
 write_db $out/floorplan.odb

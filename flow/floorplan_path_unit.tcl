@@ -25,6 +25,7 @@ proc place_macros {} {
     }
   }
   dict set config macro_halo_y [setting macro_halo]
+  dict set config grid_halo_y [setting macro_halo]
 
   # room for hold buffers at the table pins
   set band [setting hold_band]

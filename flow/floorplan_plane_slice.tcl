@@ -20,12 +20,20 @@ proc place_macros {} {
     incr index
   }
 
-  # rows between the banks are cut whole
-  set gap [expr {$bank_pitch - $bank_height}]
-  dict set config macro_halo_y [expr {$row_height * ceil(($gap / 2 + 0.01) / $row_height)}]
+  # rows run through the gaps between the banks, because their rails are all
+  # that ties the straps over the column to the rest of the grid
+  dict set config macro_halo_y $row_height
+  dict set config grid_halo_y [expr {$row_height / 2}]
+
+  # keep cells out of the gaps but leave the rows' end caps outside the
+  # blockage, which check_placement would count as cells out of their rows
+  set end_cap [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+  set column_x [expr {$core_llx + $bank_width + [setting macro_halo]}]
+  create_blockage -region [list [expr {$core_llx + [$end_cap getWidth] / double($dbu)}] $core_lly \
+    $column_x $core_ury]
 
   # room for hold buffers at the bank pins, clear of the rows' end caps
-  set band_x [expr {$core_llx + $bank_width + [setting macro_halo] + 0.27}]
+  set band_x [expr {$column_x + 0.27}]
   create_blockage -region [list $band_x $core_lly [expr {$band_x + [setting hold_band]}] $core_ury] \
     -soft
 }

@@ -50,6 +50,13 @@ foreach inst [$block getInsts] {
   }
 }
 
+# the supply grid in one piece; cells are judged once they are legal
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net -floorplanning -error_file $out/gate.grid.$net.txt}]} {
+    lappend failures "the $net grid is not connected, see gate.grid.$net.txt"
+  }
+}
+
 set handle [open $out/gate.txt w]
 foreach failure $failures {
   puts $handle $failure

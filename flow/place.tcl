@@ -18,19 +18,34 @@ global_connect
 estimate_parasitics -placement
 
 if {$stage eq "global"} {
-  write_db $out/global.odb
   source $::env(FLOW_DIR)/gate.tcl
+  write_db $out/global.odb
+  write_def $out/global.def
   exit
 }
 
-# the functional SDC holds scan_en at 0, which would leave its net unbuffered
-unset_case_analysis [get_ports scan_en]
+# the functional SDC holds the test ports at 0, which would leave their nets
+# unbuffered
+set test_ports [get_ports -quiet {scan_en test_mode}]
+unset_case_analysis $test_ports
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 $test_ports
 if {[setting repair_timing]} {
   repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
     -skip_last_gasp
 }
+detailed_placement
+
+# timing-driven placement leaves some of its buffers over the blocks, and
+# legalising moves them by tens of microns, so timing and slew are repaired
+# again on legal positions (slew last, as removing buffers for setup can leave
+# a long wire on a weak driver)
+estimate_parasitics -placement
+if {[setting repair_timing]} {
+  repair_timing -setup -setup_margin 0 -sequence "unbuffer,sizeup,swap,buffer,vt_swap" \
+    -skip_last_gasp
+}
+repair_design
 detailed_placement
 global_connect
 estimate_parasitics -placement

@@ -15,7 +15,7 @@ read_verilog $case_dir/sound.v
 link_design gate_case
 read_sdc $case_dir/sound.sdc
 
-# a bank in the south-west corner and two rows of logic beside it
+# one bank on the west edge, the logic beside it
 initialize_floorplan -site asap7sc7p5t -die_area {0 0 30.024 12.0} -core_area {1.08 1.08 28.944 10.8}
 source $platform/openRoad/make_tracks.tcl
 place_macro -macro_name bank -location {1.08 2.112} -orientation MY -exact

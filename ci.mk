@@ -1,0 +1,34 @@
+# continuous integration, called by .ci/run; the functional checks and the flow run side by side
+
+SIGNOFF_CHECKS := lock,design,bench,mutants
+SIGNOFF_THREADS ?= 6
+
+.PHONY: ci ci-test ci-signoff ci-flow vectors
+
+ci: ci-test
+	$(MAKE) -j2 ci-signoff ci-flow
+	@echo "ci: passed"
+
+# the model's own tests, and the committed vectors against a fresh generation from the model
+ci-test:
+	$(PYTHON) -m pytest -q tests
+	$(PYTHON) tests/cases/make_vectors.py > /dev/null
+	@git diff --quiet -- tests/cases/vectors || { echo "ci-test: tests/cases/vectors differ from the model's output"; exit 1; }
+
+# functional checks of every level; a failure that signoff/pending does not list fails the run
+ci-signoff:
+	@mkdir -p build/ci
+	@status=0; \
+	for level in $(LEVELS); do \
+	  start=$$(date +%s); \
+	  signoff run signoff/$$level.toml --only $(SIGNOFF_CHECKS) --out build/ci/$$level-functional \
+	    -j $(SIGNOFF_THREADS) > build/ci/$$level-functional.out 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL|OPEN|ERROR) " build/ci/$$level-functional.out; \
+	  echo "ci-signoff: $$level: $$(tail -1 build/ci/$$level-functional.out) ($$(( $$(date +%s) - start )) s)"; \
+	done; \
+	exit $$status
+
+ci-flow: ci-place ci-floorplan ci-early
+
+vectors:
+	$(PYTHON) tests/cases/make_vectors.py
