@@ -10,16 +10,16 @@ between it and the west edge, and the east arm (hints, AHB-Lite, registers
 and counters) between it and the east edge. The slices sit above and below
 the band, two on each side.
 
-===========  ========  ============  ==================================
-instance     place     orientation   port edge
-===========  ========  ============  ==================================
-u_slice0     north-west  R0          south, clock pin at its south-east corner
-u_slice1     north-east  MY          south, clock pin at its south-west corner
-u_slice2     south-west  MX          north, clock pin at its north-east corner
-u_slice3     south-east  R180        north, clock pin at its north-west corner
-u_path       centre      R0          scores north and south, broadcast and
-                                     route west, settings and events east
-===========  ========  ============  ==================================
+===========  ==========  ===========  ==============================================
+instance     place       orientation  port edge
+===========  ==========  ===========  ==============================================
+u_slice0     north-west  R0           south, clock pin at its south-east corner
+u_slice1     north-east  MY           south, clock pin at its south-west corner
+u_slice2     south-west  MX           north, clock pin at its north-east corner
+u_slice3     south-east  R180         north, clock pin at its north-west corner
+u_path       centre      R0           scores north and south, broadcast and route
+                                      west, settings and events east
+===========  ==========  ===========  ==============================================
 
 Every slice port edge faces the band and every slice clock pin faces the
 centre. Plain channels of at most 10 um run between the two slices of a row
@@ -37,11 +37,25 @@ Derived sizes
 -------------
 
 Each partition's outline gives 56% utilisation of its core by standard
-cells (scan flops included) and macros, because the NIC die's area budget is
-fixed. The sizes below come from the first synthesis (see runs/ for the run
-that made them).
+cells and macros, with the area that the scan flops add counted, because the
+NIC die's area budget is fixed. The top's outline follows from the
+partitions, the channels and the arms. The figures below come from the
+flow's synthesis and placement at commit 8c945ed (runs/, placement record).
 
-.. include:: ../runs/derived_sizes.rst
+==============  ================  ==============  ============  ==============
+level           cells, placed     cell area um2   macro area    die (um)
+                                                  um2
+==============  ================  ==============  ============  ==============
+plane_slice     20,808            2,527.8         702.2         84.1 x 67.8
+path_unit       29,993            4,281.0         1,123.6       157.8 x 60.0
+srg_top (own)   10,091            2,000.1         (blocks)      216.4 x 217.4
+==============  ================  ==============  ============  ==============
+
+Placement adds repair buffers, so each partition's placed utilisation is
+60%. The channels are 8.7 um wide between the two slices of a row and
+between each slice row and the band. The band is as high as the path unit,
+and the arms beside it, about 27 um a side, hold the top's logic together
+with the strips of about 19 um beside the slice rows.
 
 Layers and power grid
 ---------------------

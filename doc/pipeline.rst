@@ -11,8 +11,8 @@ edge   level      registered at this edge
 =====  =========  ===========================================================
 0      top        request register
 1      top        flow hash, minimal group, Valiant draw; broadcast register
-2      partitions boundary input registers
-3      partitions bank and flowlet macro read
+2      partition  boundary input registers
+3      partition  bank and flowlet macro read
 4      slice      candidate entries through write-buffer forwarding
 4      path unit  flowlet entry
 5      slice      scores, at the slice boundary
