@@ -1,0 +1,93 @@
+THREADS ?= 4
+CPUS ?=
+PYTHON ?= python3
+BUILD ?= build/flow
+ROUTE ?= build/route
+ROUTE_LEVELS := path_unit
+
+ifndef FLOW_HOME
+$(error FLOW_HOME must point at the OpenROAD flow installation)
+endif
+
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ROUTE_TCL := flow/common.tcl flow/config.tcl flow/corners.tcl
+route_pin = $(if $(CPUS),taskset -c $(CPUS))
+route_key = $(PYTHON) scripts/flow_key.py $@ $(filter-out FORCE,$^)
+route_openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
+
+# route_openroad LEVEL SCRIPT STAGE
+define route_openroad
+	@echo "openroad $(3) $(1)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(ROUTE)/$(1) BUILD_DIR=$(BUILD) \
+	  THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) SDC=constraints/$(1).func.sdc STAGE=$(3) $(route_pin) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(ROUTE)/$(1)/$(3).log \
+	  flow/$(2).tcl > $(ROUTE)/$(1)/$(3).out 2>&1; status=$$?; \
+	echo "$(3) $$(( $$(date +%s) - start )) s" > $(ROUTE)/$(1)/$(3).time; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(ROUTE)/$(1)/$(3).log | tail -5; exit $$status; fi
+endef
+
+.PHONY: FORCE $(addprefix cts-,$(ROUTE_LEVELS)) $(addprefix route-,$(ROUTE_LEVELS)) \
+  $(addprefix final-,$(ROUTE_LEVELS)) $(addprefix gds-,$(ROUTE_LEVELS))
+FORCE:
+
+.SECONDARY:
+
+# start from a copy of the placed block
+$(ROUTE)/%/place.odb: $(BUILD)/%/place.odb
+	@mkdir -p $(@D)
+	cp $< $@
+
+# clock tree, then repair at both corners
+$(ROUTE)/%/cts.key: $(ROUTE)/%/place.odb flow/cts.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+
+$(ROUTE)/%/cts.odb: $(ROUTE)/%/cts.key
+	$(call route_openroad,$*,cts,cts)
+
+# global route and repair on its wires
+$(ROUTE)/%/grt.key: $(ROUTE)/%/cts.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+
+$(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
+	$(call route_openroad,$*,route,grt)
+
+# detailed route
+$(ROUTE)/%/route.key: $(ROUTE)/%/grt.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+	@$(route_key) --text "$(route_openroad_version)"
+
+$(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
+	$(call route_openroad,$*,route,drt)
+
+# fill, final views and extracted timing
+$(ROUTE)/%/final.key: $(ROUTE)/%/route.odb flow/final.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+
+$(ROUTE)/%/final.odb $(ROUTE)/%/final.def $(ROUTE)/%/final.v: $(ROUTE)/%/final.key
+	$(call route_openroad,$*,final,final)
+
+# stream out with the kit's cells as instances
+# The flowlet tables and bank RAMs have no layout in the kit, so they stay
+# empty cells (black boxes to the decks).
+ROUTE_LEFS := $(ASAP7)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(ASAP7)/lef/fakeram7_64x28.lef $(ASAP7)/lef/fakeregfile_128x64.lef
+ROUTE_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(ROUTE)/%/final.gds: $(ROUTE)/%/final.def
+	@echo "klayout stream $*"
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
+	  --output $(ROUTE)/$*/final.lyt --lef-files $(ROUTE_LEFS) --reference-dir $(ROUTE)/$*
+	@start=$$(date +%s); \
+	GDS_ALLOW_EMPTY='fake.*' $(route_pin) klayout -zz -rd design_name=$* \
+	  -rd in_def=$(ROUTE)/$*/final.def -rd in_files="$(ROUTE_CELL_GDS)" -rd seal_file= \
+	  -rd out_file=$(ROUTE)/$*/final.gds -rd tech_file=$(ROUTE)/$*/final.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE)/$*/gds.out 2>&1; status=$$?; \
+	echo "gds $$(( $$(date +%s) - start )) s" > $(ROUTE)/$*/gds.time; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR" $(ROUTE)/$*/gds.out | tail -5; exit $$status; fi
+
+# levels
+$(addprefix cts-,$(ROUTE_LEVELS)): cts-%: $(ROUTE)/%/cts.odb
+$(addprefix route-,$(ROUTE_LEVELS)): route-%: $(ROUTE)/%/route.odb
+$(addprefix final-,$(ROUTE_LEVELS)): final-%: $(ROUTE)/%/final.odb
+$(addprefix gds-,$(ROUTE_LEVELS)): gds-%: $(ROUTE)/%/final.gds
