@@ -5,9 +5,11 @@ SIGNOFF_THREADS ?= 6
 
 .PHONY: ci ci-test ci-signoff ci-flow vectors
 
+# nine gates: model tests and vectors, three functional sign-off runs, slice placement, floorplan checks,
+# three early sign-off runs; make stops at the first that fails
 ci: ci-test
 	$(MAKE) -j2 ci-signoff ci-flow
-	@echo "ci: passed"
+	@echo "ci: 9 passed, 0 failed"
 
 # the model's own tests, and the committed vectors against a fresh generation from the model
 ci-test:

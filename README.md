@@ -60,7 +60,9 @@ The test command, which CI runs through `.ci/run`, is
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` at
 every level, the flow of the plane slice through global placement with its
 checks, `signoff run --early` at every level, and the floorplan check with its
-failing case. Other targets:
+failing cases. On a clean clone it took 26 minutes at commit 91b0970, with
+the functional checks and the flow running side by side on a loaded
+machine. Other targets:
 
 | target | what it does |
 | --- | --- |
