@@ -141,8 +141,11 @@ Access times
 ------------
 
 A register read or write completes without wait states. A counter read waits
-for its snapshot, about eight ``clk_fabric`` cycles. A commit waits while a
-transfer is outstanding. An ERROR response takes the usual two cycles.
+for its snapshot, about eight ``clk_fabric`` cycles, and for any earlier
+snapshot still outstanding. Every write to CTRL waits while a transfer is
+outstanding, whatever its data, so that ``ahb_hreadyout`` does not depend on
+``ahb_hwdata`` in the same cycle. An ERROR response takes the usual two
+cycles.
 
 Requests that meet
 ------------------
