@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it,
-each working concrete cases through it. A second review of the plan against
-the requirements added the cases R2-1 to R2-6. Every finding below held for
+The plan was reviewed before design work by working concrete cases through
+it, and a second review of the plan against the requirements added the cases
+R2-1 to R2-6. Every finding below held for
 the plan, and the specification carries its fix. The last column names the
 testbench run (``+test=NAME``) or flow run that covers it.
 
