@@ -56,3 +56,18 @@ proc stage_reports {stage} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $::out/$stage.drv.txt
   report_utilisation $::out/$stage.utilisation.txt
 }
+
+# reports of a session with one corner loaded
+proc corner_reports {stage} {
+  set path $::out/$stage.timing.txt
+  set handle [open $path w]
+  foreach {check min_max} {setup max hold min} {
+    puts $handle [format "%s_wns_ps %.1f" $check [sta::worst_slack -$min_max]]
+    puts $handle [format "%s_tns_ps %.1f" $check [sta::total_negative_slack -$min_max]]
+  }
+  close $handle
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 1 >> $path
+  report_checks -path_delay min -group_path_count 5 -digits 1 >> $path
+  report_utilisation $::out/$stage.utilisation.txt
+}

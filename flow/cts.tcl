@@ -6,13 +6,11 @@ read_corners
 read_db $out/place.odb
 timing_setup $::env(SDC)
 set block [ord::get_db_block]
-estimate_parasitics -placement
-stage_reports place
 
-# tables off the tree
-# The tree builder would put the flowlet tables on a macro tree of their own,
-# clocked well ahead of the flops. Their clock pins are taken off and hung on
-# the nearest leaf of the register tree once it is built.
+# macros off the tree
+# The tree builder would put the macros on a macro tree of their own, clocked
+# well ahead of the flops. Their clock pins are taken off and hung on the
+# nearest leaf of the register tree once it is built.
 set root_net [$block findNet [get_name [get_ports clk_route]]]
 set root_flops {}
 foreach iterm [$root_net getITerms] {
@@ -20,64 +18,218 @@ foreach iterm [$root_net getITerms] {
     lappend root_flops $iterm
   }
 }
-set table_pins {}
-foreach table [macros_of [setting macro_master]] {
-  foreach pin {rclk wclk} {
-    set iterm [$table findITerm $pin]
-    if {[$iterm getNet] ne "NULL"} {
-      lappend table_pins $iterm
+set macro_pins {}
+foreach macro [macros_of [setting macro_master]] {
+  foreach pin {clk rclk wclk} {
+    set iterm [$macro findITerm $pin]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend macro_pins $iterm
       $iterm disconnect
     }
   }
 }
 
 # tree
+# Small buffers keep the insertion delay inside the partition's budget, and
+# the tree's own nets route without a non-default rule to leave tracks for
+# the signal nets.
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
-proc nearest_leaf {iterm flops} {
+proc nearest_net {iterm candidates} {
   set pin [$iterm getBBox]
   set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
   set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
   set best ""
   set best_distance {}
-  foreach flop $flops {
-    set box [[$flop getInst] getBBox]
+  foreach candidate $candidates {
+    set box [[$candidate getInst] getBBox]
     set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
     if {$best_distance eq "" || $distance < $best_distance} {
-      set best $flop
+      set best $candidate
       set best_distance $distance
     }
   }
   return [$best getNet]
 }
 
-foreach iterm $table_pins {
-  set leaf [nearest_leaf $iterm $root_flops]
+foreach iterm $macro_pins {
+  set leaf [nearest_net $iterm $root_flops]
   $iterm connect $leaf
-  puts "table clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
+  puts "macro clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$leaf getName]"
 }
 
 read_tree_sdc
+estimate_parasitics -placement
+stage_reports cts_built
+
+# gates balanced against the free flops
+# The tree builder leaves gated branches up to 100 ps from the free flops
+# (stage 7 of the path unit early, the slice's buffer entries late), which
+# setup repair cannot mend. An early gate gets buffers ahead of its clock
+# pin, and a late one is hung higher up the tree, so that its flops come
+# near the mean arrival of the free flops.
+proc clock_arrival {flop} {
+  set path $::out/clock_arrival.txt
+  report_checks -from [get_pins [$flop getName]/CLK] -path_delay max -format full_clock_expanded \
+    -digits 1 > $path
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  if {![regexp {([-0-9.]+) \^ [^ ]+/CLK \(} $text -> arrival]} {
+    return ""
+  }
+  return $arrival
+}
+
+proc first_flop {net} {
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master]} {
+        return $inst
+      }
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+      }
+    }
+    if {$next eq ""} {
+      return ""
+    }
+    set net $next
+  }
+  return ""
+}
+
+set free_arrivals {}
+foreach iterm [lrange $root_flops 0 [expr {min([llength $root_flops], 200) - 1}]] {
+  set arrival [clock_arrival [$iterm getInst]]
+  if {$arrival ne ""} {
+    lappend free_arrivals $arrival
+  }
+}
+set free_mean [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
+puts [format "free flops at %.1f ps" $free_mean]
+set gates_moved 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set flop [first_flop [[$inst findITerm GCLK] getNet]]
+  if {$flop eq ""} {
+    continue
+  }
+  set arrival [clock_arrival $flop]
+  if {$arrival eq ""} {
+    continue
+  }
+  set stages [expr {int(($free_mean - $arrival) / 30.0)}]
+  for {set stage 0} {$stage < min($stages, 4)} {incr stage} {
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+      -buffer_name [$inst getName]_clock_delay -net_name [$inst getName]_clock_delay
+  }
+  if {$stages > 0} {
+    incr gates_moved
+    puts [format "gate %s flops at %.1f ps, %d buffers" [$inst getName] $arrival [expr {min($stages, 4)}]]
+  }
+
+  # a late gate climbs the tree, one clock buffer for each 30 ps
+  set clock_pin [$inst findITerm CLK]
+  set net [$clock_pin getNet]
+  set levels 0
+  while {$levels < int(($arrival - $free_mean) / 30.0)} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    incr levels
+  }
+  if {$levels > 0} {
+    $clock_pin disconnect
+    $clock_pin connect $net
+    incr gates_moved
+    puts [format "gate %s flops at %.1f ps, up %d levels to %s" [$inst getName] $arrival $levels [$net getName]]
+  }
+}
+puts "gates moved $gates_moved"
+estimate_parasitics -placement
+
+# early launch of the gate enables
+# A gate is clocked ahead of the flops below it by its own delay and its
+# subtree, so an enable from a flop on the common tree loses that much of
+# the cycle. The flops that launch failing gating checks are moved onto the
+# clock net of the nearest gate, so they launch with the gates.
+proc behind_gate {net} {
+  while {[set driver [$net getFirstOutput]] ne "NULL"} {
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
+# Only flops and gates on the free tree qualify. A flop behind a gate that
+# is hung on the free tree loses its gating, and so its function.
+set gate_clocks {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set clock_pin [$inst findITerm CLK]
+    if {![behind_gate [$clock_pin getNet]]} {
+      lappend gate_clocks $clock_pin
+    }
+  }
+}
+set launch_flops {}
+foreach round {1 2} {
+  set candidates {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 20000 -endpoint_path_count 16 \
+      -unique_paths_to_endpoint -slack_max 20 -sort_by_slack] {
+    set end_cell [get_cells -of_objects [get_property $path_end endpoint]]
+    set start_cell [get_cells -of_objects [get_property $path_end startpoint]]
+    if {[string match ICG* [get_property $end_cell ref_name]] && [string match SDFH* [get_property $start_cell ref_name]]} {
+      lappend candidates [sta::sta_to_db_inst $start_cell]
+    }
+  }
+  set moved 0
+  foreach flop [lsort -unique $candidates] {
+    set name [$flop getName]
+    if {[dict exists $launch_flops $name]} {
+      continue
+    }
+    set iterm [$flop findITerm CLK]
+    if {[behind_gate [$iterm getNet]]} {
+      continue
+    }
+    set early [nearest_net $iterm $gate_clocks]
+    $iterm disconnect
+    $iterm connect $early
+    dict set launch_flops $name 1
+    incr moved
+    puts "early launch $name on [$early getName]"
+  }
+  if {$moved == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+puts "early launch flops [dict size $launch_flops]"
+
 detailed_placement
 estimate_parasitics -placement
+check_placement -verbose -report_file_name $out/cts_tree.check_placement.txt
+write_db $out/cts_tree.odb
 stage_reports cts_tree
-
-# hold at both corners
-# Setup repair is left to a later pass, because after the tree it stalled at
-# -79 ps on the stage 7 sums after 450 iterations. Hold is repaired with scan_en
-# free, so that the shift paths between chained flops get their buffers too.
-# Delay cells are allowed for hold only.
-set test_ports [get_ports -quiet {scan_en test_mode}]
-unset_case_analysis $test_ports
-unset_dont_use [get_lib_cells */HB*xp67*]
-repair_timing -hold -hold_margin 10 -verbose
-set_dont_use [get_lib_cells */HB*xp67*]
-set_case_analysis 0 $test_ports
-
-detailed_placement
-global_connect
-estimate_parasitics -placement
-check_placement -verbose -report_file_name $out/cts.check_placement.txt
-write_db $out/cts.odb
-stage_reports cts

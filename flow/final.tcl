@@ -8,8 +8,13 @@ timing_setup $::env(SDC)
 read_tree_sdc
 
 # fill
-# Decap cells are left out because they would land beside routed wires.
-filler_placement [list FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L]
+# Decap cells are left out because they would land beside routed wires. The
+# placer wants fill of each threshold flavour in the rows (DPL-0050).
+set fillers {}
+foreach vt {L R SL} {
+  lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
+}
+filler_placement $fillers
 check_placement -verbose -report_file_name $out/final.check_placement.txt
 global_connect
 

@@ -1,9 +1,10 @@
 THREADS ?= 4
+DROUTE_END_ITER ?=
 CPUS ?=
 PYTHON ?= python3
 BUILD ?= build/flow
 ROUTE ?= build/route
-ROUTE_LEVELS := path_unit
+ROUTE_LEVELS := path_unit plane_slice
 
 ifndef FLOW_HOME
 $(error FLOW_HOME must point at the OpenROAD flow installation)
@@ -20,7 +21,8 @@ define route_openroad
 	@echo "openroad $(3) $(1)"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(ROUTE)/$(1) BUILD_DIR=$(BUILD) \
-	  THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) SDC=constraints/$(1).func.sdc STAGE=$(3) $(route_pin) \
+	  THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) SDC=constraints/$(1).func.sdc STAGE=$(3) \
+	  DROUTE_END_ITER=$(DROUTE_END_ITER) $(route_pin) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(ROUTE)/$(1)/$(3).log \
 	  flow/$(2).tcl > $(ROUTE)/$(1)/$(3).out 2>&1; status=$$?; \
 	echo "$(3) $$(( $$(date +%s) - start )) s" > $(ROUTE)/$(1)/$(3).time; \
@@ -38,14 +40,26 @@ $(ROUTE)/%/place.odb: $(BUILD)/%/place.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-# clock tree, then repair at both corners
-$(ROUTE)/%/cts.key: $(ROUTE)/%/place.odb flow/cts.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+# clock tree, then setup at the slow corner and hold at the fast corner
+$(ROUTE)/%/cts_tree.key: $(ROUTE)/%/place.odb flow/cts.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+
+$(ROUTE)/%/cts_tree.odb: $(ROUTE)/%/cts_tree.key
+	$(call route_openroad,$*,cts,cts_tree)
+
+$(ROUTE)/%/cts_setup.key: $(ROUTE)/%/cts_tree.odb flow/repair.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+
+$(ROUTE)/%/cts_setup.odb: $(ROUTE)/%/cts_setup.key
+	$(call route_openroad,$*,repair,setup)
+
+$(ROUTE)/%/cts.key: $(ROUTE)/%/cts_setup.odb flow/repair.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/%/cts.odb: $(ROUTE)/%/cts.key
-	$(call route_openroad,$*,cts,cts)
+	$(call route_openroad,$*,repair,hold)
 
-# global route and repair on its wires
+# global route
 $(ROUTE)/%/grt.key: $(ROUTE)/%/cts.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
@@ -53,11 +67,11 @@ $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 	$(call route_openroad,$*,route,grt)
 
 # detailed route
-$(ROUTE)/%/route.key: $(ROUTE)/%/grt.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) --text "$(route_openroad_version)"
+$(ROUTE)/%/route.key: $(ROUTE)/%/grt.odb flow/detail.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+	@$(route_key) --text "$(route_openroad_version)" --text "end $(DROUTE_END_ITER)"
 
 $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
-	$(call route_openroad,$*,route,drt)
+	$(call route_openroad,$*,detail,drt)
 
 # fill, final views and extracted timing
 $(ROUTE)/%/final.key: $(ROUTE)/%/route.odb flow/final.tcl $(ROUTE_TCL) flow/%.cfg FORCE

@@ -3,12 +3,7 @@ source $::env(FLOW_DIR)/corners.tcl
 suppress_message STA 1212
 
 read_corners
-set stage $::env(STAGE)
-if {$stage eq "grt"} {
-  read_db $out/cts.odb
-} else {
-  read_db $out/grt.odb
-}
+read_db $out/cts.odb
 timing_setup $::env(SDC)
 read_tree_sdc
 
@@ -16,20 +11,21 @@ read_tree_sdc
 # M1 carries only cell pins and rails, so signals start on M2.
 set top_layer [lindex [setting route_layers] end]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-if {$stage eq "drt"} {
-  detailed_route -output_drc $out/route.drc.rpt -output_maze $out/route.maze.log \
-    -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1 -drc_report_iter_step 5
-  check_antennas -report_file $out/route.antenna.txt
-  write_db $out/route.odb
-  exit
+# The path unit's overflow is horizontal, on M2 and M4, so those keep the
+# least in reserve. A reserve of 0.45 on M2 doubled the overflow.
+foreach {layer adjustment} {M2 0.20 M3 0.20 M4 0.05 M5 0.10} {
+  set_global_routing_layer_adjustment $layer $adjustment
 }
+
+# both corners after the repairs
+estimate_parasitics -placement
+stage_reports cts
 
 # global route
 # Congestion is allowed, so that the overflow is reported and the detailed
 # router shows where it lands rather than the run stopping here.
-global_route -congestion_report_file $out/grt.congestion.rpt -congestion_iterations 10 \
+global_route -congestion_report_file $out/grt.congestion.rpt -congestion_iterations 20 \
   -allow_congestion -verbose
 global_connect
 check_antennas -report_file $out/grt.antenna.txt
