@@ -12,9 +12,11 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 
 ![srg_top after placement](runs/srg_top.png)
 
-The design is **not signed off**. This pass reaches placement at every level;
-clock trees, routing, GDS and the whole sign-off run come next (see Open
-items).
+The design is **not signed off**. Every level is placed on its designed
+floorplan. A first clock tree and routing pass has taken the plane slice to
+GDS and through a first sign-off run (setup misses by 78.5 ps, and
+equivalence with synthesis fails), and stopped the path unit at global
+routing (runs/2026-12-21-partition-route.rst); the top is not yet routed.
 
 ## Targets and results
 
@@ -75,3 +77,14 @@ Build results go to build/, which may be a link to a cache folder.
 ## Open items
 
 Every check that does not pass yet stands in signoff/pending with its reason.
+Beyond those rows:
+
+- 222 of the slice's registers fail the equivalence check between synthesis
+  and the placed database, so the synthesis, scan swap or repair chain
+  changes function somewhere; this must be found before any sign-off.
+- The scan stitch leaves the RTL's tie cells driving ``scan_out`` beside the
+  chains (two drivers per output).
+- The path unit overflows at global routing beside its left pair of flowlet
+  macros, and its tree is about 50 ps over the 250 ps budget.
+- The stages after placement (flow/route.mk) are not in the Makefile yet.
+- Coverage was measured once, on older RTL, and is not yet in CI.
