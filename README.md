@@ -82,7 +82,7 @@ Beyond those rows:
 - 222 of the slice's registers fail the equivalence check between synthesis
   and the placed database, so the synthesis, scan swap or repair chain
   changes function somewhere; this must be found before any sign-off.
-- The scan stitch leaves the RTL's tie cells driving ``scan_out`` beside the
+- The scan stitch leaves the RTL's tie cells driving `scan_out` beside the
   chains (two drivers per output).
 - The path unit overflows at global routing beside its left pair of flowlet
   macros, and its tree is about 50 ps over the 250 ps budget.
