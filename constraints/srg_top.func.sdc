@@ -91,7 +91,8 @@ set_output_delay {*}$fabric -max 667 [get_ports {scan_out[23]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 
 # resets
-# both resets are asynchronous and, with test_mode low, reach only the clears of their synchronisers.
+# both resets are asynchronous and, with test_mode low, reach only the clears of their synchronisers,
+# whose outputs hold req_ready, route_valid and ahb_hreadyout low from the assertion on.
 # they are bounded to one route period, and their removal checks are cut because each synchroniser retimes the release.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_route_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_route_n rst_fabric_n}]

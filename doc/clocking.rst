@@ -30,7 +30,10 @@ The ready outputs are gated by the registered reset: ``req_ready``,
 ``route_valid`` and ``ahb_hreadyout`` are low in every cycle whose closing
 edge resets the registers behind them, and hints are not taken in that
 cycle. No transfer therefore completes at the edge at which the registers
-reset. With ``test_mode`` high the synchronisers are bypassed and the reset
+reset. The same three outputs are also gated by their domain's
+synchroniser output, whose clear acts as soon as the reset input falls, so
+they are low from the assertion of a reset, before any clock edge, even
+when the registers behind them start in an unknown state at power-up. With ``test_mode`` high the synchronisers are bypassed and the reset
 inputs act directly.
 
 Route-domain start

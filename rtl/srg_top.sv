@@ -79,6 +79,15 @@ module srg_top
 
   assign route_reset_n = ~route_reset_first;
 
+  // the handshake outputs of the route domain are held low from the assertion of its reset, before
+  // any clock edge: the synchroniser's clear acts at once, while the registers behind the outputs
+  // reset only at edges and start in an unknown state at power-up
+  logic control_req_ready;
+  logic queue_route_valid;
+
+  assign req_ready = control_req_ready & ~route_reset_raw;
+  assign route_valid = queue_route_valid & ~route_reset_raw;
+
   // route-domain settings
   logic [SET_BITS-1:0]    committed_set;
   logic                   committed_valid;
@@ -133,7 +142,7 @@ module srg_top
     .req_taken      (req_taken),
     .route_valid    (route_valid),
     .route_ready    (route_ready),
-    .req_ready      (req_ready),
+    .req_ready      (control_req_ready),
     .route_hold     (route_hold),
     .route_up       (route_up),
     .cfg_age_period (cfg_age_period)
@@ -340,7 +349,7 @@ module srg_top
     .scan_en     (scan_en),
     .in_valid    (path_route_valid),
     .in_data     (path_route_data),
-    .route_valid (route_valid),
+    .route_valid (queue_route_valid),
     .route_ready (route_ready),
     .route_data  (route_data)
   );
