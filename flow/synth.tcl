@@ -50,8 +50,33 @@ foreach module [dict get $config blackboxes] {
     setparam -unset $name t:$module
   }
 }
-synth -top $top -flatten -noabc
+# synth's coarse steps, written out so that memory ports are not widened:
+# merged into wide words, an array's registers took names of other bits
+# (the slice's state[1][0] held entry 4, where the RTL's state[1][0] is
+# entry 1), and the rtl check paired the wrong registers. Tcl's own proc
+# shadows Yosys's, so each goes through the yosys command.
+yosys proc
+yosys check
+yosys flatten
+yosys opt_expr
+yosys opt_clean
+yosys check
+yosys opt -nodffe -nosdff
+yosys fsm
+yosys opt
+yosys wreduce
+yosys peepopt
+yosys opt_clean
+yosys alumacc
+yosys share
+yosys opt
+yosys memory -nomap -nowiden
+yosys opt_clean
+synth -top $top -flatten -noabc -run fine:
 opt -purge
+
+# cells named after the wires they drive (renames is Yosys's rename under
+# Tcl), so that each register keeps its RTL name
 renames -wire
 
 # flops, then logic
