@@ -58,7 +58,10 @@ proc timing_setup {sdc} {
   read_sdc $sdc
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+  # The scan flops (SDFH) may be resized: the x1 flops that synthesis leaves
+  # on wide fanouts took 140 to 160 ps from clock to output at SS in the path
+  # unit, where an x4 drives the same load in about half that.
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*}
 }
 
 proc macros_of {master_name} {

@@ -23,7 +23,7 @@ if {[dict exists $config slow_hold_repair] && [setting slow_hold_repair]} {
   repair_timing -hold -hold_margin 5 -allow_setup_violations -verbose
   set_case_analysis 0 $test_ports
   unset_dont_use [get_lib_cells */BUF*]
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*}
   detailed_placement
   global_connect
 }
