@@ -5,6 +5,7 @@ PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
 BUILD := build/flow
+ROUTE ?= build/route
 PARTITIONS := plane_slice path_unit
 LEVELS := $(PARTITIONS) srg_top
 
@@ -20,8 +21,9 @@ yosys_version := $(shell yosys -V)
 openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
 
 COMMON_TCL := flow/common.tcl flow/config.tcl
+# The top is placed on the partitions' views from their routed databases.
 OPENROAD_ENV = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(BUILD)/$(1) \
-  BUILD_DIR=$(BUILD) THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS)
+  BUILD_DIR=$(if $(filter srg_top,$(1)),$(ROUTE),$(BUILD)) THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS)
 
 # openroad LEVEL SCRIPT [SDC MODE] [EXTRA ENV] [RUN NAME]
 define openroad
@@ -62,8 +64,8 @@ $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan_%
   flow/pdn_block.tcl flow/pdn_top.tcl $(COMMON_TCL) flow/%.cfg FORCE
 	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
-$(BUILD)/srg_top/floorplan.key: $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/$(block).lef \
-  $(BUILD)/$(block)/$(block)_slow.lib)
+$(BUILD)/srg_top/floorplan.key: $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
+  $(foreach view,slow typical fast,$(ROUTE)/$(block)/$(block)_$(view).lib))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key
 	$(call openroad,$*,floorplan)
@@ -84,7 +86,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.key flow/picture.py
 	$(call openroad,$*,place)
 	$(call openroad,$*,timing,shift,STAGE=place.shift,place_shift)
 	@cd $(BUILD)/$* && FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=place.def -rd png_file=place.png \
-	  -rd extra_lefs="$(foreach block,$(if $(filter srg_top,$*),$(PARTITIONS)),$(CURDIR)/$(BUILD)/$(block)/$(block).lef)" \
+	  -rd extra_lefs="$(foreach block,$(if $(filter srg_top,$*),$(PARTITIONS)),$(CURDIR)/$(ROUTE)/$(block)/$(block).lef)" \
 	  -r $(CURDIR)/flow/picture.py > picture.out 2>&1
 
 # global placement and the floorplan gate, for CI
@@ -118,7 +120,7 @@ $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
 $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/scan.odb
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb
 	@$(PYTHON) scripts/check_floorplan.py --config flow/$*.cfg --def $(BUILD)/$*/place.def \
-	  $(if $(filter srg_top,$*),$(foreach block,$(PARTITIONS),--lef $(BUILD)/$(block)/$(block).lef))
+	  $(if $(filter srg_top,$*),$(foreach block,$(PARTITIONS),--lef $(ROUTE)/$(block)/$(block).lef))
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(BUILD)/%/abstract.done
 
 synth: $(addprefix synth-,$(LEVELS))

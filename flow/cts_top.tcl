@@ -285,6 +285,11 @@ detailed_placement
 estimate_parasitics -placement
 check_placement -verbose -report_file_name $out/cts_tree.check_placement.txt
 
+# Supplies for the delay and feed buffers added above, before the H-tree's
+# cells are set do-not-touch, since global_connect then leaves them alone
+# (the first full pass found three delay buffers with no supply net).
+global_connect
+
 # the H-tree is left alone by later repair
 foreach inst [$block getInsts] {
   if {[string match htree_* [$inst getName]]} {

@@ -32,10 +32,17 @@ proc free_site {master x y {skip NULL}} {
     }
   }
 
+  # Rows shorter than a strap pitch, such as the pieces that the partitions'
+  # halos leave at the channels' corners, may meet no strap and hold no well
+  # tap: a tap buffer on a 0.86 um piece had its rails cut off from the grid.
+  set shortest [expr {round(([setting strap_pitch] + 0.2) * [$block getDbUnitsPerMicron])}]
   set best {}
   set best_cost {}
   foreach row [$block getRows] {
     lassign [box_of $row] row_llx row_lly row_urx row_ury
+    if {$row_urx - $row_llx < $shortest} {
+      continue
+    }
     set row_y [expr {($row_lly + $row_ury) / 2}]
     if {abs($row_y - $y) > $reach || $row_urx < $x - $reach || $row_llx > $x + $reach} {
       continue

@@ -104,6 +104,13 @@ $(ROUTE)/%/views.done: $(ROUTE)/%/views.key
 	$(call route_openroad,$*,abstract,views_fast,VIEW=fast SOURCE_STAGE=final)
 	@touch $@
 
+define routed_views
+$(ROUTE)/$(1)/$(1).lef $(ROUTE)/$(1)/$(1)_slow.lib $(ROUTE)/$(1)/$(1)_typical.lib $(ROUTE)/$(1)/$(1)_fast.lib: \
+  $(ROUTE)/$(1)/views.done
+	@test -f $$@
+endef
+$(foreach block,$(ROUTE_PARTITIONS),$(eval $(call routed_views,$(block))))
+
 # stream out with the kit's cells as instances
 # The flowlet tables and bank RAMs have no layout in the kit, so they stay
 # empty cells (black boxes to the decks).
