@@ -9,6 +9,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [setting strap_pitch] \
   -offset [setting strap_offset]
+# Extra straps midway between the others over the slice's bank column: the
+# banks draw their current through the V4 cuts where straps cross their M4
+# supply bars, and with a strap every 5.4 um the drop at the banks was 0.92%
+# against the partition's 0.75% share.
+if {[dict exists $config bank_straps]} {
+  add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [setting strap_pitch] \
+    -offset [expr {[setting strap_offset] + [setting strap_pitch] / 2.0}] \
+    -number_of_straps [setting bank_straps]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
