@@ -60,11 +60,12 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	@$(PYTHON) scripts/synth_report.py $(BUILD)/$*/synth_stat.txt > $(BUILD)/$*/synth.cells.txt
 
 # floorplan
+# the partitions' grid script; the top's is added below
 $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan_%.tcl flow/pins.tcl \
-  flow/pdn_block.tcl flow/pdn_top.tcl $(COMMON_TCL) flow/%.cfg FORCE
+  flow/pdn_block.tcl $(COMMON_TCL) flow/%.cfg FORCE
 	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
-$(BUILD)/srg_top/floorplan.key: $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
+$(BUILD)/srg_top/floorplan.key: flow/pdn_top.tcl $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
   $(foreach view,slow typical fast,$(ROUTE)/$(block)/$(block)_$(view).lib))
 
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key

@@ -17,10 +17,14 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 
 # the stock via arrays above M6 break the deck's cut spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A stack from an M5 strap to an M8 strap leaves a pad on M6 and M7 as tall
+# as its via array; over the mesh's full 1.6 um the M6 pads broke the 640 nm
+# width limit (M6.W.2, 180 markers in the first full pass), so the arrays
+# keep to four rows.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # partitions: their M5 strap pins take the mesh by via stacks
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells [setting partitions] \
   -halo [lrepeat 4 [setting macro_halo]]
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 4

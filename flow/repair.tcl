@@ -9,6 +9,9 @@ set stage $::env(STAGE)
 if {$stage eq "setup"} {
   read_views slow
   read_db $out/cts_tree.odb
+} elseif {$stage eq "shift"} {
+  read_views slow
+  read_db $out/cts.odb
 } else {
   read_views fast
   read_db $out/cts_setup.odb
@@ -17,6 +20,26 @@ timing_setup $::env(SDC)
 read_tree_sdc
 estimate_parasitics -placement
 corner_reports cts_${stage}_before
+
+# hold in the shift mode, at the top alone, from the shift SDC
+# Both clocks run at one rate there and the synchronisers are bypassed, so
+# the paths from the fabric's committed set into the route domain's shadow
+# register, and the reset inputs into the synchronisers' clears, are timed
+# for hold; the func SDC cuts both. The first full pass missed them by up to
+# 58 ps at SS. The tree's early and late flops stand about 100 ps apart at
+# the top, so the repair runs at the slow corner.
+if {$stage eq "shift"} {
+  set_dont_use [get_lib_cells {*/BUF* */HB*}]
+  unset_dont_use [get_lib_cells */HB4xp67*]
+  repair_timing -hold -hold_margin 8 -allow_setup_violations -verbose
+  detailed_placement
+  global_connect
+  estimate_parasitics -placement
+  check_placement -verbose -report_file_name $out/cts_shift.check_placement.txt
+  write_db $out/cts_shift.odb
+  corner_reports cts_shift
+  exit
+}
 
 # The margin covers global routing's parasitics, which took 50 ps from the
 # slice. Past 120 iterations the path unit's stage 7 paths stand still.

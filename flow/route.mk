@@ -66,6 +66,15 @@ $(ROUTE)/%/cts.key: $(ROUTE)/%/cts_setup.odb flow/repair.tcl $(ROUTE_TCL) flow/%
 $(ROUTE)/%/cts.odb: $(ROUTE)/%/cts.key
 	$(call route_openroad,$*,repair,hold)
 
+# the top's hold in the shift mode, after the func repairs
+$(ROUTE)/srg_top/cts_shift.key: $(ROUTE)/srg_top/cts.odb flow/repair.tcl $(ROUTE_TCL) flow/srg_top.cfg FORCE
+	@$(route_key) constraints/srg_top.shift.sdc --text "$(route_openroad_version)"
+
+$(ROUTE)/srg_top/cts_shift.odb: $(ROUTE)/srg_top/cts_shift.key
+	$(call route_openroad,srg_top,repair,shift,SDC=constraints/srg_top.shift.sdc)
+
+$(ROUTE)/srg_top/grt.key: $(ROUTE)/srg_top/cts_shift.odb
+
 # global route
 $(ROUTE)/%/grt.key: $(ROUTE)/%/cts.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"

@@ -5,7 +5,8 @@ suppress_message STA 1212
 # The repair after routing runs at the slow corner alone, as the repairs
 # after the tree do. Hold was closed at the fast corner with 8 ps to spare.
 read_views slow
-read_db $out/cts.odb
+# the top's database has had its shift-mode hold repair (repair.tcl, shift)
+read_db $out/[expr {[dict exists $config shift_hold_repair] ? "cts_shift.odb" : "cts.odb"}]
 timing_setup $::env(SDC)
 read_tree_sdc
 
