@@ -260,6 +260,57 @@ foreach round {1 2} {
 }
 puts "early launch flops [dict size $launch_flops]"
 
+# insertion matched across the partitions
+# The H-tree delivers the clock to every partition's pin within a few ps, so
+# the route clock's skew across the levels is set by the partitions' own
+# insertion: the first full pass had the slice's flops at 184 ps and the
+# path unit's at 271 ps, and 146.2 ps of skew over the block against 100.
+# A partition whose configuration names clock_insertion_ps gets delay
+# buffers at its clock port until its free flops reach that mean.
+if {[dict exists $config clock_insertion_ps]} {
+  set target [setting clock_insertion_ps]
+  proc free_mean_now {flops} {
+    set values {}
+    foreach iterm $flops {
+      set arrival [clock_arrival [$iterm getInst]]
+      if {$arrival ne ""} {
+        lappend values $arrival
+      }
+    }
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set sample [lrange $root_flops 0 [expr {min([llength $root_flops], 200) - 1}]]
+  set port [$block findBTerm clk_route]
+  set step 0.0
+  set stages 0
+  for {set round 0} {$round < 4} {incr round} {
+    set before [free_mean_now $sample]
+    set count [expr {$step > 0 ? int(($target - $before) / $step + 0.5) : 1}]
+    if {$target - $before <= 5.0 || $count <= 0 || $stages + $count > 12} {
+      break
+    }
+    set box [$port getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+      [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+      set loads {}
+      foreach iterm [[$port getNet] getITerms] {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins $loads -location $location \
+        -buffer_name clock_insertion -net_name clock_insertion
+      set buffer [[lindex [[$port getNet] getITerms] 0] getInst]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+    }
+    incr stages $count
+    estimate_parasitics -placement
+    set step [expr {([free_mean_now $sample] - $before) / $count}]
+  }
+  puts [format "clock insertion: %d buffers, free flops at %.1f ps (target %.1f)" $stages \
+    [free_mean_now $sample] $target]
+}
+
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose -report_file_name $out/cts_tree.check_placement.txt
