@@ -82,6 +82,61 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $tree_buffers -root_b
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 detailed_placement
+
+# leaf buffers beside their sinks
+# Legalisation moved some leaf buffers of the arms' trees out of the crowded
+# channels into the arms, up to 60 um from the flops they clock at the
+# centre line, and those flops saw 98.8 ps of clock slew at TT against 60.
+# A buffer more than 15 um from its sinks' centre goes to the nearest free
+# site beside them.
+set leaves_moved 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    set sink [$iterm getInst]
+    if {$sink eq $inst || [[$sink getMaster] isBlock]} {
+      continue
+    }
+    if {[string match clkload* [$sink getName]]} {
+      lappend dummies $sink
+      continue
+    }
+    lassign [centre_of $sink] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set sink_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set sink_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  lassign [centre_of $inst] x y
+  if {abs($x - $sink_x) + abs($y - $sink_y) > 15 * $htree_dbu} {
+    if {[catch {place_near $inst $sink_x $sink_y} message]} {
+      puts "leaf [$inst getName]: $message"
+      continue
+    }
+    # the tree builder's dummy loads stay beside their buffer
+    foreach dummy $dummies {
+      catch {place_near $dummy $sink_x $sink_y}
+    }
+    incr leaves_moved
+    puts [format "leaf %s moved %.1f um to its sinks" [$inst getName] \
+      [expr {(abs($x - $sink_x) + abs($y - $sink_y)) / double($htree_dbu)}]]
+  }
+}
+puts "leaf buffers moved $leaves_moved"
+detailed_placement
 read_tree_sdc
 estimate_parasitics -placement
 
