@@ -41,3 +41,13 @@ through routing and sign-off. From then on an RTL change needs a reason
 from a report, a review finding or a failing test, and its commit message
 names that reason. Changes to the flow, the constraints and the testbench
 are not bound by the freeze.
+
+RTL changes after the freeze:
+
+=======  ==============================================================  =====================================
+commit   change                                                          reason
+=======  ==============================================================  =====================================
+c9779c0  ``req_ready`` and ``route_valid`` gated by the route reset      failing test: the top's gate-level
+         synchroniser's output, so that they are low from the            simulation from a random power-up
+         assertion of the reset (Clocking, Resets)                       state (seeds 2 and 3, every test)
+=======  ==============================================================  =====================================
