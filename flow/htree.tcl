@@ -68,7 +68,11 @@ proc free_site {master x y {skip NULL}} {
     set site [[$row getSite] getWidth]
     set origin [lindex [$row getOrigin] 0]
     foreach gap $gaps {
+      # a busy span may reach past the row's end, which left gaps outside
+      # the row (a tap buffer stood beyond its row's end, on no rail)
       lassign $gap low high
+      set low [expr {max($low, $row_llx)}]
+      set high [expr {min($high, $row_urx)}]
       set first [expr {int(ceil(($low - $origin) / double($site)))}]
       set last [expr {int(floor(($high - $width - $origin) / double($site)))}]
       if {$first > $last} {
