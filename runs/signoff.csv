@@ -2,33 +2,33 @@ name,figure,value
 path_unit,bench_cycles,3076
 path_unit,bench_route_latency_cycles,12
 path_unit,bench_routes_per_cycle,1
-path_unit,cell_area_um2,4638.61
-path_unit,core_area_um2,10069.3
-path_unit,die_area_um2,10524.5
+path_unit,cell_area_um2,4658.7
+path_unit,core_area_um2,10116.9
+path_unit,die_area_um2,10574
 path_unit,excepted_endpoints,0
 path_unit,exceptions,2
-path_unit,hold_slack_ns,-0.021949
+path_unit,hold_slack_ns,-0.008275
 path_unit,period_ns,1
-path_unit,power_mw,50.911
-path_unit,setup_slack_ns,-0.193918
-path_unit,synth_cells,26712
+path_unit,power_mw,50.96
+path_unit,setup_slack_ns,-0.153856
+path_unit,synth_cells,26777
 path_unit,timed_endpoints,18608
-path_unit,wire_length_um,270355
+path_unit,wire_length_um,259074
 plane_slice,bench_cycles,3076
 plane_slice,bench_route_latency_cycles,12
 plane_slice,bench_routes_per_cycle,1
-plane_slice,cell_area_um2,2576.56
-plane_slice,core_area_um2,5374.64
-plane_slice,die_area_um2,5701.32
+plane_slice,cell_area_um2,2591.97
+plane_slice,core_area_um2,5378.18
+plane_slice,die_area_um2,5704.57
 plane_slice,excepted_endpoints,0
 plane_slice,exceptions,2
-plane_slice,hold_slack_ns,-0.005496
+plane_slice,hold_slack_ns,-0.000466
 plane_slice,period_ns,1
-plane_slice,power_mw,38.9878
-plane_slice,setup_slack_ns,-0.04237
-plane_slice,synth_cells,18376
+plane_slice,power_mw,39.0393
+plane_slice,setup_slack_ns,-0.03019
+plane_slice,synth_cells,18473
 plane_slice,timed_endpoints,5590
-plane_slice,wire_length_um,137786
+plane_slice,wire_length_um,137300
 srg_top,bench_cycles,3076
 srg_top,bench_route_latency_cycles,12
 srg_top,bench_routes_per_cycle,1
