@@ -21,6 +21,13 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-21  path_unit    b2d95eb  glob. route  -181.1    -7,029    -15.7  315                          2026-12-21-full-pass.rst
 2026-12-21  path_unit    b2d95eb  routed       -193.9    -8,846    -21.9            7,067  4,686.4     2026-12-21-full-pass.rst
 2026-12-21  srg_top      15b4f48  routed       +53.7     0         -20.2  0         0      2,174.7     2026-12-21-full-pass.rst
+2026-12-22  plane_slice  ab7c543  glob. route  -26.3     -215      +11.4  0                            2026-12-22-second-pass.rst
+2026-12-22  plane_slice  ab7c543  routed       -30.2     -130      -0.5   0         0      2,592.0     2026-12-22-second-pass.rst
+2026-12-22  path_unit    ab7c543  placement    -13.5     -85                                           2026-12-22-second-pass.rst
+2026-12-22  path_unit    ab7c543  glob. route  -146.2    -4,840    +6.2   0                            2026-12-22-second-pass.rst
+2026-12-22  path_unit    ab7c543  routed       -153.9    -4,781    -8.3   0         0      4,658.7     2026-12-22-second-pass.rst
+2026-12-22  srg_top      a186500  glob. route  +25.3     0         +1.7   0                            2026-12-22-second-pass.rst
+2026-12-22  srg_top      a186500  routed       +48.6     0         -84.1  0         0      2,100.3     2026-12-22-second-pass.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst

@@ -12,35 +12,35 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 
 ![srg_top routed](runs/srg_top-layout.png)
 
-The design is **not signed off**. The first full pass (RTL frozen at
-f0a3da4) has routed every level to GDS and run each level's whole
-sign-off in both modes (runs/2026-12-21-full-pass.rst, runs/signoff.csv).
-The plane slice ends `SIGNOFF OPEN`: setup misses by 42.4 ps at SS, its
-IR drop is 0.92% against the partition's 0.75% share, and the `rtl` check
-does not match its write-buffer registers with the RTL. The path unit's
-detailed route was stopped after three iterations with 7,067 violations,
-and its setup misses by 193.9 ps. The top routes clean on the path unit's
-tree-stage views; its H-tree buffers added late lack supply connections,
-its gate-level simulation fails from a random power-up state, and its
-whole run ends `SIGNOFF FAIL` on those two. Flat
-timing across the levels passes at SS and FF on every inter-partition
-path, and the route clock's skew across the levels fails (146.2 ps).
+The design is **not signed off**. The second pass (runs/2026-12-22-second-pass.rst,
+flow and RTL at a186500) rebuilt every level from synthesis, routed each to
+GDS with no router violation and ran each level's whole sign-off in both
+modes (runs/signoff.csv). The plane slice and the path unit end
+`SIGNOFF OPEN`: the slice on slack alone (setup -30.2 ps at SS), the path
+unit on slack (setup -153.9 ps at SS) and slew (357.7 ps against 320). The
+top, placed on the partitions' routed views, ended `SIGNOFF FAIL` only on a
+pending drc row under which nothing failed (now removed; the run was not
+repeated), and is open on hold (-84.1 ps in the shift mode at SS), slew,
+IR drop and the partitions' levels. Flat timing
+across the levels passes at SS and FF on every inter-partition path; the
+route clock's skew across the levels fails (168.0 ps against 100), and so
+do the top's static IR drop (9.96% against its 2.25% share) and the IR sum.
 Every miss is listed in signoff/pending with its figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| routes per cycle | 1.0 | 1.0 | bench `workload`, slice whole run at 15b4f48, runs/signoff.csv |
+| routes per cycle | 1.0 | 1.0 | bench `workload`, whole runs of the second pass, runs/signoff.csv |
 | request to route | at most 13 cycles | 12 | same |
-| cells, all levels | about 114,000 | 109,515 synthesised, 123,316 placed (`VALIANT_COUNT` = 3) | f0a3da4 and 8c945ed, runs/2026-12-21-size.rst |
-| slack in every mode and corner, routed | not negative | slice: setup -42.4 ps, hold -5.5 ps at SS; path unit: setup -193.9 ps, hold -21.9 ps at FF; top: setup +45.4 ps, hold -58.2 ps in shift at SS, removal -48.3 ps | whole sign-off runs, runs/2026-12-21-full-pass.rst |
-| inter-partition paths, flat | not negative | setup +75.0 ps at SS, hold +67.1 ps at SS and +11.5 ps at FF | `make flat-timing`, runs/2026-12-21-full-pass.rst |
-| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 441.7 ps, 146.2 ps (fails), 9.8 ps | `make clock-report` on the routed levels, runs/2026-12-21-full-pass.rst |
-| utilisation per partition | 56% routed | slice 61.4%, path unit 57.7% | `scripts/check_utilisation.py` on the routed partitions |
-| channels | at most 10 um | 8.616 to 8.640 um | `scripts/check_utilisation.py` on the routed top |
-| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.7% (slice 27.1%, path unit 14.2%, top 4.5%); hold cells 1.5% of the block's cell area (top 4.4%) | own checks on the routed slice and top and the path unit's global-routed database |
-| static IR drop | 0.75% a partition, 3% over both levels | slice 0.92% VDD, 0.96% VSS; path unit 0.51%, 0.52%; the top's and the sum not measured | whole sign-off runs |
+| cells, all levels | about 114,000 | 109,515 synthesised at f0a3da4 (runs/2026-12-21-size.rst); 109,896 at a186500 (slice 18,473, path unit 26,777, top 9,227) | synthesis of each level |
+| slack in every mode and corner, routed | not negative | slice: setup -30.2 ps at SS, hold -0.5 ps at FF; path unit: setup -153.9 ps at SS, hold -8.3 ps at FF; top: setup +48.6 ps, hold -84.1 ps in shift at SS, -20.1 ps in func at FF | whole sign-off runs, runs/2026-12-22-second-pass.rst |
+| inter-partition paths, flat | not negative | setup +49.0 ps at SS, hold +83.3 ps at SS and +28.7 ps at FF | `make flat-timing`, runs/2026-12-22-second-pass.rst |
+| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 430.2 ps, 168.0 ps (fails; slice alone 166.0, path unit 141.9), 4.0 ps | `make clock-report` on the routed levels, runs/2026-12-22-second-pass.rst |
+| utilisation per partition | 56% routed | slice 61.7%, path unit 57.6% | `scripts/check_utilisation.py` on the routed partitions, second pass |
+| channels | at most 10 um | 8.664 to 8.736 um | `scripts/check_utilisation.py` on the routed top, second pass |
+| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.3% (slice 26.5%, path unit 14.6%, top 3.9%); hold cells 1.7% of the block's cell area (top 4.8%) | `make own-checks` on the routed levels, second pass |
+| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 0.43%, 0.65%; top 9.96%, 9.86% (fails); sum 10.59% VDD, 10.50% VSS (fails) | whole sign-off runs, `scripts/check_ir_sum.py` |
 | coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | CI, `signoff run --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 97%, 90%; path unit 100%, 100% | runs/2026-12-21-bench.rst |
 
@@ -88,8 +88,12 @@ failing cases. Other targets:
 | `make pictures`, `make layout-pictures` | placement and routed layout pictures into runs/ |
 
 Build results go to build/, which may be a link to a cache folder.
-`make signoff` has not yet run end to end; the results above come from the
-stages run one by one (runs/2026-12-21-full-pass.rst).
+`make signoff` has not yet run end to end from a clean checkout. In the
+second pass every level was built through make (`make gds-LEVEL
+views-LEVEL`, the top's later stages with the partitions' final files held
+by `make -o`, since make once rebuilt the partitions' final stage with no
+input changed), and the whole runs and own checks were started by hand
+(runs/2026-12-22-second-pass.rst).
 
 ## Own checks
 
@@ -120,21 +124,24 @@ of 133.66 x 81.06 um (Floorplan, Derived sizes).
 Every check that does not pass stands in signoff/pending with its figure.
 The main ones, and what is not covered by a row:
 
-- The path unit misses setup by about 190 ps: free flops clocked about
-  70 ps after the gated stage-7 and stage-8 registers that they feed, on
-  paths already 28 ps short at placement. Its detailed route has to run to
-  the end (it stood at 3,907 violations after six iterations).
-- The `rtl` check does not match the slice's write-buffer arrays with the
-  RTL, while equiv with synthesis and the bench on the final netlist pass,
-  and the same check passes at the path unit and the top.
-- From a random power-up state the top raises `route_valid` before its
-  synchronous resets act (gatesim).
-- The top's H-tree cells added late lack supply connections, and the top
-  was placed and timed on the path unit's tree-stage views; it has to be
-  rebuilt on the routed views.
-- The slice and the path unit were placed before the stitch buffered the
-  scan inputs.
-- The route clock's skew across the levels is 146.2 ps against 100, set
-  by the path unit's late flops.
-- The IR sum over the levels and `make signoff` end to end have not run
-  yet.
+- The path unit misses setup by 153.9 ps at SS: free `score_data6` flops
+  clocked about 71 ps after the gated stage-7 registers that they feed,
+  through about 890 ps of logic (best of twelve, then the threshold and
+  margin adders). Both the gated branches of its tree and the logic depth
+  need work.
+- The slice misses setup by 30.2 ps at SS (entry_group to entry_value).
+- The top misses hold in the shift mode by 84.1 ps at SS (the committed
+  set into the route domain's shadow register, 338 endpoints), which the
+  shift-mode repair before routing did not see, and in func at FF by
+  20.1 ps on scan paths. No ECO stage repairs the routed database yet: the
+  trial one failed (runs/2026-12-22-second-pass.rst).
+- The top's static IR drop is 9.96% against its 2.25% share, so the IR
+  sum over the levels fails too; the grid has not been analysed.
+- The route clock's skew across the levels is 168.0 ps against 100, set
+  by the spread inside each partition (slice 166.0 ps, path unit 141.9 ps).
+- `make signoff` end to end from a clean checkout has not run, and make
+  once rebuilt both partitions' final stage with no input changed (cause
+  not found). The final SPEF carries a date, so such a rebuild changes the
+  views' key.
+- The outline derived at RTL freeze (Floorplan, Derived sizes) is from the
+  first pass's cell areas and has not been derived again.
