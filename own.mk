@@ -14,6 +14,9 @@ OWN_RUN_srg_top ?= build/signoff-runs/srg_top-func
 OWN_LEF_plane_slice ?= build/flow/plane_slice/plane_slice.lef
 OWN_LEF_path_unit ?= build/flow/path_unit/path_unit.lef
 
+# the top's hardened blocks, whose single-node drop in the ir check the top's share leaves out
+OWN_IR_BLOCKS := --block u_path --block 'u_slice*'
+
 OWN_LEFS = $(foreach level,$(OWN_PARTITIONS),--lef $(OWN_LEF_$(level)))
 OWN_DEFS = $(foreach level,$(OWN_LEVELS),--def $(level)=$(OWN_DEF_$(level)))
 
@@ -27,7 +30,7 @@ own-checks:
 	  --top $(OWN_DEF_srg_top) $(OWN_LEFS) > $(OWN_OUT)/srg_top-utilisation.txt 2>&1 || status=1; \
 	$(PYTHON) scripts/check_vt_share.py $(OWN_DEFS) $(OWN_LEFS) > $(OWN_OUT)/srg_top-vt_share.txt 2>&1 || status=1; \
 	$(PYTHON) scripts/check_hold_area.py $(OWN_DEFS) $(OWN_LEFS) > $(OWN_OUT)/srg_top-hold_area.txt 2>&1 || status=1; \
-	$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUN_srg_top) \
+	$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUN_srg_top) $(OWN_IR_BLOCKS) \
 	  $(foreach level,$(OWN_PARTITIONS),--partition $(OWN_RUN_$(level))) > $(OWN_OUT)/srg_top-ir_sum.txt 2>&1 || status=1; \
 	for check in utilisation vt_share hold_area ir_sum; do cat $(OWN_OUT)/srg_top-$$check.txt; echo; done; \
 	grep -h -E "^(PASS|FAIL) " $(foreach check,utilisation vt_share hold_area ir_sum,$(OWN_OUT)/srg_top-$(check).txt); \
@@ -85,5 +88,17 @@ test-own:
 	  --partition $(OWN_RUNS)/plane_slice,which is not a 0.7 V supply)
 	$(call own_case,ir_missing,FAIL,$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUNS)/srg_top_nowhere \
 	  --partition $(OWN_RUNS)/plane_slice,srg_top_nowhere/report.json is missing)
+	$(call own_case,ir_cells_good,PASS,$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUNS)/srg_top \
+	  --block u_path --block 'u_slice*' --partition $(OWN_RUNS)/plane_slice --partition $(OWN_RUNS)/path_unit,\
+	  VDD: path_unit 0.700 % + srg_top 1.000 % = 1.700 %)
+	$(call own_case,ir_cells_high,FAIL,$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUNS)/srg_top_cells_high \
+	  --block u_path --block 'u_slice*' --partition $(OWN_RUNS)/path_unit,\
+	  VDD drop of path_unit and srg_top adds up to 3.271 %)
+	$(call own_case,ir_cells_line,FAIL,$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUNS)/srg_top_line \
+	  --block u_path --block 'u_slice*' --partition $(OWN_RUNS)/plane_slice,line 5 is not parsed)
+	$(call own_case,ir_cells_block,FAIL,$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUNS)/srg_top \
+	  --block u_path --block 'u_slices*' --partition $(OWN_RUNS)/plane_slice,has no terminal of the blocks u_slices*)
+	$(call own_case,ir_cells_no_csv,FAIL,$(PYTHON) scripts/check_ir_sum.py --top $(OWN_RUNS)/srg_top_no_csv \
+	  --block u_path --partition $(OWN_RUNS)/plane_slice,srg_top_no_csv/ir/VDD.voltage.csv is missing)
 	@if [ -s $(OWN_CASES)/failed ]; then echo "test-own: failed: $$(tr '\n' ' ' < $(OWN_CASES)/failed)"; exit 1; fi
 	@echo "test-own: passed"

@@ -71,3 +71,14 @@ set_input_delay {*}$fabric -max 4000 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 4000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# crossings in shift
+# the qualified buses of the func mode's crossings (the committed set and the held counter number into the route domain,
+# the snapshot into the fabric domain) end only on functional D inputs of scan flops in the other domain. scan_en is held
+# high in this mode, so each of those flops takes its scan input and never its D input, and no hold requirement lies on
+# these paths here. chains 0 to 22 hold only route flops and chain 23 only fabric flops, so no scan path is cut.
+# their setup stays timed at the tester's period.
+set into_route [get_cells {committed_set* u_snapshot.number_held*}]
+set into_fabric [get_cells {u_snapshot.snapshot*}]
+set_false_path -hold -from $into_route -to [get_clocks clk_route]
+set_false_path -hold -from $into_fabric -to [get_clocks clk_fabric]

@@ -13,7 +13,13 @@ clock           frequency   registers
 ==============  ==========  ============================================
 
 The two clocks are asynchronous. In the shift mode both run at 100 MHz with
-``scan_en`` and ``test_mode`` high.
+``scan_en`` and ``test_mode`` high, at one rate and phase, so paths between
+them are timed as synchronous. The shift SDC cuts only the hold checks of
+the func mode's qualified crossings (the committed set and the held counter
+number into the route domain, the snapshot into the fabric domain): they end
+on functional D inputs of scan flops, which take their scan inputs while
+``scan_en`` is high, and no scan chain crosses between the domains (chains 0
+to 22 are route flops, chain 23 fabric flops).
 
 Resets
 ------

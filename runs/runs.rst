@@ -28,6 +28,9 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-22  path_unit    ab7c543  routed       -153.9    -4,781    -8.3   0         0      4,658.7     2026-12-22-second-pass.rst
 2026-12-22  srg_top      a186500  glob. route  +25.3     0         +1.7   0                            2026-12-22-second-pass.rst
 2026-12-22  srg_top      a186500  routed       +48.6     0         -84.1  0         0      2,100.3     2026-12-22-second-pass.rst
+2026-12-22  plane_slice  a999168  routed       -30.2     -128      -0.5   0         0                  2026-12-22-clean-signoff.rst
+2026-12-22  path_unit    a999168  routed       -146.6    -5,652    -13.0  0         0                  2026-12-22-clean-signoff.rst
+2026-12-22  srg_top      a999168  routed       +44.7     0         -88.2  0         0                  2026-12-22-clean-signoff.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst

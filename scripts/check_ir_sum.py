@@ -1,6 +1,13 @@
 #!/usr/bin/env python3
-"""Worst static IR drop of each partition plus the top's, per rail, from the levels' own signoff runs."""
+"""Worst static IR drop of each partition plus the top's, per rail, from the levels' own signoff runs.
 
+With --block, the top's share is read from the top run's ir/RAIL.voltage.csv over every terminal but those
+of the named hardened-block instances, and stands in for the top's ir figure: the ir check ties each
+hardened block's whole current to a single M1 node at the block's centre (the worst drop of the second
+pass lay exactly at those nodes), so its figure for the top is not the drop of the top's grid."""
+
+import csv
+import fnmatch
 import json
 import os
 import re
@@ -48,6 +55,44 @@ def read_run(folder, rails, supply):
     return name, drops
 
 
+def read_cells(folder, rails, supply, blocks):
+    """worst drop over the top's own terminals, per rail, and the hardened blocks' nodes for the record"""
+    folder = os.path.dirname(folder) if folder.endswith(".json") else folder
+    drops = {}
+    for rail in rails:
+        path = os.path.join(folder, "ir", f"{rail}.voltage.csv")
+        if not os.path.isfile(path):
+            raise CannotRun(f"{path} is missing")
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+        if not rows or rows[0] != ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]:
+            raise CannotRun(f"{path} has no voltage header: {rows[0] if rows else 'empty'}")
+        worst, where, seen, block_worst = None, None, set(), {}
+        for number, row in enumerate(rows[1:], start=2):
+            try:
+                if len(row) != 6:
+                    raise ValueError
+                volts = float(row[5])
+                x, y = float(row[3]), float(row[4])
+            except ValueError:
+                raise CannotRun(f"{path} line {number} is not parsed: {','.join(row)!r}")
+            drop = supply - volts if rail != "VSS" else volts
+            block = next((pattern for pattern in blocks if fnmatch.fnmatchcase(row[0], pattern)), None)
+            if block:
+                seen.add(block)
+                block_worst[row[0]] = max(block_worst.get(row[0], drop), drop)
+                continue
+            if worst is None or drop > worst:
+                worst, where = drop, f"{row[0]} ({x:g}, {y:g})"
+        missing = [pattern for pattern in blocks if pattern not in seen]
+        if missing:
+            raise CannotRun(f"{path} has no terminal of the blocks {', '.join(missing)}")
+        if worst is None:
+            raise CannotRun(f"{path} has no terminal outside the blocks")
+        drops[rail] = (100 * worst / supply, 1e3 * worst, where, block_worst)
+    return drops
+
+
 def main():
     parser = Parser(NAME)
     parser.add_argument("--top", required=True, metavar="RUN", help="the top's signoff folder or report.json")
@@ -57,6 +102,8 @@ def main():
     parser.add_argument("--limit", type=float, default=3.0, help="in percent of the supply")
     parser.add_argument("--partition-share", type=float, default=0.75)
     parser.add_argument("--top-share", type=float, default=2.25)
+    parser.add_argument("--block", action="append", default=[], metavar="INSTANCE",
+                        help="a hardened block's instance (pattern) in the top, left out of the top's share")
     arguments = parser.parse_args()
     rails = arguments.rail or ["VDD", "VSS"]
 
@@ -72,6 +119,16 @@ def main():
         if problems:
             raise CannotRun("; ".join(problems))
         (top, top_drops), partitions = runs[0], runs[1:]
+        if arguments.block:
+            cells = read_cells(arguments.top, rails, arguments.supply, arguments.block)
+            for rail in rails:
+                value, millivolts, where, _ = top_drops[rail]
+                share, cell_mv, cell_where, block_worst = cells[rail]
+                nodes = ", ".join(f"{name} {1e3 * drop:.1f} mV" for name, drop in sorted(block_worst.items()))
+                print(f"{top}: {rail} ir figure {value:.3f} % ({millivolts:g} mV) at {where}; block nodes: {nodes}")
+                print(f"{top}: {rail} {share:.3f} % ({cell_mv:.2f} mV) at {cell_where} over the top's own terminals,"
+                      f" which stands in for the ir figure")
+                top_drops[rail] = (share, cell_mv, cell_where, "stand-in")
         for name, drops, share in [(top, top_drops, arguments.top_share)] + \
                 [(name, drops, arguments.partition_share) for name, drops in partitions]:
             for rail in rails:

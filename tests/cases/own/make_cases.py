@@ -142,6 +142,25 @@ def run_report(folder, name, drops=None, error=None, volts=0.7):
         json.dump(report, handle, indent=1)
 
 
+# ir/RAIL.voltage.csv as the ir check writes it: the top's own terminals and one node for each hardened block
+def voltages(folder, cells_mv, block_mv, volts=0.7, bad_line=False, blocks=("u_path", "u_slice0")):
+    os.makedirs(os.path.join(folder, "ir"), exist_ok=True)
+    for rail in ("VDD", "VSS"):
+        rows = [["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]]
+        for index in range(20):
+            drop = cells_mv * (index + 1) / 20 / 1e3
+            rows.append([f"_{index:05d}_", rail, "M1", f"{1.5 + index:.4f}", "10.0000",
+                         f"{volts - drop if rail == 'VDD' else drop:.6f}"])
+        for index, block in enumerate(blocks):
+            drop = block_mv / 1e3
+            rows.append([block, rail, "M1", f"{60.0 + index:.4f}", "40.0000", f"{volts - drop if rail == 'VDD' else drop:.6f}"])
+        with open(os.path.join(folder, "ir", f"{rail}.voltage.csv"), "w") as handle:
+            for number, row in enumerate(rows):
+                handle.write(",".join(row) + "\n")
+                if bad_line and number == 3:
+                    handle.write("_00099_,VDD,M1,4.0000\n")
+
+
 def main():
     folder = sys.argv[1] if len(sys.argv) > 1 else "build/own/tests"
     os.makedirs(folder, exist_ok=True)
@@ -168,6 +187,12 @@ def main():
     run_report(os.path.join(runs, "path_unit"), "path_unit", {"VDD": 0.7, "VSS": 0.62})
     run_report(os.path.join(runs, "path_unit_high"), "path_unit", {"VDD": 1.3, "VSS": 0.62})
     run_report(os.path.join(runs, "srg_top"), "srg_top", {"VDD": 2.1, "VSS": 1.95})
+    voltages(os.path.join(runs, "srg_top"), 7.0, 69.0)
+    run_report(os.path.join(runs, "srg_top_line"), "srg_top", {"VDD": 2.1, "VSS": 1.95})
+    voltages(os.path.join(runs, "srg_top_line"), 7.0, 69.0, bad_line=True)
+    run_report(os.path.join(runs, "srg_top_cells_high"), "srg_top", {"VDD": 9.9, "VSS": 9.8})
+    voltages(os.path.join(runs, "srg_top_cells_high"), 18.0, 69.0)
+    run_report(os.path.join(runs, "srg_top_no_csv"), "srg_top", {"VDD": 2.1, "VSS": 1.95})
     run_report(os.path.join(runs, "srg_top_corner"), "srg_top", {"VDD": 2.1, "VSS": 1.95}, volts=0.63)
     run_report(os.path.join(runs, "srg_top_not_run"), "srg_top")
     run_report(os.path.join(runs, "srg_top_ir_error"), "srg_top",

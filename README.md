@@ -88,12 +88,14 @@ failing cases. Other targets:
 | `make pictures`, `make layout-pictures` | placement and routed layout pictures into runs/ |
 
 Build results go to build/, which may be a link to a cache folder.
-`make signoff` has not yet run end to end from a clean checkout. In the
-second pass every level was built through make (`make gds-LEVEL
-views-LEVEL`, the top's later stages with the partitions' final files held
-by `make -o`, since make once rebuilt the partitions' final stage with no
-input changed), and the whole runs and own checks were started by hand
-(runs/2026-12-22-second-pass.rst).
+Last `make signoff`: commit a999168, from a clean clone with an empty
+build folder (`make signoff -j2 THREADS=5 CPUS=0-9`, 4 h 31 min). Every
+level was built to GDS and every whole run ended SIGNOFF OPEN (slice:
+slack; path unit: slack, electrical; top: ir, slack, electrical, levels);
+make exited 2 because the own checks ir_sum and the clock report failed
+(runs/2026-12-22-clean-signoff.rst). The commits after it change the
+shift SDC and the own checks, not the flow; they have not been through
+`make signoff`.
 
 ## Own checks
 
@@ -105,7 +107,7 @@ not, and each is seen to fail on the bad inputs under tests/cases/.
 | scripts/check_utilisation.py | utilisation of each partition, width of every channel at the top | 70%, 10 um |
 | scripts/check_vt_share.py | SLVT share of the cells, per level and over the block | 32% |
 | scripts/check_hold_area.py | area of the hold cells against the cell area | 10% |
-| scripts/check_ir_sum.py | worst static drop of each partition plus the top's, per rail | 3% |
+| scripts/check_ir_sum.py | worst static drop of each partition plus the top's, per rail; with `--block`, the top's share over its own terminals, which stands in for the top's ir figure (see Open items) | 3% |
 | scripts/scan_flush.py | a shift through every scan chain of a netlist (Icarus, kit cell models) | every chain |
 | scripts/reset_xcheck.py | four-state reset: no control output unknown after reset | none unknown |
 | scripts/flat_timing.py | flat timing across both levels with SPEF, setup at SS, hold at SS and FF, 5% OCV, by level pair; and the route clock's insertion, skew and tap spread | 0 ps; 595, 100, 20 ps |
@@ -124,24 +126,29 @@ of 133.66 x 81.06 um (Floorplan, Derived sizes).
 Every check that does not pass stands in signoff/pending with its figure.
 The main ones, and what is not covered by a row:
 
-- The path unit misses setup by 153.9 ps at SS: free `score_data6` flops
-  clocked about 71 ps after the gated stage-7 registers that they feed,
-  through about 890 ps of logic (best of twelve, then the threshold and
-  margin adders). Both the gated branches of its tree and the logic depth
-  need work.
+- The path unit misses setup by 146.6 ps at SS in the last `make
+  signoff` (153.9 ps in the second pass): free `score_data6` flops clocked
+  about 70 ps after the gated stage-7 registers that they feed, through
+  about 890 ps of logic (best of twelve, then the threshold and margin
+  adders). Over edges 6 to 9 the logic is about 245 ps too long for three
+  cycles, so the tree alone cannot close it; a restructure of the path
+  selection was tried at placement and not landed.
 - The slice misses setup by 30.2 ps at SS (entry_group to entry_value).
-- The top misses hold in the shift mode by 84.1 ps at SS (the committed
-  set into the route domain's shadow register, 338 endpoints), which the
-  shift-mode repair before routing did not see, and in func at FF by
-  20.1 ps on scan paths. No ECO stage repairs the routed database yet: the
-  trial one failed (runs/2026-12-22-second-pass.rst).
-- The top's static IR drop is 9.96% against its 2.25% share, so the IR
-  sum over the levels fails too; the grid has not been analysed.
-- The route clock's skew across the levels is 168.0 ps against 100, set
-  by the spread inside each partition (slice 166.0 ps, path unit 141.9 ps).
-- `make signoff` end to end from a clean checkout has not run, and make
-  once rebuilt both partitions' final stage with no input changed (cause
-  not found). The final SPEF carries a date, so such a rebuild changes the
-  views' key.
+- The top misses hold in func at FF on scan paths from `scan_in[20]`
+  (6.1 ps in the last `make signoff`, 20.1 ps in the second pass). The
+  shift-mode hold of the committed set into the shadow register (88.2 ps)
+  is cut by the shift SDC, checked so far only by `signoff run --only
+  timing`. No ECO stage repairs the routed database yet: the trial one is
+  described in runs/2026-12-22-clean-signoff.rst.
+- The top's ir figure (9.96%) is a tool row: the ir check puts each hardened
+  block's current on one M1 node at its centre, and the worst drops are
+  exactly those nodes. `check_ir_sum.py --block` stands in with the top's
+  own terminals (0.90%, sum 1.548%); it does not measure the top's grid at
+  the blocks' pins.
+- The route clock's skew across the levels is 166.3 ps against 100, set
+  by the spread inside each partition (slice 166.0 ps, path unit 141.7 ps).
+- make once rebuilt both partitions' final stage with no input changed
+  (cause not found). The final SPEF carries a date, so such a rebuild
+  changes the views' key.
 - The outline derived at RTL freeze (Floorplan, Derived sizes) is from the
   first pass's cell areas and has not been derived again.
