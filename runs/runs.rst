@@ -53,4 +53,4 @@ commit of the run's record with one change, which the record describes.
 
 Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst
 (cell counts and ``VALIANT_COUNT``), 2026-12-22-path-unit-mutants.rst (the path
-unit's mutants after ee20bad).
+unit's mutants after ee20bad, and again at ac6d937).

@@ -44,7 +44,7 @@ Every miss is listed in signoff/pending with its figure.
 | SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.3% (slice 26.5%, path unit 14.6%, top 3.9%); hold cells 1.7% of the block's cell area (top 4.8%) | `make own-checks` on the routed levels, second pass |
 | static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 0.43%, 0.65%; top 9.96%, 9.86% (fails); sum 10.59% VDD, 10.50% VSS (fails) | whole sign-off runs, `scripts/check_ir_sum.py` |
 | coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | CI, `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 95.0%; path unit 100%, 100% | runs/2026-12-21-bench.rst; slice: its whole run, runs/2026-12-23-gate-branches.rst; path unit at 2e17654, runs/2026-12-22-path-unit-mutants.rst |
+| mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 95.0%; path unit 100%, 100% | runs/2026-12-21-bench.rst; slice: its whole run, runs/2026-12-23-gate-branches.rst; path unit at ac6d937, runs/2026-12-22-path-unit-mutants.rst |
 
 ## Layout of the repository
 
