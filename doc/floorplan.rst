@@ -31,11 +31,17 @@ north edge at the centre line, and test ports on the south.
 A slice's eight banks stand in a column along its outer (west, as drawn)
 edge, turned so that their pins, which are on the macros' left edge on M4,
 face the slice's logic. The path unit's four flowlet macros stand in two
-back-to-back pairs, centred at 22% and 78% of its width, with their pins
-towards its logic on either side. Each pair blocks M2 and M4 over its
-height, so every east-west net beside it crosses in the strips above and
-below. With the right pair at 67% those strips held most of the detailed
-router's violations, so it stands at 78%.
+pairs, one against the west edge of its core and one against the east
+edge. The two macros of a pair face each other across a 10 um channel
+(orientations MY and R0), so that the shared write data and address and
+the read data of one bit meet at one height on both pin columns. The
+channel is a soft blockage, kept for the hold and repair buffers of the
+pins. Each pair blocks M2 and M4 over its height, so the path unit's west
+and east pins lie only beside the strips above and below the pairs. The
+broadcast inputs and most settings inputs enter in the lower strips, and
+the route outputs and the other settings in the upper ones. The middle is
+left whole for the selection and decision logic, whose nets cross the
+block from edge to edge.
 
 Derived sizes
 -------------

@@ -5,22 +5,30 @@ proc outline {} {
 
 proc place_macros {} {
   global config dbu site_width row_height core_llx core_lly core_urx core_ury
-  # two back-to-back pairs in the middle, pins facing the selection logic
+  # two pairs whose pin columns face each other across a channel, so that
+  # the shared write data and the two read data of one bit meet at one
+  # height. A pair is kept inside the core, so centres of 0 and 1 put it
+  # against the west and east edges, out of the way of the nets that cross
+  # the block.
   set tables [macros_of [setting macro_master]]
   set master [[lindex $tables 0] getMaster]
   set table_width [expr {[$master getWidth] / double($dbu)}]
   set table_height [expr {[$master getHeight] / double($dbu)}]
+  set channel [setting macro_channel]
+  set pair_width [expr {2 * $table_width + $channel}]
   set y [snap [expr {($core_lly + $core_ury - $table_height) / 2}] 0.048]
   set core_span [expr {$core_urx - $core_llx}]
   set index 0
   foreach centre [setting macro_pair_centres] {
-    set x [snap [expr {$core_llx + $centre * $core_span - $table_width}] $site_width]
+    set x [expr {$core_llx + $centre * $core_span - $pair_width / 2}]
+    set x [expr {min(max($x, $core_llx), $core_urx - $pair_width)}]
+    set x [expr {$core_llx + $site_width * floor(($x - $core_llx) / $site_width + 1e-6)}]
     foreach side {0 1} {
       set table [lindex $tables $index]
       set orientation [lindex [setting macro_orientations] $index]
       place_macro -macro_name [$table getName] -location [list $x $y] -orientation $orientation -exact
       $table setPlacementStatus FIRM
-      set x [expr {$x + $table_width}]
+      set x [expr {$x + $table_width + $channel}]
       incr index
     }
   }
