@@ -197,6 +197,29 @@ if {$step eq "route"} {
     }
     close $handle
   }
+
+  # nets that the detailed router left in a violation
+  # Its last iterations can stall on a few shorts at a macro's pin column,
+  # so those nets are unrouted and routed again with the changed ones.
+  set handle [open $out/route.drc.rpt]
+  set report [read $handle]
+  close $handle
+  set violating {}
+  foreach {- name} [regexp -all -inline {net:(\S+)} $report] {
+    set net [$block findNet [string map {\\ {}} $name]]
+    if {$net eq "NULL"} {
+      set net [$block findNet $name]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 37 "net $name of the detailed route's report is not in the database"
+    }
+    if {[$net getSigType] ni {POWER GROUND} && $net ni $violating} {
+      lappend violating $net
+    }
+  }
+  utl::info FLW 38 "[llength $violating] nets in the detailed route's violations"
+  lappend retry_nets {*}$violating
+
   if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
     set retry_nets {}
     foreach net [$block getNets] {

@@ -82,11 +82,18 @@ $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 	$(call route_openroad,$*,route,grt)
 
 # detailed route
+# The path unit's router is stopped after 40 iterations: it was down to four
+# shorts at the flowlet macros' pin columns there, and the next iteration
+# ran on one thread for over ten minutes. The ECO stage routes those nets
+# again.
+DROUTE_END_ITER_path_unit := 40
+route_end = $(or $(DROUTE_END_ITER),$(DROUTE_END_ITER_$(1)))
+
 $(ROUTE)/%/route.key: $(ROUTE)/%/grt.odb flow/detail.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) --text "$(route_openroad_version)" --text "end $(DROUTE_END_ITER)"
+	@$(route_key) --text "$(route_openroad_version)" --text "end $(call route_end,$*)"
 
 $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
-	$(call route_openroad,$*,detail,drt)
+	$(call route_openroad,$*,detail,drt,DROUTE_END_ITER=$(call route_end,$*))
 
 # ECO routing is tried again with the nets that the router could not reach
 # (exit 3), and the third attempt reroutes every signal net on its guides
