@@ -125,8 +125,14 @@ $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 $(ROUTE)/%/final.key: $(ROUTE)/%/eco.odb flow/final.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
-$(ROUTE)/%/final.odb $(ROUTE)/%/final.def $(ROUTE)/%/final.v: $(ROUTE)/%/final.key
+$(ROUTE)/%/final.odb: $(ROUTE)/%/final.key
 	$(call route_openroad,$*,final,final)
+
+# final.tcl writes these after the database
+# As further targets of the rule above they were remade "due to unknown
+# reasons" (make 4.4.1) when make reached one of them first by another path.
+$(ROUTE)/%/final.def $(ROUTE)/%/final.v: $(ROUTE)/%/final.odb
+	@test -f $@
 
 # a partition's views from its routed database, one corner a session
 $(ROUTE)/%/views.key: $(ROUTE)/%/final.odb flow/abstract.tcl $(ROUTE_TCL) flow/%.cfg FORCE
