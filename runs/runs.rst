@@ -46,10 +46,19 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-23  path_unit    trial    glob. route  -51.1     -749      +2.4   67                           2026-12-23-gate-branches.rst
 2026-12-23  path_unit    trial    glob. route  -157.1    -25,464   -63.6  46                           2026-12-23-gate-branches.rst
 2026-12-23  path_unit    trial    glob. route  -96.0     -3,739    -23.7  12                           2026-12-23-gate-branches.rst
+2026-12-23  plane_slice  5f5e60e  routed, ECO  +4.7      0         +2.0   0         0      2,583.3     2026-12-23-path-unit-floorplan.rst
+2026-12-23  path_unit    trial    glob. route  -253.4    -14,028          1,832                         2026-12-23-path-unit-floorplan.rst
+2026-12-23  path_unit    trial    glob. route  -243.2    -26,602          1,895                         2026-12-23-path-unit-floorplan.rst
+2026-12-23  path_unit    trial    glob. route  -238.5    -14,019          2,173                         2026-12-23-path-unit-floorplan.rst
+2026-12-23  path_unit    e5a8f5e  glob. route  -72.6     -717      +0.6   0                            2026-12-23-path-unit-floorplan.rst
+2026-12-23  path_unit    09d58c1  routed, ECO  -61.6     -612      +4.0   0         1      5,011.1     2026-12-23-path-unit-floorplan.rst
+2026-12-23  srg_top      09d58c1  routed, ECO  +35.9     0         -8.5   0                            2026-12-23-path-unit-floorplan.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a
 commit of the run's record with one change, which the record describes.
+The path unit's trial rows of 2026-12-23-path-unit-floorplan.rst are read
+at global route before its repair.
 
 Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst
 (cell counts and ``VALIANT_COUNT``), 2026-12-22-path-unit-mutants.rst (the path

@@ -12,21 +12,16 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 
 ![srg_top routed](runs/srg_top-layout.png)
 
-The design is **not signed off**. The last `make signoff` (commit a999168,
-runs/2026-12-22-clean-signoff.rst) built every level from a clean checkout
-to GDS and ran each level's whole sign-off in both modes: every run ended
-`SIGNOFF OPEN`. Since then both partitions start at 56% utilisation, the
-partitions' clock trees were reworked, and an ECO stage repairs the routed
-databases (runs/2026-12-23-gate-branches.rst). The plane slice's whole
-sign-off run with the flow of commit 1cb8ba8 passed every check of the
-design (setup +4.7 ps at SS, hold +2.0 ps at FF, clock skew 41.5 ps, DRC,
-LVS and IR) and ended `SIGNOFF FAIL` only on its pending row for slack,
-under which nothing failed any more, and on the recorded setup figure;
-both have been renewed since, and the slice has not been run whole again. The path unit's detailed route at 56% did not converge (27 violations
-at one macro's pin column after 40 iterations), so it has no routed
-figures at its current RTL. The top has not
-been rebuilt on the repaired partitions, so its figures, the flat timing
-and the clock report across the levels below are still those of a999168.
+The design is **not signed off**. At commit 09d58c1 every level was built
+to GDS through make, the path unit on a new floorplan and the top on the
+routed partitions with the ECO stage (runs/2026-12-23-path-unit-floorplan.rst).
+The plane slice's whole sign-off run ends `SIGNOFF PASS`. The path unit's
+whole run ends `SIGNOFF FAIL`: setup -61.6 ps at SS, one router violation
+at a flowlet macro's pin column and 1.04% of IR drop on VDD are open. The
+top was judged only by `signoff run --only slack,electrical,ir,clocks`:
+setup +35.9 ps, no slew miss, and hold misses of up to 8.5 ps at FF on
+scan shifts between its counters; its ir figure stays a tool row. One
+clean `make signoff` from a single commit has not been run since a999168.
 Every miss is listed in signoff/pending with its figure.
 
 ## Targets and results
@@ -36,13 +31,13 @@ Every miss is listed in signoff/pending with its figure.
 | routes per cycle | 1.0 | 1.0 | bench `workload`, whole runs of the second pass, runs/signoff.csv |
 | request to route | at most 13 cycles | 12 | same |
 | cells, all levels | about 114,000 | 109,515 synthesised at f0a3da4 (runs/2026-12-21-size.rst); 109,896 at a186500 (slice 18,473, path unit 26,777, top 9,227) | synthesis of each level |
-| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF (flow of 1cb8ba8); path unit: not routed at the RTL of ee20bad, -27.6 ps at global route (flow of 1754f43), -144.0 ps routed on the RTL before it; top: setup +44.7 ps, hold -6.1 ps in func at FF (a999168) | whole sign-off runs: slice runs/2026-12-23-gate-branches.rst, top runs/2026-12-22-clean-signoff.rst |
+| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -61.6 ps at SS (fails), hold +4.0 ps at FF; top: setup +35.9 ps, hold -8.5 ps in func at FF (fails) | slice: whole run at 5f5e60e; path unit: whole run at 09d58c1; top: `--only slack,electrical,ir,clocks` at 09d58c1; runs/2026-12-23-path-unit-floorplan.rst |
 | inter-partition paths, flat | not negative | setup +49.0 ps at SS, hold +83.3 ps at SS and +28.7 ps at FF | `make flat-timing`, runs/2026-12-22-second-pass.rst |
 | clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 430.2 ps, 168.0 ps (fails), 4.0 ps across the levels at a999168; the slice alone now 41.5 ps of skew (flow of 1cb8ba8) | `make clock-report`, runs/2026-12-22-second-pass.rst; slice: its whole sign-off run |
-| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% (routed slice 61.5%) | `scripts/check_utilisation.py --start` on the scan-stage databases of 1754f43 |
+| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `scripts/check_utilisation.py --start` on the scan-stage databases (slice 1754f43, path unit e5a8f5e) |
 | channels | at most 10 um | 8.664 to 8.736 um | `scripts/check_utilisation.py` on the routed top, second pass |
 | SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.3% (slice 26.5%, path unit 14.6%, top 3.9%); hold cells 1.7% of the block's cell area (top 4.8%) | `make own-checks` on the routed levels, second pass |
-| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 0.43%, 0.65%; top 9.96%, 9.86% (fails); sum 10.59% VDD, 10.50% VSS (fails) | whole sign-off runs, `scripts/check_ir_sum.py` |
+| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 1.04% VDD (fails); top 9.79%, 9.88% (tool row, see Open items) | whole runs at 5f5e60e (slice) and 09d58c1 (path unit); top `--only ir` at 09d58c1 |
 | coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | CI, `signoff run --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 95.0%; path unit 100%, 100% | runs/2026-12-21-bench.rst; slice: its whole run, runs/2026-12-23-gate-branches.rst; path unit at ac6d937, runs/2026-12-22-path-unit-mutants.rst |
 
@@ -84,9 +79,10 @@ buffers or placement repairs, which the early run does not need because it
 judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
 first. On a clean clone with an empty HOME, `.ci/run` took 431 s at
-commit 354b400 on eight cores (taskset), with one thread of a routing run
-on another core; 716 s at bca970f with a six-thread placement run beside
-it. Other targets:
+commit 354b400 on eight cores (taskset) with one thread of a routing run
+on another core, and 897 s at 09d58c1 on three cores beside a top build
+and two sign-off runs. A time on a quiet machine has not been measured.
+Other targets:
 
 | target | what it does |
 | --- | --- |
@@ -99,19 +95,15 @@ it. Other targets:
 | `make vectors` | regenerates tests/cases/vectors/ from the model |
 | `make pictures`, `make layout-pictures` | placement and routed layout pictures into runs/ |
 
-Build results go to build/, which may be a link to a cache folder.
-Last `make signoff`: commit a999168, from a clean clone with an empty
-build folder (`make signoff -j2 THREADS=5 CPUS=0-9`, 4 h 31 min). Every
-level was built to GDS and every whole run ended SIGNOFF OPEN (slice:
-slack; path unit: slack, electrical; top: ir, slack, electrical, levels);
-make exited 2 because the own checks ir_sum and the clock report failed
-(runs/2026-12-22-clean-signoff.rst). The commits since then change the
-shift SDC, the own checks, the ECO stage, the path unit's RTL (ee20bad),
-the 56% path unit floorplan, the partitions' clock trees, the slice's
-settings budget and the flow's comments; they have not been through
-`make signoff`. The partitions were rebuilt through make from an empty
-build folder with the flow of 1754f43 and the slice again with that of
-1cb8ba8 (runs/2026-12-23-gate-branches.rst).
+Build results go to build/, which may be a link to a cache folder. A stage
+reruns when the content of its inputs changes, not their dates. The last
+`make signoff` from a clean clone was at commit a999168
+(runs/2026-12-22-clean-signoff.rst), and every run since has built levels
+through make in a kept build folder: at 09d58c1 the slice's stages were
+those of 5f5e60e (its ECO stage rerun byte-identical), the path unit's
+were built in a scratch worktree with the same flow files (eight threads to
+global route, 13 from detailed route on) and copied in, and the top was
+built on both (`make gds-srg_top THREADS=8`).
 
 ## Own checks
 
@@ -147,20 +139,21 @@ unit) from their scan-stage databases.
 Every check that does not pass stands in signoff/pending with its figure.
 The main ones:
 
-- The path unit's detailed route at 56% stops converging at about 27
-  violations, all at the lower pin column of the east flowlet macro
-  (`path_unit:routing`). Its floorplan is the next work: the outer macros'
-  pin columns face the die's edges while their read data go to the middle.
-  Three floorplan trials were worse and were dropped. Until
-  it routes, its setup (-27.6 ps at global route) and slews have no
-  routed figure.
-- The top has not been rebuilt since a999168: its hold in func at FF
-  (`scan_in[20]`, -6.1 ps), its slews, the flat timing and the clock skew
-  across the levels (166.3 ps then) are old figures. The ECO stage, which
-  closed hold in both partitions, has not run on the top.
-- The top's ir figure is a tool row (the ir check puts each block's current
-  on one M1 node); `check_ir_sum.py --grid` stands in and read 2.614% on a
-  placed top at d3e5521, not yet on a routed one. The row has not been
-  tried again with signoff 1.6d, since no top was built on this machine.
-- The flow comments' style pass waits for the next clean `make signoff`,
-  because stage keys hash whole files and it would rebuild every stage.
+- Path unit setup, -61.6 ps at SS on 27 endpoints: the stage 7 threshold
+  sums (28 cells from `class_at` through the threshold select and adder),
+  whose capture clock behind the stage 7 gate shares only the port with its
+  launch clock. Neither an RTL change nor a clock rework was tried.
+- Path unit IR, 1.04% on VDD at a flowlet clock buffer at the top of the
+  east pair's channel; not analysed yet.
+- Path unit routing: one M4 spacing at flowlet2's pin column after the ECO
+  stage rerouted the detailed router's last four violations.
+- Top hold in func at FF, -8.5 ps on scan shifts between its counters,
+  which the ECO stage's hold repair left.
+- The top's ir figure is a tool row: with signoff 1.6d the ir check still
+  puts each block's current on one M1 node at its centre (9.79% and 9.88%
+  there). `check_ir_sum.py --grid` stands in and was last run on a placed
+  top at d3e5521 (2.614%), not on the routed top.
+- The clock report across the levels and the flat timing have not been
+  judged on the builds of 09d58c1 (see the run record), and the top's whole
+  run, the own checks and one clean `make signoff` from a single commit
+  were not made.
