@@ -97,29 +97,50 @@ $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
 
 # ECO routing is tried again with the nets that the router could not reach
 # (exit 3), and the third attempt reroutes every signal net on its guides
+# eco_route LEVEL FOLDER
 define eco_route
 	@echo "openroad eco_route $(1)"
-	@rm -f $(ROUTE)/$(1)/eco.retry.txt; start=$$(date +%s); \
+	@rm -f $(2)/eco.retry.txt; start=$$(date +%s); \
 	for attempt in 1 2 3; do \
-	  FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(ROUTE)/$(1) \
+	  FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(2) \
 	    BUILD_DIR=$(if $(filter srg_top,$(1)),$(ROUTE),$(BUILD)) \
 	    THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) SDC=constraints/$(1).func.sdc STAGE=eco_route \
 	    ECO_STEP=route ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) $(route_pin) \
-	    openroad -no_init -no_splash -threads $(THREADS) -exit -log $(ROUTE)/$(1)/eco_route$$attempt.log \
-	    flow/eco.tcl > $(ROUTE)/$(1)/eco_route$$attempt.out 2>&1; status=$$?; \
+	    openroad -no_init -no_splash -threads $(THREADS) -exit -log $(2)/eco_route$$attempt.log \
+	    flow/eco.tcl > $(2)/eco_route$$attempt.out 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; \
 	done; \
-	echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" > $(ROUTE)/$(1)/eco_route.time; \
-	if [ $$status -ne 0 ]; then grep -E "ERROR|Error|ECO route" $(ROUTE)/$(1)/eco_route$$attempt.out | tail -5; exit $$status; fi
+	echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" > $(2)/eco_route.time; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error|ECO route" $(2)/eco_route$$attempt.out | tail -5; exit $$status; fi
+endef
+
+# A second round repairs the first round's result on its own extracted
+# parasitics. The top's first round closed hold at FF on global-route
+# parasitics and left 18 scan shifts between its counters up to 8.5 ps
+# short once routed.
+ECO_ROUNDS_srg_top := 2
+
+# eco_second_round LEVEL, in the folder eco2 beside the first round's files
+define eco_second_round
+	@rm -rf $(ROUTE)/$(1)/eco2 && mkdir -p $(ROUTE)/$(1)/eco2
+	@cp $(ROUTE)/$(1)/eco.odb $(ROUTE)/$(1)/eco2/route.odb
+	@cp $(ROUTE)/$(1)/eco.drc.rpt $(ROUTE)/$(1)/eco2/route.drc.rpt
+	$(call route_openroad,$(1),eco,eco2_extract,ECO_STEP=extract OUT_DIR=$(ROUTE)/$(1)/eco2)
+	$(call route_openroad,$(1),eco,eco2_repair,ECO_STEP=repair OUT_DIR=$(ROUTE)/$(1)/eco2)
+	$(call eco_route,$(1),$(ROUTE)/$(1)/eco2)
+	@cp $(ROUTE)/$(1)/eco2/eco.odb $(ROUTE)/$(1)/eco.odb
+	@cp $(ROUTE)/$(1)/eco2/eco.drc.rpt $(ROUTE)/$(1)/eco.drc.rpt
 endef
 
 $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
+	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)")
 
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 	$(call route_openroad,$*,eco,eco_extract,ECO_STEP=extract)
 	$(call route_openroad,$*,eco,eco_repair,ECO_STEP=repair)
-	$(call eco_route,$*)
+	$(call eco_route,$*,$(ROUTE)/$*)
+	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_second_round,$*))
 
 # fill, final views and extracted timing
 $(ROUTE)/%/final.key: $(ROUTE)/%/eco.odb flow/final.tcl $(ROUTE_TCL) flow/%.cfg FORCE
