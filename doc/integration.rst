@@ -66,8 +66,8 @@ is outside the 3% and must be budgeted by the chip.
 
 Over a placed top (commit d3e5521) the worst sum is 2.614%, on VSS over
 ``u_slice1`` (1.998% in the top's grid and 0.617% in the slice), with no
-current in the top's own cells. The routed top of this commit has not been
-solved yet, and the sign-off ir figure of the top is a tool row (see below).
+current in the top's own cells. It has not been solved on a routed top,
+and the sign-off ir figure of the top is a tool row (see below).
 The block drew 211.16 mW in its last whole sign-off run (commit a999168),
 of which the macros take about 64 mW.
 
@@ -119,10 +119,10 @@ build/flat/tap_report.txt, with each corner's full report beside it. The
 tree stage writes its own tap report at SS on placement parasitics
 (build/route/srg_top/tap_arrival.txt).
 
-The routed top of this commit has not been built, so its tap report has
-not been made. In the last whole sign-off run (commit a999168) the route
-clock's insertion was 427.7 ps and the tap spread 7.0 ps, both at SS. The
-clock tree of the partitions has changed since then.
+On the routed levels of commit ebd52a4 the tap report passes: the five
+taps lie within 6.9 ps at SS and 7.6 ps at FF, and the latest flop is
+450.2 ps (SS) and 281.1 ps (FF) from the clock port. An excerpt is in the
+run record of the path unit's floorplan.
 
 After a change of outline, ``make cts-srg_top`` rebuilds every stage that
 the change affects, through the top's floorplan and placement to its H-tree
@@ -183,8 +183,9 @@ One SPEF serves SS, TT and FF, because the kit's extraction rules hold a
 single model and the corners differ only in their Liberty. The SDC files
 source the sign-off command's sdc.tcl (``at_mean_arrival``), so a user
 without that command must replace those references by the clock arrivals
-they stand for. Only the plane slice's views have been built by
-``make handoff`` so far.
+they stand for. ``make handoff`` built every view of every level at
+commit 09d58c1 (the top before its second ECO round); it has not been
+rerun on the top of ebd52a4.
 
 The kit has no layout for the bank RAMs and flowlet tables, so they are
 empty cells in the GDS, and the design rule and layout checks treat them as
@@ -205,28 +206,19 @@ The following rest on an estimate.
   it. The drop along a block's straps between those vias is in neither
   level's figure.
 
-The top has not been built through routing and sign-off since commit
-a999168. The commits since then change the partitions' clock trees and
-floorplans, add the ECO stage and change the path unit's RTL, so the
-figures of this commit for the top's timing, IR, tap report and flat
-timing are not available until that run is made.
-
-Every check that does not pass is listed in signoff/pending. As of commit
-1754f43 the rows are:
+The figures of the current build are in the README and in the run record
+of the path unit's floorplan. Every check that does not pass is listed in
+signoff/pending. At commit ebd52a4 the rows are:
 
 ========================  =====================================================
 key                       open point
 ========================  =====================================================
-plane_slice:slack         setup at SS -10.4 ps on 2 endpoints after the ECO
-                          stage
-path_unit:slack           setup at SS -144.0 ps after the ECO stage, on the
-                          RTL before ee20bad
-path_unit:electrical      slew up to 449.1 ps against 320 ps at SS
-srg_top:slack             hold in func at FF -6.1 ps on ``scan_in[20]``
-srg_top:electrical        slew at SS 344.7 ps against 320 ps on 5 pins
+path_unit:slack           setup at SS -61.6 ps on 27 endpoints, the stage 7
+                          threshold sums
+path_unit:routing         one M4 spacing at a flowlet macro's pin column
+path_unit:ir              static drop on VDD 1.04% against 0.75%
+srg_top:electrical        slew at SS 321.6 ps against 320 ps on one pin
 srg_top:ir                tool row, each block's current on one M1 node, with
                           check_ir_sum.py --grid standing in
-srg_top:levels            the partitions' own runs are open
-clock_skew                route clock skew across the levels 166.3 ps against
-                          100 ps at SS
+srg_top:levels            the path unit's own run is open
 ========================  =====================================================

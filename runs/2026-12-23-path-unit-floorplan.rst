@@ -110,10 +110,83 @@ capture clock behind ``u_stage7_gate`` shares only the port's pin with its
 launch clock on the register tree, as in the record of the gate branches.
 No fix of that path was tried in this run.
 
+Top
+---
+
+The top was rebuilt at 09d58c1 on both routed partitions (``make
+gds-srg_top THREADS=8``). Its first ECO round repaired hold at FF on
+global-route parasitics (541 hold buffers, +5.0 ps there), and once routed
+18 scan shifts between the counters were up to 8.5 ps short at FF. A second
+round on the first round's extracted database (ebd52a4) added 35 hold
+buffers and routed them without violation.
+
+=====================  ===========  ===========
+figure, flow report    first round  second round
+=====================  ===========  ===========
+setup, SS              +35.9 ps     +35.7 ps
+hold, SS               +8.3 ps      +18.9 ps
+hold, FF               -8.5 ps      +5.2 ps
+router violations      0            0
+=====================  ===========  ===========
+
+The ir check of signoff 1.6d, tried again, still puts each block's current
+on one M1 node at its centre (9.79% on VDD at ``u_slice1``, 9.88% on VSS at
+``u_slice3``), so the tool row stands. ``check_ir_sum.py --grid`` was not
+run on this routed top.
+
+Clock report and taps
+---------------------
+
+``make clock-report tap-report`` on the routed levels of ebd52a4 (flat,
+SPEF of each level, 5% late derate) passes. The route clock's skew across
+all 11,367 sinks is 96.3 ps (limit 100), the latest sink 450.2 ps from the
+port (limit 595), and the five taps lie within 6.9 ps at SS and 7.6 ps at
+FF. Inside the levels the skew is 71.6 ps (path unit), 45.6 ps (slices)
+and 56.6 ps (top). Excerpt of build/flat/tap_report.txt::
+
+    tap                               SS_ps      FF_ps
+    u_path/clk_route                  127.8       80.7
+    u_slice0/clk_route                121.3       76.0
+    u_slice1/clk_route                120.9       75.7
+    u_slice2/clk_route                127.2       83.3
+    u_slice3/clk_route                127.1       83.2
+    spread                              6.9        7.6  limit 20 ps
+
+    insertion from the port       sinks     SS_min     SS_max     FF_min     FF_max
+    top (srg_top)                  2305      353.9      410.4      211.3      258.7
+    u_path (path_unit)             4262      378.6      450.2      228.8      281.1
+    u_slice0 (plane_slice)         1200      373.8      419.4      229.9      260.7
+
+Flat timing
+-----------
+
+``make flat-timing`` on the same levels passes: inter-partition setup
++49.8 ps and hold +82.1 ps at SS, hold +31.6 ps at FF.
+
+Sign-off runs
+-------------
+
+=================  ========  ============================================
+level              commit    verdict
+=================  ========  ============================================
+plane_slice        5f5e60e   SIGNOFF PASS
+path_unit          09d58c1   SIGNOFF FAIL: ir (1.04% on VDD), record;
+                             open: slack (-61.6 ps), routing (1 spacing)
+srg_top            ebd52a4   see the top's verdict below
+=================  ========  ============================================
+
+The path unit's run passed the rest, among them drc, lvs, electrical (its
+row was removed), clock skew 61.0 ps, hold +4.0 ps at FF and mutants 30 of
+30 and 20 of 20. Its record check fails because runs/signoff.csv holds the
+figures of the old floorplan; a run with ``--record`` of the size, slack
+and routing checks was made to renew them.
+
 What was not run
 ----------------
 
-- The path unit's whole sign-off run on this database is recorded below
-  once it ends, or not at all.
 - No fix for the stage 7 threshold sums (an RTL change with its proof) and
-  no clock rework for the path unit were tried.
+  no clock rework for the path unit were tried, and the path unit's IR
+  drop in its east channel was not analysed.
+- The own checks (utilisation, SLVT share, hold area, IR sum, scan flush,
+  reset) were not run on these builds, and no clean ``make signoff`` was
+  made.

@@ -2,18 +2,18 @@ name,figure,value
 path_unit,bench_cycles,3076
 path_unit,bench_route_latency_cycles,12
 path_unit,bench_routes_per_cycle,1
-path_unit,cell_area_um2,4658.7
-path_unit,core_area_um2,10116.9
-path_unit,die_area_um2,10574
+path_unit,cell_area_um2,5011.07
+path_unit,core_area_um2,9729.44
+path_unit,die_area_um2,10177.8
 path_unit,excepted_endpoints,0
 path_unit,exceptions,2
-path_unit,hold_slack_ns,-0.008275
+path_unit,hold_slack_ns,0.003966
 path_unit,period_ns,1
 path_unit,power_mw,50.96
-path_unit,setup_slack_ns,-0.153856
-path_unit,synth_cells,26777
+path_unit,setup_slack_ns,-0.061646
+path_unit,synth_cells,29783
 path_unit,timed_endpoints,18608
-path_unit,wire_length_um,259074
+path_unit,wire_length_um,295184
 plane_slice,bench_cycles,3076
 plane_slice,bench_route_latency_cycles,12
 plane_slice,bench_routes_per_cycle,1

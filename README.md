@@ -13,16 +13,16 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 ![srg_top routed](runs/srg_top-layout.png)
 
 The design is **not signed off**. At commit 09d58c1 every level was built
-to GDS through make, the path unit on a new floorplan and the top on the
-routed partitions with the ECO stage (runs/2026-12-23-path-unit-floorplan.rst).
+to GDS through make, the path unit on a new floorplan, and at ebd52a4 the
+top was repaired by a second ECO round (runs/2026-12-23-path-unit-floorplan.rst).
 The plane slice's whole sign-off run ends `SIGNOFF PASS`. The path unit's
 whole run ends `SIGNOFF FAIL`: setup -61.6 ps at SS, one router violation
 at a flowlet macro's pin column and 1.04% of IR drop on VDD are open. The
-top was judged only by `signoff run --only slack,electrical,ir,clocks`:
-setup +35.9 ps, no slew miss, and hold misses of up to 8.5 ps at FF on
-scan shifts between its counters; its ir figure stays a tool row. One
-clean `make signoff` from a single commit has not been run since a999168.
-Every miss is listed in signoff/pending with its figure.
+top's whole run meets setup and hold in both modes and misses one slew by
+1.6 ps; its ir figure stays a tool row. The clock report across the levels
+passes (skew 96.3 ps, insertion 450.2 ps, tap spread 6.9 ps). One clean
+`make signoff` from a single commit has not been run since a999168. Every
+miss is listed in signoff/pending with its figure.
 
 ## Targets and results
 
@@ -31,13 +31,13 @@ Every miss is listed in signoff/pending with its figure.
 | routes per cycle | 1.0 | 1.0 | bench `workload`, whole runs of the second pass, runs/signoff.csv |
 | request to route | at most 13 cycles | 12 | same |
 | cells, all levels | about 114,000 | 109,515 synthesised at f0a3da4 (runs/2026-12-21-size.rst); 109,896 at a186500 (slice 18,473, path unit 26,777, top 9,227) | synthesis of each level |
-| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -61.6 ps at SS (fails), hold +4.0 ps at FF; top: setup +35.9 ps, hold -8.5 ps in func at FF (fails) | slice: whole run at 5f5e60e; path unit: whole run at 09d58c1; top: `--only slack,electrical,ir,clocks` at 09d58c1; runs/2026-12-23-path-unit-floorplan.rst |
-| inter-partition paths, flat | not negative | setup +49.0 ps at SS, hold +83.3 ps at SS and +28.7 ps at FF | `make flat-timing`, runs/2026-12-22-second-pass.rst |
-| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 430.2 ps, 168.0 ps (fails), 4.0 ps across the levels at a999168; the slice alone now 41.5 ps of skew (flow of 1cb8ba8) | `make clock-report`, runs/2026-12-22-second-pass.rst; slice: its whole sign-off run |
+| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -61.6 ps at SS (fails), hold +4.0 ps at FF; top: setup +35.7 ps at SS, hold +5.2 ps at FF (flow report; the whole run passes slack) | whole runs: slice at 5f5e60e, path unit at 09d58c1, top at ebd52a4; runs/2026-12-23-path-unit-floorplan.rst |
+| inter-partition paths, flat | not negative | setup +49.8 ps at SS, hold +82.1 ps at SS and +31.6 ps at FF | `make flat-timing` on the levels of ebd52a4 |
+| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 450.2 ps, 96.3 ps, 6.9 ps across the levels at SS (7.6 ps at FF) | `make clock-report tap-report` on the levels of ebd52a4 |
 | starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `scripts/check_utilisation.py --start` on the scan-stage databases (slice 1754f43, path unit e5a8f5e) |
 | channels | at most 10 um | 8.664 to 8.736 um | `scripts/check_utilisation.py` on the routed top, second pass |
 | SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.3% (slice 26.5%, path unit 14.6%, top 3.9%); hold cells 1.7% of the block's cell area (top 4.8%) | `make own-checks` on the routed levels, second pass |
-| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 1.04% VDD (fails); top 9.79%, 9.88% (tool row, see Open items) | whole runs at 5f5e60e (slice) and 09d58c1 (path unit); top `--only ir` at 09d58c1 |
+| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 1.04% VDD (fails); top 9.79%, 9.88% (tool row, see Open items) | whole runs: slice at 5f5e60e, path unit at 09d58c1, top at ebd52a4 |
 | coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | CI, `signoff run --only coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 95.0%; path unit 100%, 100% | runs/2026-12-21-bench.rst; slice: its whole run, runs/2026-12-23-gate-branches.rst; path unit at ac6d937, runs/2026-12-22-path-unit-mutants.rst |
 
@@ -147,13 +147,12 @@ The main ones:
   east pair's channel; not analysed yet.
 - Path unit routing: one M4 spacing at flowlet2's pin column after the ECO
   stage rerouted the detailed router's last four violations.
-- Top hold in func at FF, -8.5 ps on scan shifts between its counters,
-  which the ECO stage's hold repair left.
+- Top slew: 321.6 ps against 320 ps on one scan input of the output queue
+  after the ECO stage's second round.
 - The top's ir figure is a tool row: with signoff 1.6d the ir check still
   puts each block's current on one M1 node at its centre (9.79% and 9.88%
   there). `check_ir_sum.py --grid` stands in and was last run on a placed
   top at d3e5521 (2.614%), not on the routed top.
-- The clock report across the levels and the flat timing have not been
-  judged on the builds of 09d58c1 (see the run record), and the top's whole
-  run, the own checks and one clean `make signoff` from a single commit
-  were not made.
+- The own checks other than the clock report, the tap report and the flat
+  timing, and one clean `make signoff` from a single commit, were not made
+  at ebd52a4.
