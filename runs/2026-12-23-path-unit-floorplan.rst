@@ -172,7 +172,8 @@ level              commit    verdict
 plane_slice        5f5e60e   SIGNOFF PASS
 path_unit          09d58c1   SIGNOFF FAIL: ir (1.04% on VDD), record;
                              open: slack (-61.6 ps), routing (1 spacing)
-srg_top            ebd52a4   see the top's verdict below
+srg_top            ebd52a4   SIGNOFF FAIL: slack (a stale pending row),
+                             electrical (1 slew), record; open: ir, levels
 =================  ========  ============================================
 
 The path unit's run passed the rest, among them drc, lvs, electrical (its
@@ -180,6 +181,17 @@ row was removed), clock skew 61.0 ps, hold +4.0 ps at FF and mutants 30 of
 30 and 20 of 20. Its record check fails because runs/signoff.csv holds the
 figures of the old floorplan; a run with ``--record`` of the size, slack
 and routing checks was made to renew them.
+
+The top's whole run (915 s, twelve threads) passed drc, lvs, routing,
+crossings, clocks, mutants and the rest. Its slack check failed only
+because the pending row for the old hold miss was still in place, with
+nothing failing under it; the row was removed and ``--only
+size,placement,slack,power,routing,exceptions,constrained,sdc --record``
+then passed slack (39 of 39) and renewed the recorded figures (setup
++35.7 ps, hold +3.2 ps, 160.6 mW). The levels check stays open because the
+path unit's own run does not pass, and it also found that no path unit run
+had judged the GDS that the top's build streamed again after the path
+unit's run had started.
 
 What was not run
 ----------------

@@ -32,16 +32,16 @@ plane_slice,wire_length_um,137300
 srg_top,bench_cycles,3076
 srg_top,bench_route_latency_cycles,12
 srg_top,bench_routes_per_cycle,1
-srg_top,cell_area_um2,2100.34
-srg_top,core_area_um2,41318.6
-srg_top,die_area_um2,43110.1
-srg_top,excepted_endpoints,832
-srg_top,exceptions,18
-srg_top,hold_slack_ns,-0.084072
+srg_top,cell_area_um2,2086.66
+srg_top,core_area_um2,41031.6
+srg_top,die_area_um2,42822.7
+srg_top,excepted_endpoints,1235
+srg_top,exceptions,20
+srg_top,hold_slack_ns,0.003185
 srg_top,max_delays_ns,1
 srg_top,period_ns,1
-srg_top,power_mw,211.178
-srg_top,setup_slack_ns,0.048554
+srg_top,power_mw,160.616
+srg_top,setup_slack_ns,0.03568
 srg_top,synth_cells,9222
 srg_top,timed_endpoints,14774
-srg_top,wire_length_um,141811
+srg_top,wire_length_um,146009

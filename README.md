@@ -31,7 +31,7 @@ miss is listed in signoff/pending with its figure.
 | routes per cycle | 1.0 | 1.0 | bench `workload`, whole runs of the second pass, runs/signoff.csv |
 | request to route | at most 13 cycles | 12 | same |
 | cells, all levels | about 114,000 | 109,515 synthesised at f0a3da4 (runs/2026-12-21-size.rst); 109,896 at a186500 (slice 18,473, path unit 26,777, top 9,227) | synthesis of each level |
-| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -61.6 ps at SS (fails), hold +4.0 ps at FF; top: setup +35.7 ps at SS, hold +5.2 ps at FF (flow report; the whole run passes slack) | whole runs: slice at 5f5e60e, path unit at 09d58c1, top at ebd52a4; runs/2026-12-23-path-unit-floorplan.rst |
+| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -61.6 ps at SS (fails), hold +4.0 ps at FF; top: setup +35.7 ps at SS, hold +3.2 ps at FF | whole runs: slice at 5f5e60e, path unit at 09d58c1, top at ebd52a4; runs/2026-12-23-path-unit-floorplan.rst |
 | inter-partition paths, flat | not negative | setup +49.8 ps at SS, hold +82.1 ps at SS and +31.6 ps at FF | `make flat-timing` on the levels of ebd52a4 |
 | clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 450.2 ps, 96.3 ps, 6.9 ps across the levels at SS (7.6 ps at FF) | `make clock-report tap-report` on the levels of ebd52a4 |
 | starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `scripts/check_utilisation.py --start` on the scan-stage databases (slice 1754f43, path unit e5a8f5e) |
