@@ -188,10 +188,13 @@ because the pending row for the old hold miss was still in place, with
 nothing failing under it; the row was removed and ``--only
 size,placement,slack,power,routing,exceptions,constrained,sdc --record``
 then passed slack (39 of 39) and renewed the recorded figures (setup
-+35.7 ps, hold +3.2 ps, 160.6 mW). The levels check stays open because the
-path unit's own run does not pass, and it also found that no path unit run
++35.7 ps, hold +3.2 ps, 160.6 mW). The levels check found that no path unit run
 had judged the GDS that the top's build streamed again after the path
-unit's run had started.
+unit's run had started. The path unit's whole run was repeated on the
+build of 92d576c (355 s, twelve threads) and ended ``SIGNOFF OPEN
+path_unit: 25 passed; open: routing, ir, slack`` (the new ir row and the
+renewed figures in place); the top's levels check (``--only levels``) then
+reads that run and stays open.
 
 What was not run
 ----------------

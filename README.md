@@ -16,7 +16,7 @@ The design is **not signed off**. At commit 09d58c1 every level was built
 to GDS through make, the path unit on a new floorplan, and at ebd52a4 the
 top was repaired by a second ECO round (runs/2026-12-23-path-unit-floorplan.rst).
 The plane slice's whole sign-off run ends `SIGNOFF PASS`. The path unit's
-whole run ends `SIGNOFF FAIL`: setup -61.6 ps at SS, one router violation
+whole run ends `SIGNOFF OPEN`: setup -61.6 ps at SS, one router violation
 at a flowlet macro's pin column and 1.04% of IR drop on VDD are open. The
 top's whole run meets setup and hold in both modes and misses one slew by
 1.6 ps; its ir figure stays a tool row. The clock report across the levels
@@ -80,8 +80,8 @@ judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
 first. On a clean clone with an empty HOME, `.ci/run` took 431 s at
 commit 354b400 on eight cores (taskset) with one thread of a routing run
-on another core, and 897 s at 09d58c1 on three cores beside a top build
-and two sign-off runs. A time on a quiet machine has not been measured.
+on another core, 897 s at 09d58c1 and 720 s at 4ef0cae on three cores
+beside build and sign-off runs. A time on a quiet machine has not been measured.
 Other targets:
 
 | target | what it does |
