@@ -17,10 +17,12 @@ edge   level      registered at this edge
 4      path unit  flowlet entry
 5      slice      scores, at the slice boundary
 6      path unit  boundary registers of the 16 candidates
-7      path unit  best minimal and best Valiant candidate, and the four
-                  margin bounds of the best Valiant score
-8      path unit  threshold test, weights and their running sums, flowlet
-                  entry after the bypass of seven decisions
+7      path unit  best minimal and best Valiant candidate, the request
+                  class's threshold, and the four margin bounds of the best
+                  Valiant score
+8      path unit  threshold test (best Valiant score plus threshold against
+                  the best minimal score), weights and their running sums,
+                  flowlet entry after the bypass of seven decisions
 9      path unit  weighted pick and flowlet decision, with the previous
                   decision's bypass
 10     path unit  route with its hop list, at the boundary; flowlet write

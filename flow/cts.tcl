@@ -58,7 +58,31 @@ proc nearest_net {iterm candidates} {
 # Each macro clock pin gets a buffer of its own beside the nearest leaf
 # buffer, fed from that buffer's input. Hung on the leaf itself, the pin's
 # load took the leaf's flops to 77 ps of clock slew at typical.
+# Where the configuration sets macro_clock_under_strap (the path unit), each
+# buffer stands under the nearest M5 supply strap outside the macros, and
+# each further buffer at that strap two rows higher, on a rail of its own.
+# At the pin column, flowlet2's two buffers shared one rail 3.4 um from the
+# strap and gave the partition's worst drop (1.04% on VDD).
+set strap_columns {}
+if {[dict exists $config macro_clock_under_strap] && [setting macro_clock_under_strap]} {
+  foreach swire [[$block findNet VDD] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box getDX] < [$box getDY]} {
+        lappend strap_columns [expr {([$box xMin] + [$box xMax]) / 2}]
+      }
+    }
+  }
+  set strap_columns [lsort -integer -unique $strap_columns]
+  set halo [expr {round([setting macro_halo] * [$block getDbUnitsPerMicron])}]
+  set macro_boxes {}
+  foreach macro [macros_of [setting macro_master]] {
+    set box [$macro getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]]
+  }
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set macro_buffers 0
+set buffers_at_column [dict create]
 foreach iterm $macro_pins {
   set leaf [nearest_net $iterm $root_flops]
   set leaf_driver [$leaf getFirstOutput]
@@ -69,7 +93,28 @@ foreach iterm $macro_pins {
   set name "clock_macro_[incr macro_buffers]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12_ASAP7_75t_L] ${name}_buffer]
   set pin [$iterm getBBox]
-  $buffer setLocation [$pin xMin] [$pin yMin]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  if {[llength $strap_columns]} {
+    set width [[$buffer getMaster] getWidth]
+    set centre [expr {$x + $width / 2}]
+    set column ""
+    foreach candidate $strap_columns {
+      set free 1
+      foreach span $macro_boxes {
+        if {$candidate + $width / 2 > [lindex $span 0] && $candidate - $width / 2 < [lindex $span 1]} {
+          set free 0
+        }
+      }
+      if {$free && ($column eq "" || abs($candidate - $centre) < abs($column - $centre))} {
+        set column $candidate
+      }
+    }
+    set x [expr {$column - $width / 2}]
+    dict incr buffers_at_column $column
+    set y [expr {$y + 2 * $row_height * ([dict get $buffers_at_column $column] - 1)}]
+  }
+  $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block $name]
   $net setSigType CLOCK

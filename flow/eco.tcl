@@ -71,6 +71,7 @@ proc destroy_wires {nets} {
 if {$step eq "extract"} {
   read_views slow
   read_db $out/route.odb
+  rename_clashes
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/eco_before.spef
@@ -102,13 +103,108 @@ if {$step eq "repair"} {
   }
 
   global_route -start_incremental
+
+  # useful skew at the clock gates
+  # The tree stage balances the gated branches on estimated wires, and on
+  # the routed path unit of e5a8f5e they came 20 to 35 ps ahead of the free
+  # flops, which cost the stage 7 and 8 registers behind their gates up to
+  # 65 ps of setup. Where the configuration sets eco_gate_skew, a gate whose
+  # flops end setup misses gets delay buffers ahead of its clock pin, one at
+  # a time and each measured, while the paths that start at its flops keep
+  # 10 ps more than a buffer's delay. Hold is repaired further down.
+  if {[dict exists $::config eco_gate_skew] && [setting eco_gate_skew]} {
+    proc gate_flops {net depth} {
+      set flops {}
+      if {$net eq "NULL"} {
+        return $flops
+      }
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+          lappend flops $inst
+        } elseif {[string match BUF* $master] && $depth < 8} {
+          lappend flops {*}[gate_flops [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+        }
+      }
+      return $flops
+    }
+    # worst setup slack of the paths through pins that start or end at a
+    # flop outside the gate, since a path between two of its own flops keeps
+    # its slack when the gate moves
+    proc outside_slack {side pins own} {
+      if {$pins eq {}} {
+        return 1e9
+      }
+      set ends [find_timing_paths -$side $pins -path_delay max -group_path_count 2000 -endpoint_path_count 4]
+      set worst 1e9
+      foreach end $ends {
+        set far [expr {$side eq "from" ? [get_property $end endpoint] : [get_property $end startpoint]}]
+        set name [string map {\\ {}} [get_full_name $far]]
+        regsub {/[^/]*$} $name {} name
+        if {![dict exists $own $name] && [get_property $end slack] < $worst} {
+          set worst [get_property $end slack]
+        }
+      }
+      return $worst
+    }
+    set skew_buffers 0
+    foreach inst [$block getInsts] {
+      if {![string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set flops [gate_flops [[$inst findITerm GCLK] getNet] 0]
+      if {$flops eq {}} {
+        continue
+      }
+      set capture_pins {}
+      set launch_pins {}
+      set own [dict create]
+      foreach flop $flops {
+        dict set own [string map {\\ {}} [$flop getName]] 1
+        lappend capture_pins {*}[get_pins -quiet [$flop getName]/D]
+        lappend launch_pins {*}[get_pins -quiet [$flop getName]/QN]
+      }
+      set location [$inst getLocation]
+      set dbu [$block getDbUnitsPerMicron]
+      set step_ps 30.0
+      for {set count 0} {$count < 4} {incr count} {
+        set capture [outside_slack to $capture_pins $own]
+        set launch [outside_slack from $launch_pins $own]
+        if {$capture >= 0 || $launch < $step_ps + 10.0} {
+          break
+        }
+        set before [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
+          -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+          -buffer_name [$inst getName]_skew_buffer -net_name [$inst getName]_skew
+        [[$inst findITerm CLK] getNet] setSigType CLOCK
+        set step_ps [expr {max(10.0, [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise] - $before)}]
+        incr skew_buffers
+        utl::info FLW 39 [format "gate %s: setup %.1f ps at its flops, %.1f ps from them, one buffer of %.1f ps" \
+          [$inst getName] $capture $launch $step_ps]
+      }
+    }
+    utl::info FLW 40 "$skew_buffers skew buffers at the clock gates"
+  }
+
   # slew and capacitance on the routed parasitics, at both corners
   # The test ports are left free, since the resizer skips the nets that case
   # analysis holds constant: the path unit's scan_en tree kept slews of up to
   # 339 ps at SS behind one BUFx2 over 60 um, which sign-off still measures.
   set test_ports [get_ports -quiet {scan_en test_mode}]
+  # Where the configuration names eco_slew_margin_pct (the top), the repair
+  # aims that far under the limits, since the top's second round left one scan
+  # input at 321.6 ps against 320 at sign-off (ebd52a4).
   unset_case_analysis $test_ports
-  repair_design -verbose
+  if {[dict exists $::config eco_slew_margin_pct]} {
+    repair_design -slew_margin [setting eco_slew_margin_pct] -cap_margin [setting eco_slew_margin_pct] -verbose
+  } else {
+    repair_design -verbose
+  }
   set_case_analysis 0 $test_ports
   # setup by sizing alone: no new cells on the critical paths, whose nets
   # would all need new routes

@@ -64,6 +64,7 @@ module path_select
   logic [PLANES-1:0]     minimal_winner;
   logic [SCORE_BITS-1:0] minimal_best;
   logic [VALIANTS-1:0]   valiant_winner;
+  logic [SCORE_BITS-1:0] valiant_best;
 
   path_best_of #(
     .COUNT (PLANES),
@@ -80,7 +81,7 @@ module path_select
   ) u_best_valiant (
     .scores (valiant_scores),
     .winner (valiant_winner),
-    .best   ()
+    .best   (valiant_best)
   );
 
   logic [1:0]            minimal_plane;
@@ -100,18 +101,14 @@ module path_select
     end
   end
 
-  // threshold sum and margin bounds of the best Valiant score
-  logic [BOUND_BITS-1:0] candidate_threshold_sums [VALIANTS];
+  // margin bounds of the best Valiant score
   logic [BOUND_BITS-1:0] candidate_bounds [VALIANTS][BOUNDS];
-  logic [BOUND_BITS-1:0] threshold_sum;
   logic [BOUND_BITS-1:0] bound [BOUNDS];
 
-  // every candidate has its own adders and the one-hot winner selects the sums,
-  // to keep the carry chains beside the compares rather than behind them
+  // every candidate has its own adders and the one-hot winner selects the
+  // bounds, to keep the carry chains beside the compares rather than behind them
   always_comb begin
     for (int i = 0; i < VALIANTS; i++) begin
-      candidate_threshold_sums[i] = {1'b0, valiant_scores[i*SCORE_BITS +: SCORE_BITS]}
-        + {1'b0, threshold[request_class*16 +: 16]};
       for (int j = 0; j < BOUNDS; j++) begin
         candidate_bounds[i][j] = {1'b0, valiant_scores[i*SCORE_BITS +: SCORE_BITS]} + {1'b0, margin >> j};
       end
@@ -119,12 +116,10 @@ module path_select
   end
 
   always_comb begin
-    threshold_sum = '0;
     for (int j = 0; j < BOUNDS; j++) begin
       bound[j] = '0;
     end
     for (int i = 0; i < VALIANTS; i++) begin
-      threshold_sum = threshold_sum | (valiant_winner[i] ? candidate_threshold_sums[i] : '0);
       for (int j = 0; j < BOUNDS; j++) begin
         bound[j] = bound[j] | (valiant_winner[i] ? candidate_bounds[i][j] : '0);
       end
@@ -136,7 +131,8 @@ module path_select
   logic                  stage7_clk;
   logic [SCORE_BITS-1:0] minimal_score7;
   logic [1:0]            minimal_plane7;
-  logic [BOUND_BITS-1:0] threshold_sum7;
+  logic [SCORE_BITS-1:0] valiant_best7;
+  logic [15:0]           threshold7;
   logic [BOUND_BITS-1:0] bound7 [BOUNDS];
   logic [1:0]            best_plane7;
   logic [GROUP_BITS-1:0] best_group7;
@@ -162,7 +158,8 @@ module path_select
     if (reset) begin
       minimal_score7 <= '0;
       minimal_plane7 <= '0;
-      threshold_sum7 <= '0;
+      valiant_best7 <= '0;
+      threshold7 <= '0;
       best_plane7 <= '0;
       best_group7 <= '0;
       for (int j = 0; j < BOUNDS; j++) begin
@@ -171,7 +168,8 @@ module path_select
     end else if (request_valid) begin
       minimal_score7 <= minimal_best;
       minimal_plane7 <= minimal_plane;
-      threshold_sum7 <= threshold_sum;
+      valiant_best7 <= valiant_best;
+      threshold7 <= threshold[request_class*16 +: 16];
       best_plane7 <= best_plane;
       best_group7 <= best_group;
       for (int j = 0; j < BOUNDS; j++) begin
@@ -214,9 +212,12 @@ module path_select
   end
 
   // threshold test
+  // The class's threshold and the best Valiant score are added here and not
+  // at edge 7, where the threshold select and twelve adders missed setup
+  // behind the class register.
   logic take_minimal;
 
-  assign take_minimal = at_most({1'b0, minimal_score7}, threshold_sum7);
+  assign take_minimal = {1'b0, minimal_score7} <= {1'b0, valiant_best7} + {1'b0, threshold7};
 
   // weights; the bounds fall with j, so the four compares form a thermometer code
   logic [BOUNDS-1:0] near [VALIANTS];
@@ -229,7 +230,8 @@ module path_select
       end
       weight[i][2] = near[i][3];
       weight[i][1] = near[i][1] && !near[i][3];
-      weight[i][0] = ^near[i];
+      // parity of the thermometer code, in two levels rather than an xor chain
+      weight[i][0] = (near[i][0] && !near[i][1]) || (near[i][2] && !near[i][3]);
     end
   end
 
