@@ -177,12 +177,12 @@ if {$step eq "repair"} {
         if {$capture >= 0 || $launch < $step_ps + 10.0} {
           break
         }
-        set before [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
+        set arrival [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
         insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
           -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
           -buffer_name [$inst getName]_skew_buffer -net_name [$inst getName]_skew
         [[$inst findITerm CLK] getNet] setSigType CLOCK
-        set step_ps [expr {max(10.0, [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise] - $before)}]
+        set step_ps [expr {max(10.0, [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise] - $arrival)}]
         incr skew_buffers
         utl::info FLW 39 [format "gate %s: setup %.1f ps at its flops, %.1f ps from them, one buffer of %.1f ps" \
           [$inst getName] $capture $launch $step_ps]
@@ -286,8 +286,11 @@ if {$step eq "route"} {
         continue
       }
       set net [$block findNet $name]
+      if {$net eq "NULL" && [$block findITerm $name] ne "NULL"} {
+        set net [[$block findITerm $name] getNet]
+      }
       if {$net eq "NULL"} {
-        utl::error FLW 34 "retry net $name is not in the database"
+        utl::error FLW 34 "retry net or pin $name is not in the database"
       }
       lappend retry_nets $net
     }
@@ -327,8 +330,25 @@ if {$step eq "route"} {
   utl::info FLW 35 "[destroy_wires $retry_nets] more nets unrouted"
   routing_layers
   if {[catch {detailed_route -output_drc $out/eco.drc.rpt -verbose 1 -drc_report_iter_step 5} message]} {
+    set text $message
+    # the error's text names the pin only in the log and on the console,
+    # and the log file may not be flushed yet
+    if {[info exists ::env(ECO_ATTEMPT)]} {
+      foreach file [list $out/eco_route$::env(ECO_ATTEMPT).log $out/eco_route$::env(ECO_ATTEMPT).out] {
+        if {![file exists $file]} {
+          continue
+        }
+        set handle [open $file]
+        foreach line [split [read $handle] "\n"] {
+          if {[regexp {DRT-1231\] Pin (\S+) } $line -> pin]} {
+            append text " $pin"
+          }
+        }
+        close $handle
+      }
+    }
     set found {}
-    foreach token [regexp -all -inline {[^\s(){},]+} $message] {
+    foreach token [regexp -all -inline {[^\s(){},]+} $text] {
       set iterm [$block findITerm $token]
       if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
         lappend found [[$iterm getNet] getName]

@@ -96,7 +96,8 @@ $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
 	$(call route_openroad,$*,detail,drt,DROUTE_END_ITER=$(call route_end,$*))
 
 # ECO routing is tried again with the nets that the router could not reach
-# (exit 3), and the third attempt reroutes every signal net on its guides
+# (exit 3, or the pins of DRT-1231 in its log), and the third attempt
+# reroutes every signal net on its guides
 # eco_route LEVEL FOLDER
 define eco_route
 	@echo "openroad eco_route $(1)"
@@ -105,9 +106,11 @@ define eco_route
 	  FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(2) \
 	    BUILD_DIR=$(if $(filter srg_top,$(1)),$(ROUTE),$(BUILD)) \
 	    THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) SDC=constraints/$(1).func.sdc STAGE=eco_route \
-	    ECO_STEP=route ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) $(route_pin) \
+	    ECO_STEP=route ECO_ATTEMPT=$$attempt ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) $(route_pin) \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit -log $(2)/eco_route$$attempt.log \
 	    flow/eco.tcl > $(2)/eco_route$$attempt.out 2>&1; status=$$?; \
+	  pins=$$(grep -aho 'DRT-1231\] Pin [^ ]*' $(2)/eco_route$$attempt.log $(2)/eco_route$$attempt.out | awk '{print $$3}' | sort -u); \
+	  if [ $$status -ne 0 ] && [ -n "$$pins" ]; then printf "%s\n" "$$pins" >> $(2)/eco.retry.txt; status=3; fi; \
 	  [ $$status -eq 3 ] || break; \
 	done; \
 	echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" > $(2)/eco_route.time; \
