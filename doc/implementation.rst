@@ -27,4 +27,9 @@ c9779c0  ``req_ready`` and ``route_valid`` gated by the route reset      failing
 ee20bad  the threshold and margin sums of every Valiant candidate are    report: the path unit's setup miss
          formed beside the best-of compares and selected by the          of 146.6 ps at SS, through the
          one-hot winner; registers and their values are unchanged        best-of and the adders behind it
+3e6302a  edge 7 registers the best Valiant score and the class's         report: setup -61.6 ps at SS from
+         threshold in place of the threshold sum, which the threshold    ``class_at[6]`` through the threshold
+         test adds; bit 0 of each weight is the thermometer code's       select and adders into
+         parity in two levels; the selection is unchanged (bench and     ``threshold_sum7``, and -49.7 ps into
+         coverage at both levels)                                        the running sums ``sums8``
 =======  ==============================================================  =====================================

@@ -120,8 +120,12 @@ endef
 # A second round repairs the first round's result on its own extracted
 # parasitics. The top's first round closed hold at FF on global-route
 # parasitics and left 18 scan shifts between its counters up to 8.5 ps
-# short once routed.
+# short once routed. In the path unit of 3e6302a, the first round's slew
+# repair gave a 23-load enable net a BUFx16f beside its driver (the new nets
+# carry no parasitics in that session), and rerouted, the net reached 1.04 ns
+# of slew and -345.5 ps of setup at sign-off.
 ECO_ROUNDS_srg_top := 2
+ECO_ROUNDS_path_unit := 2
 
 # eco_second_round LEVEL, in the folder eco2 beside the first round's files
 define eco_second_round
