@@ -104,6 +104,25 @@ if {$step eq "repair"} {
 
   global_route -start_incremental
 
+  # slew and capacitance on the routed parasitics, at both corners
+  # The test ports are left free, since the resizer skips the nets that case
+  # analysis holds constant: the path unit's scan_en tree kept slews of up to
+  # 339 ps at SS behind one BUFx2 over 60 um, which sign-off still measures.
+  set test_ports [get_ports -quiet {scan_en test_mode}]
+  # Where the configuration names eco_slew_margin_pct (the top), the repair
+  # aims that far under the limits, since the top's second round left one scan
+  # input at 321.6 ps against 320 at sign-off (ebd52a4).
+  unset_case_analysis $test_ports
+  if {[dict exists $::config eco_slew_margin_pct]} {
+    repair_design -slew_margin [setting eco_slew_margin_pct] -cap_margin [setting eco_slew_margin_pct] -verbose
+  } else {
+    repair_design -verbose
+  }
+  set_case_analysis 0 $test_ports
+  # setup by sizing alone: no new cells on the critical paths, whose nets
+  # would all need new routes
+  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+    -skip_buffer_removal -max_iterations 100 -verbose
   # useful skew at the clock gates
   # The tree stage balances the gated branches on estimated wires, and on
   # the routed path unit of e5a8f5e they came 20 to 35 ps ahead of the free
@@ -111,7 +130,9 @@ if {$step eq "repair"} {
   # 65 ps of setup. Where the configuration sets eco_gate_skew, a gate whose
   # flops end setup misses gets delay buffers ahead of its clock pin, one at
   # a time and each measured, while the paths that start at its flops keep
-  # 10 ps more than a buffer's delay. Hold is repaired further down.
+  # 10 ps more than a buffer's delay. It follows the slew and setup repairs:
+  # ahead of them, the path unit's second round (d18963d) read a slew miss
+  # of its first round as setup at 111 gates and gave them 234 buffers.
   if {[dict exists $::config eco_gate_skew] && [setting eco_gate_skew]} {
     proc gate_flops {net depth} {
       set flops {}
@@ -190,26 +211,6 @@ if {$step eq "repair"} {
     }
     utl::info FLW 40 "$skew_buffers skew buffers at the clock gates"
   }
-
-  # slew and capacitance on the routed parasitics, at both corners
-  # The test ports are left free, since the resizer skips the nets that case
-  # analysis holds constant: the path unit's scan_en tree kept slews of up to
-  # 339 ps at SS behind one BUFx2 over 60 um, which sign-off still measures.
-  set test_ports [get_ports -quiet {scan_en test_mode}]
-  # Where the configuration names eco_slew_margin_pct (the top), the repair
-  # aims that far under the limits, since the top's second round left one scan
-  # input at 321.6 ps against 320 at sign-off (ebd52a4).
-  unset_case_analysis $test_ports
-  if {[dict exists $::config eco_slew_margin_pct]} {
-    repair_design -slew_margin [setting eco_slew_margin_pct] -cap_margin [setting eco_slew_margin_pct] -verbose
-  } else {
-    repair_design -verbose
-  }
-  set_case_analysis 0 $test_ports
-  # setup by sizing alone: no new cells on the critical paths, whose nets
-  # would all need new routes
-  repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap \
-    -skip_buffer_removal -max_iterations 100 -verbose
   # hold at both corners with scan_en free, as at the tree stage
   # Only the smallest delay cell is used, and setup is kept: with setup
   # violations allowed, an HB2 on a slice input broke its gating check by
