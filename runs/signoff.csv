@@ -2,18 +2,18 @@ name,figure,value
 path_unit,bench_cycles,3076
 path_unit,bench_route_latency_cycles,12
 path_unit,bench_routes_per_cycle,1
-path_unit,cell_area_um2,5011.07
-path_unit,core_area_um2,9729.44
-path_unit,die_area_um2,10177.8
+path_unit,cell_area_um2,4846.3
+path_unit,core_area_um2,9578.74
+path_unit,die_area_um2,10023.2
 path_unit,excepted_endpoints,0
 path_unit,exceptions,2
-path_unit,hold_slack_ns,0.003966
+path_unit,hold_slack_ns,-0.016066
 path_unit,period_ns,1
 path_unit,power_mw,50.96
-path_unit,setup_slack_ns,-0.061646
-path_unit,synth_cells,29783
+path_unit,setup_slack_ns,-0.088328
+path_unit,synth_cells,29115
 path_unit,timed_endpoints,18608
-path_unit,wire_length_um,295184
+path_unit,wire_length_um,291249
 plane_slice,bench_cycles,3076
 plane_slice,bench_route_latency_cycles,12
 plane_slice,bench_routes_per_cycle,1
@@ -37,11 +37,11 @@ srg_top,core_area_um2,41031.6
 srg_top,die_area_um2,42822.7
 srg_top,excepted_endpoints,1235
 srg_top,exceptions,20
-srg_top,hold_slack_ns,0.003185
+srg_top,hold_slack_ns,0.005011
 srg_top,max_delays_ns,1
 srg_top,period_ns,1
-srg_top,power_mw,160.616
-srg_top,setup_slack_ns,0.03568
+srg_top,power_mw,211.743
+srg_top,setup_slack_ns,0.013368
 srg_top,synth_cells,9222
 srg_top,timed_endpoints,14774
 srg_top,wire_length_um,146009
