@@ -84,6 +84,12 @@ if {$step eq "repair"} {
   rename_clashes
   timing_setup $::env(SDC)
   read_tree_sdc
+  # placement estimates under the extracted parasitics, so that a net that
+  # the resizer creates or changes has an estimated wire: with the SPEF
+  # alone its buffers were judged without their wires, and the path unit's
+  # second round at 9ded512 ended -88.3 ps at SS against -47.7 with the
+  # estimates (runs/2026-12-23-path-unit-timing.rst)
+  estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $out/eco_before.spef
   }
@@ -103,6 +109,17 @@ if {$step eq "repair"} {
   }
 
   global_route -start_incremental
+
+  # registers keep their cells, since a resized register's nets lose their
+  # wires, its clock net too: at 9ded512 the path unit's rerouted clock nets
+  # reached 137.7 ps of clock slew at TT
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match {SDFH*} [[$inst getMaster] getName]] || [string match {DFF*} [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
+    }
+  }
 
   # slew and capacitance on the routed parasitics, at both corners
   # The test ports are left free, since the resizer skips the nets that case
@@ -222,6 +239,9 @@ if {$step eq "repair"} {
   set_case_analysis 0 $test_ports
   unset_dont_use [get_lib_cells */BUF*]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*}
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
 
   # new and resized cells
   set changed {}
