@@ -112,14 +112,10 @@ if {$step eq "repair"} {
 
   # registers keep their cells, since a resized register's nets lose their
   # wires, its clock net too: at 9ded512 the path unit's rerouted clock nets
-  # reached 137.7 ps of clock slew at TT
-  set kept {}
-  foreach inst [$block getInsts] {
-    if {[string match {SDFH*} [[$inst getMaster] getName]] || [string match {DFF*} [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-      lappend kept $inst
-    }
-  }
+  # reached 137.7 ps of clock slew at TT. As dont_use, not dont_touch, which
+  # bars the buffers ahead of their pins (RSZ-3006).
+  set register_cells [get_lib_cells {*/SDFH* */DFFH* */DFFL*}]
+  set_dont_use $register_cells
 
   # slew and capacitance on the routed parasitics, at both corners
   # The test ports are left free, since the resizer skips the nets that case
@@ -239,9 +235,6 @@ if {$step eq "repair"} {
   set_case_analysis 0 $test_ports
   unset_dont_use [get_lib_cells */BUF*]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*}
-  foreach inst $kept {
-    $inst setDoNotTouch 0
-  }
 
   # new and resized cells
   set changed {}
