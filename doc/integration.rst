@@ -64,12 +64,14 @@ it assumes that the chip delivers the supply along the M9 straps
 themselves. A bump array or a sparser upper grid adds its own drop, which
 is outside the 3% and must be budgeted by the chip.
 
-Over a placed top (commit d3e5521) the worst sum is 2.614%, on VSS over
-``u_slice1`` (1.998% in the top's grid and 0.617% in the slice), with no
-current in the top's own cells. It has not been solved on a routed top,
-and the sign-off ir figure of the top is a tool row (see below).
-The block drew 211.16 mW in its last whole sign-off run (commit a999168),
-of which the macros take about 64 mW.
+On the routed top of commit 9ded512 every block's sum is within the 3%:
+the worst is 2.135%, on VSS over ``u_slice1`` (1.518% in the top's grid and
+0.617% in the slice). The top's own cells fail it: 4.660% on VDD at one
+buffer of the top (``place1246``, at 111.0, 77.5 um), whose cause has not
+been analysed. The sign-off ir figure of the top is a tool row (see below).
+The block drew 211.74 mW in its whole sign-off run at commit 9ded512, of
+which the partitions take 207.7 mW (four slices of 39.13 mW and the path
+unit's 51.14 mW).
 
 Clocks
 ------
@@ -119,10 +121,10 @@ build/flat/tap_report.txt, with each corner's full report beside it. The
 tree stage writes its own tap report at SS on placement parasitics
 (build/route/srg_top/tap_arrival.txt).
 
-On the routed levels of commit ebd52a4 the tap report passes: the five
-taps lie within 6.9 ps at SS and 7.6 ps at FF, and the latest flop is
-450.2 ps (SS) and 281.1 ps (FF) from the clock port. An excerpt is in the
-run record of the path unit's floorplan.
+On the routed levels of commit 9ded512 the tap report passes: the five
+taps lie within 6.7 ps at SS and 4.5 ps at FF, and the latest flop is
+443.1 ps (SS) and 282.6 ps (FF) from the clock port. An excerpt is in the
+run record of the path unit's timing.
 
 After a change of outline, ``make cts-srg_top`` rebuilds every stage that
 the change affects, through the top's floorplan and placement to its H-tree
@@ -185,7 +187,7 @@ source the sign-off command's sdc.tcl (``at_mean_arrival``), so a user
 without that command must replace those references by the clock arrivals
 they stand for. ``make handoff`` built every view of every level at
 commit 09d58c1 (the top before its second ECO round); it has not been
-rerun on the top of ebd52a4.
+rerun on the build of 9ded512.
 
 The kit has no layout for the bank RAMs and flowlet tables, so they are
 empty cells in the GDS, and the design rule and layout checks treat them as
@@ -207,18 +209,20 @@ The following rest on an estimate.
   level's figure.
 
 The figures of the current build are in the README and in the run record
-of the path unit's floorplan. Every check that does not pass is listed in
-signoff/pending. At commit ebd52a4 the rows are:
+of the path unit's timing. Every check that does not pass is listed in
+signoff/pending. At commit 9ded512 the rows are:
 
 ========================  =====================================================
 key                       open point
 ========================  =====================================================
-path_unit:slack           setup at SS -61.6 ps on 27 endpoints, the stage 7
-                          threshold sums
-path_unit:routing         one M4 spacing at a flowlet macro's pin column
-path_unit:ir              static drop on VDD 1.04% against 0.75%
-srg_top:electrical        slew at SS 321.6 ps against 320 ps on one pin
+path_unit:slack           setup at SS -88.3 ps, from the tick counter's
+                          settings to the use-bits clock gates; hold at FF
+                          -16.1 ps on four scan inputs
+path_unit:electrical      slew at SS 0.35 ns on one pin, up to 0.330 ns at FF
+path_unit:clocks          clock slew at TT 137.7 ps on nine registers whose
+                          clock net the ECO routed again
+srg_top:electrical        slew at SS 320.9 ps against 320 ps on one pin
 srg_top:ir                tool row, each block's current on one M1 node, with
                           check_ir_sum.py --grid standing in
-srg_top:levels            the path unit's own run is open
+srg_top:levels            the path unit's own run fails
 ========================  =====================================================

@@ -53,6 +53,13 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-23  path_unit    e5a8f5e  glob. route  -72.6     -717      +0.6   0                            2026-12-23-path-unit-floorplan.rst
 2026-12-23  path_unit    09d58c1  routed, ECO  -61.6     -612      +4.0   0         1      5,011.1     2026-12-23-path-unit-floorplan.rst
 2026-12-23  srg_top      09d58c1  routed, ECO  +35.9     0         -8.5   0                            2026-12-23-path-unit-floorplan.rst
+2026-12-23  path_unit    3e6302a  glob. route  -23.1     -73       +5.8   0                            2026-12-23-path-unit-timing.rst
+2026-12-23  path_unit    3e6302a  routed, ECO  -345.5              -12.6  0         0      4,839.5     2026-12-23-path-unit-timing.rst
+2026-12-23  plane_slice  9ded512  routed, ECO  +4.7      0         +2.0   0         0      2,583.5     2026-12-23-path-unit-timing.rst
+2026-12-23  path_unit    9ded512  glob. route  -23.1     -73       +5.8   0                            2026-12-23-path-unit-timing.rst
+2026-12-23  path_unit    9ded512  routed, ECO  -88.3     -13,958   -16.1  0         0      4,846.3     2026-12-23-path-unit-timing.rst
+2026-12-23  path_unit    trial    routed, ECO  -47.7     -635      -15.2            0                  2026-12-23-path-unit-timing.rst
+2026-12-23  srg_top      9ded512  routed, ECO  +13.4     0         +5.0   0         0      2,068.8     2026-12-23-path-unit-timing.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a

@@ -12,34 +12,37 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 
 ![srg_top routed](runs/srg_top-layout.png)
 
-The design is **not signed off**. At commit 09d58c1 every level was built
-to GDS through make, the path unit on a new floorplan, and at ebd52a4 the
-top was repaired by a second ECO round (runs/2026-12-23-path-unit-floorplan.rst).
-The plane slice's whole sign-off run ends `SIGNOFF PASS`. The path unit's
-whole run ends `SIGNOFF OPEN`: setup -61.6 ps at SS, one router violation
-at a flowlet macro's pin column and 1.04% of IR drop on VDD are open. The
-top's whole run meets setup and hold in both modes and misses one slew by
-1.6 ps; its ir figure stays a tool row. The clock report across the levels
-passes (skew 96.3 ps, insertion 450.2 ps, tap spread 6.9 ps). One clean
-`make signoff` from a single commit has not been run since a999168. Every
-miss is listed in signoff/pending with its figure.
+The design is **not signed off**. At commit 9ded512 every level was built
+again from an empty build folder through make, and each level's whole
+sign-off run was made on that build (runs/2026-12-23-path-unit-timing.rst).
+The plane slice's run ends `SIGNOFF PASS`. The path unit's run ends
+`SIGNOFF FAIL`: after two ECO rounds setup is -88.3 ps at SS, hold -16.1 ps
+at FF on four scan inputs, three slews exceed 320 ps, and the clock slew on
+nets that the ECO routed again reaches 137.7 ps; its routing and IR drop now
+pass. The top meets setup (+13.4 ps) and hold (+5.0 ps) in both modes and
+stays open on one slew of 320.9 ps, its ir tool row and the path unit's
+run. Flat timing, the clock report (skew 88.5 ps, insertion 443.1 ps, tap
+spread 6.7 ps) and the own checks but the IR sum pass. Commit d205d7f changes
+the ECO stage at the cause of the path unit's misses, and the levels have
+not yet been built with it. Every miss is listed in signoff/pending with its
+figure.
 
 ## Targets and results
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| routes per cycle | 1.0 | 1.0 | bench `workload`, whole runs of the second pass, runs/signoff.csv |
+| routes per cycle | 1.0 | 1.0 | bench `workload` in the whole runs at 9ded512, runs/signoff.csv |
 | request to route | at most 13 cycles | 12 | same |
-| cells, all levels | about 114,000 | 109,515 synthesised at f0a3da4 (runs/2026-12-21-size.rst); 109,896 at a186500 (slice 18,473, path unit 26,777, top 9,227) | synthesis of each level |
-| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -61.6 ps at SS (fails), hold +4.0 ps at FF; top: setup +35.7 ps at SS, hold +3.2 ps at FF | whole runs: slice at 5f5e60e, path unit at 09d58c1, top at ebd52a4; runs/2026-12-23-path-unit-floorplan.rst |
-| inter-partition paths, flat | not negative | setup +49.8 ps at SS, hold +82.1 ps at SS and +31.6 ps at FF | `make flat-timing` on the levels of ebd52a4 |
-| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 450.2 ps, 96.3 ps, 6.9 ps across the levels at SS (7.6 ps at FF) | `make clock-report tap-report` on the levels of ebd52a4 |
-| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `scripts/check_utilisation.py --start` on the scan-stage databases (slice 1754f43, path unit e5a8f5e) |
-| channels | at most 10 um | 8.664 to 8.736 um | `scripts/check_utilisation.py` on the routed top, second pass |
-| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.3% (slice 26.5%, path unit 14.6%, top 3.9%); hold cells 1.7% of the block's cell area (top 4.8%) | `make own-checks` on the routed levels, second pass |
-| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 1.04% VDD (fails); top 9.79%, 9.88% (tool row, see Open items) | whole runs: slice at 5f5e60e, path unit at 09d58c1, top at ebd52a4 |
-| coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | CI, `signoff run --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 95.0%; path unit 100%, 100% | runs/2026-12-21-bench.rst; slice: its whole run, runs/2026-12-23-gate-branches.rst; path unit at ac6d937, runs/2026-12-22-path-unit-mutants.rst |
+| cells, all levels | about 114,000 | 112,229 synthesised at 9ded512 (slice 18,473 four times, path unit 29,115, top 9,222) | synthesis of each level, `synth_cells` of the whole runs |
+| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -88.3 ps at SS, hold -16.1 ps at FF (both fail); top: setup +13.4 ps at SS, hold +5.0 ps at FF | whole runs at 9ded512; runs/2026-12-23-path-unit-timing.rst |
+| inter-partition paths, flat | not negative | setup +60.4 ps at SS, hold +73.0 ps at SS and +26.0 ps at FF | `make flat-timing` on the levels of 9ded512 |
+| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 443.1 ps, 88.5 ps, 6.7 ps across the levels at SS (4.5 ps at FF) | `make clock-report tap-report` on the levels of 9ded512 |
+| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `make own-checks` on the scan-stage databases of 9ded512 |
+| channels | at most 10 um | 8.664 to 8.736 um | `make own-checks` on the routed top of 9ded512 |
+| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.9%; hold cells 2.0% of the block's cell area | `make own-checks` on the routed levels of 9ded512 |
+| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.63% VDD, 0.62% VSS; path unit 0.56% VDD, 0.51% VSS; top 9.78%, 9.92% (tool row); sum over the levels with the top's grid 2.135% over the blocks, 4.660% on VDD at one of the top's own cells (fails) | whole runs and `check_ir_sum.py --grid` at 9ded512 |
+| coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | whole runs at 9ded512 |
+| mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 90.0%; path unit 100%, 100% | whole runs at 9ded512 |
 
 ## Layout of the repository
 
@@ -137,22 +140,23 @@ unit) from their scan-stage databases.
 ## Open items
 
 Every check that does not pass stands in signoff/pending with its figure.
-The main ones:
+The main ones, at 9ded512:
 
-- Path unit setup, -61.6 ps at SS on 27 endpoints: the stage 7 threshold
-  sums (28 cells from `class_at` through the threshold select and adder),
-  whose capture clock behind the stage 7 gate shares only the port with its
-  launch clock. Neither an RTL change nor a clock rework was tried.
-- Path unit IR, 1.04% on VDD at a flowlet clock buffer at the top of the
-  east pair's channel; not analysed yet.
-- Path unit routing: one M4 spacing at flowlet2's pin column after the ECO
-  stage rerouted the detailed router's last four violations.
-- Top slew: 321.6 ps against 320 ps on one scan input of the output queue
-  after the ECO stage's second round.
+- Path unit slack: setup -88.3 ps at SS after the ECO's second round, from
+  the tick counter's settings to the enables of the 128 use-bits clock
+  gates; hold -16.1 ps at FF on four scan inputs of the candidate
+  registers. The ECO's repair session judged the buffers it added without
+  their wires (cause and trial in runs/2026-12-23-path-unit-timing.rst).
+- Path unit clock slew, 137.7 ps at TT on nine registers whose clock net
+  the ECO routed again after resizing a register on it.
+- Path unit and top slews: 0.35 ns on one pin of the path unit, 320.9 ps
+  against 320 on one pin of the top.
 - The top's ir figure is a tool row: with signoff 1.6d the ir check still
-  puts each block's current on one M1 node at its centre (9.79% and 9.88%
-  there). `check_ir_sum.py --grid` stands in and was last run on a placed
-  top at d3e5521 (2.614%), not on the routed top.
-- The own checks other than the clock report, the tap report and the flat
-  timing, and one clean `make signoff` from a single commit, were not made
-  at ebd52a4.
+  puts each block's current on one M1 node at its centre (9.78% and 9.92%
+  there). `check_ir_sum.py --grid` stands in; on the routed top every
+  block's sum is within 3% (worst 2.135%), and it fails on the top's own
+  cells, 4.660% on VDD at one buffer, not yet analysed.
+- The levels check of the top reads the path unit's failing run.
+- d205d7f changes the ECO's repair session (estimates under the extracted
+  parasitics, registers kept) at the cause of the path unit's misses; its
+  effect on a full build is recorded in the run record where measured.
