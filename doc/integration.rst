@@ -64,14 +64,15 @@ it assumes that the chip delivers the supply along the M9 straps
 themselves. A bump array or a sparser upper grid adds its own drop, which
 is outside the 3% and must be budgeted by the chip.
 
-On the routed top of commit 9ded512 every block's sum is within the 3%:
-the worst is 2.135%, on VSS over ``u_slice1`` (1.518% in the top's grid and
-0.617% in the slice). The top's own cells fail it: 4.660% on VDD at one
-buffer of the top (``place1246``, at 111.0, 77.5 um), whose cause has not
-been analysed. The sign-off ir figure of the top is a tool row (see below).
-The block drew 211.74 mW in its whole sign-off run at commit 9ded512, of
-which the partitions take 207.7 mW (four slices of 39.13 mW and the path
-unit's 51.14 mW).
+On the routed top of commit 4079d5c every sum is within the 3%: the worst
+is 2.135%, on VSS over ``u_slice1`` (1.518% in the top's grid and 0.617% in
+the slice), and the top's own cells read at most 0.951%. The rows five
+rows under and over each partition are cut, since the grid's M5 straps
+stop short of the rail nearest the path unit's lower edge, which at
+9ded512 left one row at 4.660%. The sign-off ir figure of the top is a
+tool row (see below). The block drew 211.65 mW in its whole sign-off run
+at commit 4079d5c, of which the partitions take about 207.6 mW (four
+slices of 39.13 mW and the path unit's 51.10 mW).
 
 Clocks
 ------
@@ -121,10 +122,10 @@ build/flat/tap_report.txt, with each corner's full report beside it. The
 tree stage writes its own tap report at SS on placement parasitics
 (build/route/srg_top/tap_arrival.txt).
 
-On the routed levels of commit 9ded512 the tap report passes: the five
-taps lie within 6.7 ps at SS and 4.5 ps at FF, and the latest flop is
-443.1 ps (SS) and 282.6 ps (FF) from the clock port. An excerpt is in the
-run record of the path unit's timing.
+On the routed levels of commit 4079d5c the tap report passes: the five
+taps lie within 8.9 ps at SS and 6.4 ps at FF, and the latest flop is
+438.5 ps (SS) and 268.5 ps (FF) from the clock port. The run record of the
+path unit's timing has the figures and an excerpt of 9ded512's report.
 
 After a change of outline, ``make cts-srg_top`` rebuilds every stage that
 the change affects, through the top's floorplan and placement to its H-tree
@@ -187,7 +188,7 @@ source the sign-off command's sdc.tcl (``at_mean_arrival``), so a user
 without that command must replace those references by the clock arrivals
 they stand for. ``make handoff`` built every view of every level at
 commit 09d58c1 (the top before its second ECO round); it has not been
-rerun on the build of 9ded512.
+rerun on the builds of 9ded512 or 4079d5c.
 
 The kit has no layout for the bank RAMs and flowlet tables, so they are
 empty cells in the GDS, and the design rule and layout checks treat them as
@@ -210,19 +211,17 @@ The following rest on an estimate.
 
 The figures of the current build are in the README and in the run record
 of the path unit's timing. Every check that does not pass is listed in
-signoff/pending. At commit 9ded512 the rows are:
+signoff/pending. At commit 4079d5c the rows are:
 
 ========================  =====================================================
 key                       open point
 ========================  =====================================================
-path_unit:slack           setup at SS -88.3 ps, from the tick counter's
-                          settings to the use-bits clock gates; hold at FF
-                          -16.1 ps on four scan inputs
-path_unit:electrical      slew at SS 0.35 ns on one pin, up to 0.330 ns at FF
-path_unit:clocks          clock slew at TT 137.7 ps on nine registers whose
-                          clock net the ECO routed again
-srg_top:electrical        slew at SS 320.9 ps against 320 ps on one pin
+path_unit:slack           setup at SS -24.3 ps on 19 paths from the tick
+                          prescaler to the use-bits clock gates
+path_unit:electrical      slew up to 0.340 ns at SS and 0.361 ns at FF on the
+                          loads of that enable net
+srg_top:electrical        slew at SS 329.0 ps against 320 ps on one pin
 srg_top:ir                tool row, each block's current on one M1 node, with
                           check_ir_sum.py --grid standing in
-srg_top:levels            the path unit's own run fails
+srg_top:levels            the path unit's own run is open
 ========================  =====================================================

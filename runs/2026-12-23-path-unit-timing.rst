@@ -129,7 +129,7 @@ path unit, flow report, SS    routed           first round      second round
 setup WNS                     -54.5 ps         -63.3 ps         -88.3 ps
 setup TNS                     -1,032 ps        -1,027 ps        -13,958 ps
 hold WNS, FF                  -6.4 ps          -16.2 ps         -16.1 ps
-slews over 320 ps             1                2                6
+slews over 320 ps             12               2                3 (sign-off)
 skew buffers, cells changed                    1, 473           0, 160
 router violations             0                0 (2nd attempt)  0
 ============================  ===============  ===============  ===============
@@ -232,7 +232,7 @@ second round, SS               flow (9ded512)  trial
 setup WNS                      -88.3 ps        -47.7 ps
 setup TNS                      -13,958 ps      -635 ps
 hold WNS, FF                   -16.1 ps        -15.2 ps
-slews over 320 ps              6               1 (366 ps, ``_38668_/A``)
+slews over 320 ps              3 (sign-off)    1 (366 ps, ``_38668_/A``)
 =============================  ==============  ==============
 
 The trial's worst setup paths end at ``u_select.sums8`` (from the
@@ -240,13 +240,110 @@ candidate scores through the best-of), which in the session read -1.5 ps
 after sizing, since the resized cells' nets then carry estimates in place
 of their extracted wires. The trial is not in the flow.
 
+ECO stage of 4079d5c
+--------------------
+
+d205d7f put the trial's estimates into the repair session and kept the
+registers' cells (first by dont_touch, which barred the hold buffers ahead
+of their pins with RSZ-3006; 4079d5c by dont_use). The ECO of both
+partitions was rerun on their routed databases (``make gds-LEVEL
+views-LEVEL``, twelve threads for the path unit, three for the slice), and
+no clock net was unrouted in any round.
+
+============================  ===============  ===============  ===============
+path unit, flow report, SS    routed           first round      second round
+============================  ===============  ===============  ===============
+setup WNS                     -54.5 ps         -43.9 ps         -24.3 ps
+setup TNS                     -1,032 ps        -1,541 ps        -234 ps
+hold WNS, FF                  -6.4 ps          +2.2 ps          +4.5 ps
+slews over 320 ps             12               4                10 (up to 361 ps)
+skew buffers, cells changed                    1, 372           0, 123
+router violations             0                0 (2nd attempt)  0
+============================  ===============  ===============  ===============
+
+The worst path is still the one to the use-bits gates: the first round's
+slew repair put ``wire11657`` (BUFx16f) beside the driver of the 23-load
+enable net, and its wire to the far buffer ``place5557`` takes 133.4 ps.
+Eight of the ten slews are the loads of that net (``place5533`` to
+``place5543``), which already read up to 339 ps on the routed database
+before the ECO. The second round's repair found one slew violation and
+inserted no buffer. In the second round
+and in the slice, the unrouting step counted none of the changed nets as
+routed (0 of 267, 0 of 174), although the database it read holds wires on
+all of them; the nets were routed by the ECO's detailed route with no
+violation. Why the wires were gone by then was not found.
+
+The slice's ECO, rerun on the same flow, changed 72 cells (15 hold buffers)
+and ended at setup +0.7 ps at SS and hold +5.1 ps at FF in the flow report,
+with no slew miss and no router violation.
+
+Top floorplan and every level at 4079d5c
+----------------------------------------
+
+``check_ir_sum.py --grid`` on the routed top of 9ded512 summed every
+block within 3% (worst 2.135%) but read 4.660% on VDD at the top's own
+cells: every cell under 2.25% lay in one row, ROW_278 (77.22 to 77.49 um),
+across the path unit's width. The top grid's M5 straps in that channel end
+at 76.973 um, short of the row's VDD rail at 77.49 um, 1.13 um below the
+path unit, so the rail is fed only from its ends. 76f16c1 cuts the rows
+five rows (1.35 um) under and over each partition in place of four, and
+the top was built again on the partitions of 4079d5c (``make gds-srg_top
+THREADS=12``, about 17 minutes).
+
+================  =====================  ==============================================
+level             run                    verdict
+================  =====================  ==============================================
+plane_slice       -j 3, 958 s            SIGNOFF PASS: 28 passed (setup +0.7 ps at SS,
+                                         hold +5.1 ps at FF)
+path_unit         -j 12, 400 s           SIGNOFF FAIL: clocks (its pending row had
+                                         nothing under it), record; open: slack
+                                         (-24.3 ps), electrical
+path_unit, again  -j 12, 332 s           SIGNOFF OPEN: 26 passed; open: slack,
+                                         electrical
+srg_top           -j 12, 939 s           SIGNOFF FAIL: record; open: ir, electrical,
+                                         levels
+================  =====================  ==============================================
+
+The path unit passes hold (+5.0 ps at FF) and the clock checks now; its
+setup misses are the 19 paths to the use-bits gates (-24.3 ps, 234 ps in
+all) and its slews the loads of the same enable net (up to 0.340 ns at SS
+and 0.361 ns at FF). The top meets setup (+41.5 ps) and hold (+4.1 ps at
+FF) in both modes; one slew of 329.0 ps on ``_08361_/Y`` (an INVx2 that
+drives ``cfg_stale_load[8]`` to the slices) is over 320 after its second
+round, which found two slew violations on placement estimates and
+inserted no buffer. The ir tool row reads as at 9ded512 (9.78% on VDD at
+``u_slice1``, 9.91% on VSS at ``u_path``). The record checks failed on the
+moved figures, which ``--record`` runs of size, slack, placement and power
+renewed at every level. The path unit's whole run was then made again with
+its clocks row removed.
+
+On the levels of 4079d5c:
+
+- ``make flat-timing clock-report tap-report`` passes: inter-partition setup
+  +3.0 ps at SS (``scan_in[19]`` to ``u_path/score_data6[128]``), hold
+  +74.9 ps at SS and +23.5 ps at FF; route clock skew 80.2 ps, insertion
+  438.5 ps, tap spread 8.9 ps at SS and 6.4 ps at FF.
+- ``make own-checks`` passes: starting utilisation 55.7% (slice) and 55.8%
+  (path unit), routed 61.5% and 62.8%, channels 8.664 to 8.736 um, SLVT
+  21.9% of the block's cells, hold cells 1.9% of its cell area, budgets,
+  and the IR sum with the top's grid, worst 2.135% (VSS over ``u_slice1``);
+  the top's own cells now read 0.896% on VDD and 0.951% on VSS, both at
+  ``htree_east_buffer``.
+- The scan flush (the commands of ``make signoff-own``) passes through
+  every chain of the routed netlists (slice 4, path unit 4, top 24), and
+  the four-state reset check passes at every level.
+
 What was not run
 ----------------
 
-- The trial's session was not put in the flow. It, clock nets kept out of
-  the ECO's unrouting, and a fix of the tick enables' path (in the RTL,
-  which moves when the use bits age, or in the tree that drives the 128
-  gates) each need the path unit's ECO, and the top, built again.
+- The tick enables' path is not fixed: in the RTL, which moves when the
+  use bits age by a cycle, or in the tree that drives the 128 gates, whose
+  23-load net already misses slew on the routed database.
+- The repair session's placement estimates read long routed nets as met
+  (the path unit's enable net, the top's ``cfg_stale_load[8]``); a session
+  that keeps the extracted parasitics for repair_design was not tried.
+- ``make handoff`` and one ``make signoff`` through its own target were
+  not made; the levels were built and judged stage by stage as above.
 - The hold misses on the candidate registers' scan inputs at FF were not
   analysed; the repair session reads them as met.
 - The slew of ``_38668_/A``, which repair_design leaves in both sessions,

@@ -60,6 +60,9 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-23  path_unit    9ded512  routed, ECO  -88.3     -13,958   -16.1  0         0      4,846.3     2026-12-23-path-unit-timing.rst
 2026-12-23  path_unit    trial    routed, ECO  -47.7     -635      -15.2            0                  2026-12-23-path-unit-timing.rst
 2026-12-23  srg_top      9ded512  routed, ECO  +13.4     0         +5.0   0         0      2,068.8     2026-12-23-path-unit-timing.rst
+2026-12-23  plane_slice  4079d5c  routed, ECO  +0.7      0         +5.1   0         0      2,583.5     2026-12-23-path-unit-timing.rst
+2026-12-23  path_unit    4079d5c  routed, ECO  -24.3     -234      +5.0   0         0      4,843.3     2026-12-23-path-unit-timing.rst
+2026-12-23  srg_top      4079d5c  routed, ECO  +41.5     0         +4.1   0         0      2,053.2     2026-12-23-path-unit-timing.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a

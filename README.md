@@ -13,18 +13,18 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 ![srg_top routed](runs/srg_top-layout.png)
 
 The design is **not signed off**. At commit 9ded512 every level was built
-again from an empty build folder through make, and each level's whole
-sign-off run was made on that build (runs/2026-12-23-path-unit-timing.rst).
-The plane slice's run ends `SIGNOFF PASS`. The path unit's run ends
-`SIGNOFF FAIL`: after two ECO rounds setup is -88.3 ps at SS, hold -16.1 ps
-at FF on four scan inputs, three slews exceed 320 ps, and the clock slew on
-nets that the ECO routed again reaches 137.7 ps; its routing and IR drop now
-pass. The top meets setup (+13.4 ps) and hold (+5.0 ps) in both modes and
-stays open on one slew of 320.9 ps, its ir tool row and the path unit's
-run. Flat timing, the clock report (skew 88.5 ps, insertion 443.1 ps, tap
-spread 6.7 ps) and the own checks but the IR sum pass. Commit d205d7f changes
-the ECO stage at the cause of the path unit's misses, and the levels have
-not yet been built with it. Every miss is listed in signoff/pending with its
+again from an empty build folder through make, and at 4079d5c the ECO stage
+of both partitions and the whole top were built again on a changed ECO
+repair and top floorplan (runs/2026-12-23-path-unit-timing.rst). Each
+level's whole sign-off run was made on the build of 4079d5c. The plane
+slice's run ends `SIGNOFF PASS`. The path unit meets hold and its clock
+checks, and stays open on setup (-24.3 ps at SS on 19 paths from the tick
+prescaler to the use-bits clock gates) and on the slews of that enable
+net. The top meets setup (+41.5 ps) and hold (+4.1 ps) in both modes and
+stays open on one slew of 329.0 ps, its ir tool row and the path unit's
+run. Flat timing, the clock report (skew 80.2 ps, insertion 438.5 ps, tap
+spread 8.9 ps) and every own check, the IR sum over both levels among
+them (2.135%), pass. Every miss is listed in signoff/pending with its
 figure.
 
 ## Targets and results
@@ -34,15 +34,15 @@ figure.
 | routes per cycle | 1.0 | 1.0 | bench `workload` in the whole runs at 9ded512, runs/signoff.csv |
 | request to route | at most 13 cycles | 12 | same |
 | cells, all levels | about 114,000 | 112,229 synthesised at 9ded512 (slice 18,473 four times, path unit 29,115, top 9,222) | synthesis of each level, `synth_cells` of the whole runs |
-| slack in every mode and corner, routed | not negative | slice: setup +4.7 ps at SS, hold +2.0 ps at FF; path unit: setup -88.3 ps at SS, hold -16.1 ps at FF (both fail); top: setup +13.4 ps at SS, hold +5.0 ps at FF | whole runs at 9ded512; runs/2026-12-23-path-unit-timing.rst |
-| inter-partition paths, flat | not negative | setup +60.4 ps at SS, hold +73.0 ps at SS and +26.0 ps at FF | `make flat-timing` on the levels of 9ded512 |
-| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 443.1 ps, 88.5 ps, 6.7 ps across the levels at SS (4.5 ps at FF) | `make clock-report tap-report` on the levels of 9ded512 |
-| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `make own-checks` on the scan-stage databases of 9ded512 |
-| channels | at most 10 um | 8.664 to 8.736 um | `make own-checks` on the routed top of 9ded512 |
-| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.9%; hold cells 2.0% of the block's cell area | `make own-checks` on the routed levels of 9ded512 |
-| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.63% VDD, 0.62% VSS; path unit 0.56% VDD, 0.51% VSS; top 9.78%, 9.92% (tool row); sum over the levels with the top's grid 2.135% over the blocks, 4.660% on VDD at one of the top's own cells (fails) | whole runs and `check_ir_sum.py --grid` at 9ded512 |
-| coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | whole runs at 9ded512 |
-| mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 90.0%; path unit 100%, 100% | whole runs at 9ded512 |
+| slack in every mode and corner, routed | not negative | slice: setup +0.7 ps at SS, hold +5.1 ps at FF; path unit: setup -24.3 ps at SS (fails), hold +5.0 ps at FF; top: setup +41.5 ps at SS, hold +4.1 ps at FF | whole runs at 4079d5c; runs/2026-12-23-path-unit-timing.rst |
+| inter-partition paths, flat | not negative | setup +3.0 ps at SS, hold +74.9 ps at SS and +23.5 ps at FF | `make flat-timing` on the levels of 4079d5c |
+| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 438.5 ps, 80.2 ps, 8.9 ps across the levels at SS (6.4 ps at FF) | `make clock-report tap-report` on the levels of 4079d5c |
+| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `make own-checks` on the scan-stage databases of 4079d5c |
+| channels | at most 10 um | 8.664 to 8.736 um | `make own-checks` on the routed top of 4079d5c |
+| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.9%; hold cells 1.9% of the block's cell area | `make own-checks` on the routed levels of 4079d5c |
+| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.63% VDD, 0.62% VSS; path unit 0.56% VDD, 0.51% VSS; top 9.78%, 9.91% (tool row); sum over the levels with the top's grid 2.135% | whole runs and `check_ir_sum.py --grid` at 4079d5c |
+| coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | whole runs at 9ded512 and 4079d5c |
+| mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 90.0%; path unit 100%, 100% | whole runs at 9ded512 and 4079d5c |
 
 ## Layout of the repository
 
@@ -83,7 +83,7 @@ judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
 first. On a clean clone with an empty HOME, `.ci/run` took 431 s at
 commit 354b400 on eight cores (taskset) with one thread of a routing run
-on another core, 897 s at 09d58c1 and 720 s at 4ef0cae on three cores
+on another core, 897 s at 09d58c1, 720 s at 4ef0cae and 833 s at b3a0b23 on three cores
 beside build and sign-off runs. A time on a quiet machine has not been measured.
 Other targets:
 
@@ -101,12 +101,13 @@ Other targets:
 Build results go to build/, which may be a link to a cache folder. A stage
 reruns when the content of its inputs changes, not their dates. The last
 `make signoff` from a clean clone was at commit a999168
-(runs/2026-12-22-clean-signoff.rst), and every run since has built levels
-through make in a kept build folder: at 09d58c1 the slice's stages were
-those of 5f5e60e (its ECO stage rerun byte-identical), the path unit's
-were built in a scratch worktree with the same flow files (eight threads to
-global route, 13 from detailed route on) and copied in, and the top was
-built on both (`make gds-srg_top THREADS=8`).
+(runs/2026-12-22-clean-signoff.rst). At 9ded512 every level was built
+through make from an empty build folder (partitions side by side, the path
+unit at twelve threads, the slice at three, then the top at twelve); at
+4079d5c make rebuilt the partitions' ECO stages and the whole top in that
+folder. The whole runs, flat timing, clock and tap reports, own checks,
+scan flush and reset check were then run one by one with the commands that
+`make signoff` uses.
 
 ## Own checks
 
@@ -140,23 +141,19 @@ unit) from their scan-stage databases.
 ## Open items
 
 Every check that does not pass stands in signoff/pending with its figure.
-The main ones, at 9ded512:
+The main ones, at 4079d5c:
 
-- Path unit slack: setup -88.3 ps at SS after the ECO's second round, from
-  the tick counter's settings to the enables of the 128 use-bits clock
-  gates; hold -16.1 ps at FF on four scan inputs of the candidate
-  registers. The ECO's repair session judged the buffers it added without
-  their wires (cause and trial in runs/2026-12-23-path-unit-timing.rst).
-- Path unit clock slew, 137.7 ps at TT on nine registers whose clock net
-  the ECO routed again after resizing a register on it.
-- Path unit and top slews: 0.35 ns on one pin of the path unit, 320.9 ps
-  against 320 on one pin of the top.
+- Path unit setup: -24.3 ps at SS on 19 paths from the tick prescaler
+  through the use bits' shift term to the enables of the 128 use-bits
+  clock gates, behind one 23-load enable net; the loads of that net also
+  miss the slew limit (up to 0.361 ns at FF). Neither an RTL change nor a
+  buffer tree for that net was tried.
+- Top slew: 329.0 ps against 320 on one settings net to the slices, which
+  the ECO's repair read as met on placement estimates.
 - The top's ir figure is a tool row: with signoff 1.6d the ir check still
-  puts each block's current on one M1 node at its centre (9.78% and 9.92%
-  there). `check_ir_sum.py --grid` stands in; on the routed top every
-  block's sum is within 3% (worst 2.135%), and it fails on the top's own
-  cells, 4.660% on VDD at one buffer, not yet analysed.
-- The levels check of the top reads the path unit's failing run.
-- d205d7f changes the ECO's repair session (estimates under the extracted
-  parasitics, registers kept) at the cause of the path unit's misses; its
-  effect on a full build is recorded in the run record where measured.
+  puts each block's current on one M1 node at its centre (9.78% and 9.91%
+  there). `check_ir_sum.py --grid` stands in and passes on the routed top
+  (2.135%).
+- The levels check of the top reads the path unit's open run.
+- `make handoff` and one `make signoff` through its own target were not
+  run on this build; the stages and checks were run one by one.
