@@ -302,6 +302,8 @@ path_unit, again  -j 12, 332 s           SIGNOFF OPEN: 26 passed; open: slack,
                                          electrical
 srg_top           -j 12, 939 s           SIGNOFF FAIL: record; open: ir, electrical,
                                          levels
+srg_top, again    -j 7, 1,377 s          SIGNOFF OPEN: 27 passed; open: ir,
+                                         electrical, levels
 ================  =====================  ==============================================
 
 The path unit passes hold (+5.0 ps at FF) and the clock checks now; its
@@ -315,7 +317,8 @@ inserted no buffer. The ir tool row reads as at 9ded512 (9.78% on VDD at
 ``u_slice1``, 9.91% on VSS at ``u_path``). The record checks failed on the
 moved figures, which ``--record`` runs of size, slack, placement and power
 renewed at every level. The path unit's whole run was then made again with
-its clocks row removed.
+its clocks row removed, and the top's after it (its levels check reading
+that run), on the build of 4079d5c with the files of c4f0b28.
 
 On the levels of 4079d5c:
 

@@ -20,9 +20,9 @@ level's whole sign-off run was made on the build of 4079d5c. The plane
 slice's run ends `SIGNOFF PASS`. The path unit meets hold and its clock
 checks, and stays open on setup (-24.3 ps at SS on 19 paths from the tick
 prescaler to the use-bits clock gates) and on the slews of that enable
-net. The top meets setup (+41.5 ps) and hold (+4.1 ps) in both modes and
-stays open on one slew of 329.0 ps, its ir tool row and the path unit's
-run. Flat timing, the clock report (skew 80.2 ps, insertion 438.5 ps, tap
+net. The path unit's run ends `SIGNOFF OPEN`. The top meets setup (+41.5 ps)
+and hold (+4.1 ps) in both modes, and its run ends `SIGNOFF OPEN` on one
+slew of 329.0 ps, its ir tool row and the path unit's run. Flat timing, the clock report (skew 80.2 ps, insertion 438.5 ps, tap
 spread 8.9 ps) and every own check, the IR sum over both levels among
 them (2.135%), pass. Every miss is listed in signoff/pending with its
 figure.
@@ -83,8 +83,10 @@ judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
 first. On a clean clone with an empty HOME, `.ci/run` took 431 s at
 commit 354b400 on eight cores (taskset) with one thread of a routing run
-on another core, 897 s at 09d58c1, 720 s at 4ef0cae and 833 s at b3a0b23 on three cores
-beside build and sign-off runs. A time on a quiet machine has not been measured.
+on another core, 897 s at 09d58c1, 720 s at 4ef0cae and 833 s at b3a0b23
+on three cores beside build and sign-off runs, and 416 s at c4f0b28 on
+eight cores beside a sign-off run on the other seven. A time on a quiet
+machine has not been measured.
 Other targets:
 
 | target | what it does |
