@@ -279,7 +279,11 @@ first bit when bit 9 of the last-use time equals bit 9 of that tick count,
 and the second bit otherwise. A decision taken in the last tick of a window
 and written after the shift is therefore marked in the previous window. All
 use bits are cleared by a route reset, and the macros are cleared in the
-first 128 cycles after it.
+first 128 cycles after it. The use bits of each group of 16 entries sit
+behind two clock gates, which open on a route reset, on a write to the
+group, and in every cycle of the last tick of a window (the tick count at
+511 modulo 512, from a register), in which any shift falls; in a cycle
+without a shift or a write the bits take their own value.
 
 The decision at edge 9 takes the tick count and the use bits as they stand
 in the cycle before that edge (now). An entry is live when it has a use bit

@@ -68,6 +68,79 @@ proc destroy_wires {nets} {
   return $count
 }
 
+# pins over the slew limit, from the report, as pin and limit
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*$|^max slew$|^Pin\s+Limit\s+Slew\s+Slack$|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit]} {
+      utl::error FLW 41 "unparsed line in the slew report: $line"
+    }
+    lappend pins $pin $limit
+  }
+  return $pins
+}
+
+# drivers of the slew misses that repair_design leaves
+# The top's second round at 4079d5c found the miss on cfg_stale_load[8] (an
+# INVx2 with about 200 um of wire to the four slices, 329.0 ps at SS on the
+# extracted wires) and inserted nothing. The driver of each pin still over
+# its limit less the margin takes the next larger cell of its function and
+# Vt, until the pin meets it; registers and clock gates keep their cells.
+proc upsize_slew_drivers {margin_pct} {
+  set upsized 0
+  foreach {pin_name limit} [slew_violators] {
+    set pin [get_pins $pin_name]
+    set target [expr {$limit * (1.0 - $margin_pct / 100.0)}]
+    if {[get_property $pin slew_max] <= $target} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      utl::warn FLW 42 "$pin_name: no single driver"
+      continue
+    }
+    set inst [get_cells -of_objects $driver]
+    set cell [get_lib_cells -of_objects $inst]
+    set name [get_name $cell]
+    if {[regexp {^(SDF|DFF|ICG)} $name]
+        || ![regexp {^(.+)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $name -> base - - vt]} {
+      utl::warn FLW 43 "$pin_name: driver [get_full_name $inst] ($name) is not resized here"
+      continue
+    }
+    # larger cells of the function and Vt, outside the flow's dont_use names
+    set area [get_property $cell area]
+    set candidates [dict create]
+    foreach equiv [get_lib_cells */${base}x*_ASAP7_75t_$vt] {
+      set equiv_name [get_name $equiv]
+      if {[regexp "^${base}x(p?\\d+(p\\d+)?f?)_ASAP7_75t_$vt\$" $equiv_name] && [get_property $equiv area] > $area
+          && ![string match *xp* $equiv_name] && ![string match *x1p* $equiv_name]} {
+        dict set candidates $equiv_name [get_property $equiv area]
+      }
+    }
+    set before [get_property $pin slew_max]
+    set chosen ""
+    foreach {candidate -} [lsort -real -stride 2 -index 1 $candidates] {
+      replace_cell $inst $candidate
+      set chosen $candidate
+      if {[get_property $pin slew_max] <= $target} {
+        break
+      }
+    }
+    if {$chosen ne ""} {
+      utl::info FLW 44 [format "%s: %s to %s, slew at %s %.1f to %.1f ps" [get_full_name $inst] $name $chosen \
+        $pin_name $before [get_property $pin slew_max]]
+      incr upsized
+    }
+  }
+  utl::info FLW 45 "$upsized drivers upsized for slew"
+}
+
 if {$step eq "extract"} {
   read_views slow
   read_db $out/route.odb
@@ -126,11 +199,9 @@ if {$step eq "repair"} {
   # aims that far under the limits, since the top's second round left one scan
   # input at 321.6 ps against 320 at sign-off (ebd52a4).
   unset_case_analysis $test_ports
-  if {[dict exists $::config eco_slew_margin_pct]} {
-    repair_design -slew_margin [setting eco_slew_margin_pct] -cap_margin [setting eco_slew_margin_pct] -verbose
-  } else {
-    repair_design -verbose
-  }
+  set slew_margin [expr {[dict exists $::config eco_slew_margin_pct] ? [setting eco_slew_margin_pct] : 0}]
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
+  upsize_slew_drivers $slew_margin
   set_case_analysis 0 $test_ports
   # setup by sizing alone: no new cells on the critical paths, whose nets
   # would all need new routes

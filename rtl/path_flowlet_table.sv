@@ -5,6 +5,7 @@ module path_flowlet_table
   input  logic                    reset,
   input  logic                    scan_en,
   input  logic                    shift,
+  input  logic                    window_last,
 
   // read at edge 3, entry at edge 4
   input  logic                    read_valid,
@@ -126,6 +127,7 @@ module path_flowlet_table
     .reset        (reset),
     .scan_en      (scan_en),
     .shift        (shift),
+    .window_last  (window_last),
     .read_index   (read_index),
     .entry_index  (entry_index[3:0]),
     .first        (entry_first),

@@ -8,7 +8,8 @@ module path_tick
   output logic [TIME_BITS-1:0] count,
   output logic [TIME_BITS-1:0] count_next,
   output logic                 step,
-  output logic                 shift
+  output logic                 shift,
+  output logic                 window_last
 );
 
   logic [7:0] prescaler;
@@ -22,15 +23,20 @@ module path_tick
   // the use bits age when the count steps onto a multiple of 512
   assign shift = step && (&count[8:0]);
 
+  // the count stands in the last tick of a window (window_last equals &count[8:0]),
+  // in which every shift falls
+
   always_ff @(posedge clk) begin
     if (reset) begin
       prescaler <= '0;
       count <= '0;
+      window_last <= 1'b0;
     end else begin
       if (!hold) begin
         prescaler <= wrap ? 8'd0 : prescaler + 1'b1;
       end
       count <= count_next;
+      window_last <= &count_next[8:0];
     end
   end
 

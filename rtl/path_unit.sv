@@ -145,16 +145,18 @@ module path_unit
   logic [TIME_BITS-1:0] now_next;
   logic                 tick_step;
   logic                 use_shift;
+  logic                 window_last;
 
   path_tick u_tick (
-    .clk        (clk_route),
-    .reset      (reset),
-    .hold       (hold),
-    .cycles     (tick_cycles),
-    .count      (now),
-    .count_next (now_next),
-    .step       (tick_step),
-    .shift      (use_shift)
+    .clk         (clk_route),
+    .reset       (reset),
+    .hold        (hold),
+    .cycles      (tick_cycles),
+    .count       (now),
+    .count_next  (now_next),
+    .step        (tick_step),
+    .shift       (use_shift),
+    .window_last (window_last)
   );
 
   // flowlet table
@@ -170,6 +172,7 @@ module path_unit
     .reset        (reset),
     .scan_en      (scan_en),
     .shift        (use_shift),
+    .window_last  (window_last),
     .read_valid   (valid2),
     .read_index   (index2),
     .entry_index  (index_at[3]),

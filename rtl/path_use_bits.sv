@@ -5,6 +5,7 @@ module path_use_bits
   input  logic                  reset,
   input  logic                  scan_en,
   input  logic                  shift,
+  input  logic                  window_last,
 
   input  logic [INDEX_BITS-1:0] read_index,
   input  logic [3:0]            entry_index,
@@ -40,8 +41,11 @@ module path_use_bits
     logic [GROUP_SIZE-1:0] second_q;
 
     assign group_write = write_index[INDEX_BITS-1:4] == g[INDEX_BITS-5:0];
-    assign first_enable = reset || shift || (write_enable && group_write && write_first);
-    assign second_enable = reset || shift || (write_enable && group_write && !write_first);
+    // the gates open through the last tick of each window rather than in the
+    // shift cycle alone, so that the enables start at a register; in a cycle
+    // without a shift or a write to the group the bits load their own value
+    assign first_enable = reset || window_last || (write_enable && group_write && write_first);
+    assign second_enable = reset || window_last || (write_enable && group_write && !write_first);
 
     srg_clock_gate u_first_gate (
       .clk         (clk),
