@@ -24,6 +24,10 @@ def main():
             # the writer's date line changes with every extraction
             data = b"".join(line for line in data.splitlines(keepends=True)
                             if not line.startswith(b"*DATE"))
+        elif path.endswith((".tcl", ".cfg", ".sdc")):
+            # whole-line comments and blank lines leave the result alone
+            data = b"".join(line for line in data.splitlines(keepends=True)
+                            if line.strip() and not line.lstrip().startswith(b"#"))
         file_digest = hashlib.sha256(data).hexdigest()
         lines.append(f"{file_digest}  {path}")
     for text in arguments.text:

@@ -1,0 +1,40 @@
+import pathlib
+import subprocess
+import sys
+
+SCRIPT = pathlib.Path(__file__).resolve().parent.parent / "scripts" / "flow_key.py"
+
+
+def run_key(key, *inputs):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(key), *map(str, inputs)],
+                            capture_output=True, text=True, check=True)
+    return result.stdout
+
+
+def test_comment_and_blank_lines_keep_the_key(tmp_path):
+    script = tmp_path / "stage.tcl"
+    key = tmp_path / "stage.key"
+    script.write_text("set a 1\n# label\n\nputs $a\n")
+    assert "is new" in run_key(key, script)
+    before = key.read_text()
+    script.write_text("set a 1\n  # another label\nputs $a\n")
+    assert run_key(key, script) == ""
+    assert key.read_text() == before
+
+
+def test_code_change_changes_the_key(tmp_path):
+    script = tmp_path / "stage.tcl"
+    key = tmp_path / "stage.key"
+    script.write_text("set a 1\nputs $a\n")
+    run_key(key, script)
+    script.write_text("set a 2\nputs $a\n")
+    assert "changed by" in run_key(key, script)
+
+
+def test_comments_count_in_other_files(tmp_path):
+    source = tmp_path / "unit.sv"
+    key = tmp_path / "unit.key"
+    source.write_text("module unit;\nendmodule\n")
+    run_key(key, source)
+    source.write_text("// label\nmodule unit;\nendmodule\n")
+    assert "changed by" in run_key(key, source)
