@@ -21,7 +21,7 @@ yosys_version := $(shell yosys -V)
 openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
 
 COMMON_TCL := flow/common.tcl flow/config.tcl
-# The top is placed on the partitions' views from their routed databases.
+# the top is placed on the partitions' views from their routed databases
 OPENROAD_ENV = FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(BUILD)/$(1) \
   BUILD_DIR=$(if $(filter srg_top,$(1)),$(ROUTE),$(BUILD)) THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS)
 
@@ -36,7 +36,7 @@ define openroad
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(BUILD)/$(1)/$(or $(5),$(2)).log | tail -5; exit $$status; fi
 endef
 
-# an SDC command in LOG that matched no object
+# SDC commands in a log that matched no object
 sdc_unmatched = grep -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(1)
 
 .PHONY: FORCE synth place pictures ci-place ci-early ci-floorplan test-check-floorplan test-gate clean-flow \
@@ -61,7 +61,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	@$(PYTHON) scripts/synth_report.py $(BUILD)/$*/synth_stat.txt > $(BUILD)/$*/synth.cells.txt
 
 # floorplan
-# the partitions' grid script; the top's is added below
+# partition grid script, the top's is added below
 $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan_%.tcl flow/pins.tcl \
   flow/pdn_block.tcl $(COMMON_TCL) flow/%.cfg FORCE
 	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
@@ -79,11 +79,11 @@ $(BUILD)/%/scan.key: $(BUILD)/%/floorplan.odb flow/scan.tcl $(COMMON_TCL) flow/%
 $(BUILD)/%/scan.odb: $(BUILD)/%/scan.key
 	$(call openroad,$*,scan)
 
-# the floorplan as placement starts, for the starting utilisation
+# starting utilisation from the scan stage
 $(BUILD)/%/scan.def: $(BUILD)/%/scan.odb flow/write_def.tcl
 	$(call openroad,$*,write_def,,STAGE=scan,scan_def)
 
-# placement, then its timing in shift mode
+# placement and its shift-mode timing
 $(BUILD)/%/place.key: $(BUILD)/%/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(COMMON_TCL) \
   flow/%.cfg FORCE
 	@$(key) $(call sdc,$*,func) $(call sdc,$*,shift) --text "$(openroad_version)"
@@ -92,7 +92,7 @@ $(BUILD)/%/place.odb: $(BUILD)/%/place.key
 	$(call openroad,$*,place)
 	$(call openroad,$*,timing,shift,STAGE=place.shift,place_shift)
 
-# the picture by date alone, so that a new checkout does not place again
+# picture by date only, so that a new checkout does not place again
 $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.py
 	@cd $(BUILD)/$* && FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=place.def -rd png_file=place.png \
 	  -rd extra_lefs="$(foreach block,$(if $(filter srg_top,$*),$(PARTITIONS)),$(CURDIR)/$(ROUTE)/$(block)/$(block).lef)" \
@@ -106,7 +106,7 @@ $(BUILD)/%/global.key: $(BUILD)/%/scan.odb flow/place.tcl flow/global.tcl flow/g
 $(BUILD)/%/global.odb: $(BUILD)/%/global.key
 	$(call openroad,$*,global)
 
-# hardened views of a partition, one corner a session
+# partition views, one corner per session
 $(BUILD)/%/abstract.key: $(BUILD)/%/place.odb flow/abstract.tcl $(COMMON_TCL) flow/%.cfg FORCE
 	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
@@ -123,8 +123,8 @@ $(BUILD)/$(1)/$(1).lef $(BUILD)/$(1)/$(1)_slow.lib $(BUILD)/$(1)/$(1)_typical.li
 endef
 $(foreach block,$(PARTITIONS),$(eval $(call partition_views,$(block))))
 
-# views of a partition from its scan stage, for the top's early check in CI,
-# which judges constraints and not slack and so needs no placement
+# partition views from the scan stage for the top's early CI check, which
+# judges constraints and not slack
 $(BUILD)/%/early_views.key: $(BUILD)/%/scan.odb flow/abstract.tcl flow/scan_stitch.tcl $(COMMON_TCL) flow/%.cfg FORCE
 	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
@@ -156,20 +156,19 @@ synth: $(addprefix synth-,$(LEVELS))
 place: place-plane_slice place-path_unit
 	$(MAKE) place-srg_top
 
-# pictures for the record
+# layout pictures
 pictures: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place.png)
 	@for level in $(LEVELS); do cp $(BUILD)/$$level/place.png runs/$$level.png; done
 	@ls -l $(addprefix runs/,$(addsuffix .png,$(LEVELS)))
 
-# plane_slice to global placement, failing on a constraint or floorplan fault
+# plane_slice to global placement, for CI
 ci-place: $(BUILD)/plane_slice/global.odb
 	@! $(call sdc_unmatched,$(BUILD)/plane_slice/*.log) || { echo "ci-place: an SDC command matches nothing"; exit 1; }
 	@echo "ci-place: passed"
 
-# every level's constraints and taps, plane_slice from its global placement
-# and the others from their netlists. The top's configuration names the
-# partitions' views at every corner, which here come from their scan stages.
-# One target a level, so that make can start each as soon as its input is built.
+# early sign-off of every level, plane_slice from its global placement and the
+# others from their netlists, with the partitions' scan-stage views at the top.
+# one target per level lets make start each as soon as its input is built.
 early_input_plane_slice := $(BUILD)/plane_slice/global.odb
 early_input_path_unit := $(BUILD)/path_unit/synth.v
 early_input_srg_top := $(BUILD)/srg_top/synth.v
@@ -189,7 +188,7 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	echo "ci-early: $* $$(tail -1 build/ci/$*-early.out) ($$(( $$(date +%s) - start )) s)"; \
 	exit $$status
 
-# the checker on ci-place's database, and on inputs it must reject
+# floorplan checks for CI
 ci-floorplan: ci-place test-check-floorplan test-gate $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/scan.def)
 	@$(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg --def $(BUILD)/plane_slice/global.def
 	@$(PYTHON) scripts/check_utilisation.py $(foreach block,$(PARTITIONS),--start $(block)=$(BUILD)/$(block)/scan.def)
@@ -234,8 +233,7 @@ include gatesim.mk
 include flat.mk
 include ci.mk
 
-# every level from a clean checkout to GDS, then each level's whole sign-off
-# run and the project's own checks on the routed results; outside CI
+# full sign-off from a clean checkout, outside CI
 SIGNOFF_RUNS := build/signoff
 ROUTED_CHAINS = $(foreach block,$(PARTITIONS),--partition $(block)=$(ROUTE)/$(block)/final.v,$(BUILD)/$(block)/scan_chains.txt)
 
@@ -248,7 +246,7 @@ signoff: $(foreach level,$(LEVELS),$(ROUTE)/$(level)/final.gds) $(foreach block,
 	echo "signoff: $$(grep -h '^SIGNOFF ' $(addprefix $(SIGNOFF_RUNS)/,$(addsuffix .out,$(LEVELS))) | tr '\n' ' ')"; \
 	exit $$status
 
-# partitions first: the top's levels check reads their runs
+# partitions first, because the top's levels check reads their runs
 signoff-runs:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@status=0; \

@@ -1,27 +1,23 @@
-# continuous integration, called by .ci/run; the functional checks and the flow run side by side
-
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_THREADS ?= 6
 
 .PHONY: ci ci-test ci-signoff $(addprefix ci-signoff-,$(LEVELS)) ci-flow vectors
 
-# the gates: model tests and vectors, the bad cases of the own checks, the
-# gate-level simulations and the flat timing, then three functional sign-off
-# runs, slice placement, floorplan checks and three early sign-off runs
-# The runs are one target each so that they share the two job slots, the top's,
-# the longest, first. With -k every run goes on after one fails, and make
-# still exits nonzero.
+# CI gates
+# each run is its own target so that the runs share the two job slots, the
+# top's (the longest) first. with -k every run goes on after one fails, and
+# make still exits nonzero.
 ci: ci-test test-own test-gatesim test-flat
 	$(MAKE) -k -j2 ci-signoff-srg_top ci-flow ci-signoff-plane_slice ci-signoff-path_unit
 	@echo "ci: 12 passed, 0 failed"
 
-# the model's own tests, and the committed vectors against a fresh generation from the model
+# model tests, and the committed vectors against the model
 ci-test:
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) tests/cases/make_vectors.py > /dev/null
 	@git diff --quiet -- tests/cases/vectors || { echo "ci-test: tests/cases/vectors differ from the model's output"; exit 1; }
 
-# functional checks of every level; a failure that signoff/pending does not list fails the run
+# functional sign-off of every level. failures not listed in signoff/pending fail the run.
 ci-signoff: $(addprefix ci-signoff-,$(LEVELS))
 
 $(addprefix ci-signoff-,$(LEVELS)): ci-signoff-%:

@@ -1,5 +1,3 @@
-# flat timing of the top with its partitions, and the route clock across the levels: make -f flat.mk TARGET
-
 PYTHON ?= python3
 CPUS ?=
 FLAT_THREADS ?= 3
@@ -10,7 +8,7 @@ ifndef FLOW_HOME
 $(error FLOW_HOME must point at the OpenROAD flow installation)
 endif
 
-# results of each level; a path may name $(corner), which is ss or ff
+# routed results. a path may name $(corner), which is ss or ff.
 FLAT_TOP_V ?= $(ROUTE)/srg_top/final.v
 FLAT_SLICE_V ?= $(ROUTE)/plane_slice/final.v
 FLAT_PATH_V ?= $(ROUTE)/path_unit/final.v
@@ -18,10 +16,10 @@ FLAT_TOP_SPEF ?= $(ROUTE)/srg_top/final.spef
 FLAT_SLICE_SPEF ?= $(ROUTE)/plane_slice/final.spef
 FLAT_PATH_SPEF ?= $(ROUTE)/path_unit/final.spef
 
-# for a development run, for example: FLAT_OPTIONS="--no-parasitics --ideal-top"
+# development runs, such as FLAT_OPTIONS="--no-parasitics --ideal-top"
 FLAT_OPTIONS ?=
 
-# the interfaces of the partition budgets, between which paths must exist
+# budget interfaces, each of which must have paths
 FLAT_PAIRS := srg_top:plane_slice srg_top:path_unit plane_slice:path_unit plane_slice:srg_top path_unit:srg_top
 
 flat_pin = $(if $(CPUS),taskset -c $(CPUS))
@@ -32,7 +30,7 @@ flat_design = --top srg_top --netlist $(FLAT_SLICE_V) --netlist $(FLAT_PATH_V) -
 
 .PHONY: flat-timing flat-timing-ss flat-timing-ff clock-report test-flat
 
-# setup and hold at SS, hold at FF, one corner a session
+# setup and hold at SS, hold at FF, one corner per session
 flat-timing: flat-timing-ss flat-timing-ff
 
 flat-timing-ss: corner := ss
@@ -51,8 +49,8 @@ clock-report:
 
 include flow/tap_report.mk
 
-# both checks on a small two-level design: the sound one passes, each broken one fails with its message.
-# absent.spef stands for a partition whose extraction never ran, and is never written.
+# self-tests on a small two-level design
+# absent.spef stands for a partition whose extraction never ran, and is never written
 FLAT_CASES := tests/cases/flat
 FLAT_CASE_LIBERTY := --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
   --liberty $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz

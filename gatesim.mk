@@ -1,5 +1,3 @@
-# gate-level simulations, run as make -f gatesim.mk or included from the Makefile
-
 PYTHON ?= python3
 GATESIM_FLOW ?= build/flow
 GATESIM_CPUS ?=
@@ -14,7 +12,7 @@ reset_xcheck = $(gatesim_pin) $(PYTHON) scripts/reset_xcheck.py
 
 .PHONY: gatesim gatesim-break test-gatesim
 
-# both checks on a level's netlists from the flow
+# scan flush and reset check of one level
 gatesim:
 	@test -n "$(LEVEL)" || { echo "gatesim: give LEVEL=plane_slice, path_unit or srg_top"; exit 1; }
 	@mkdir -p $(GATESIM_OUT)
@@ -39,8 +37,7 @@ gatesim-break:
 	fi
 
 # gatesim_case NAME EXIT FIRST SECOND COMMAND
-# COMMAND must exit with EXIT and print both FIRST and SECOND. Exit 2 means
-# that the check could not run, so it never stands in for an expected failure.
+# exit 2 means that the check could not run, so it never counts as an expected failure
 define gatesim_case
 	@$(5) > $(GATESIM_TESTS)/$(1).txt 2>&1; result=$$?; \
 	if [ $$result -ne $(2) ] || ! grep -qF -- "$(strip $(3))" $(GATESIM_TESTS)/$(1).txt \
@@ -52,7 +49,7 @@ endef
 
 flush_case = $(scan_flush) flush_case --chains $(GATESIM_CASES)/flush_case.chains
 
-# the small cases: sound ones pass, broken ones fail with their own message
+# self-tests, each broken case failing with its own message
 test-gatesim:
 	@mkdir -p $(GATESIM_TESTS)
 	$(call gatesim_case,flush_sound,0,PASS scan_flush flush_case chains 3,chain 1 length 4 found 4 PASS,\

@@ -1,5 +1,3 @@
-# own layout checks
-
 PYTHON ?= python3
 OWN_LEVELS := plane_slice path_unit srg_top
 OWN_PARTITIONS := plane_slice path_unit
@@ -22,7 +20,7 @@ OWN_DEFS = $(foreach level,$(OWN_LEVELS),--def $(level)=$(OWN_DEF_$(level)))
 
 .PHONY: test-own own-checks
 
-# checks on real results
+# checks on the routed results
 own-checks:
 	@mkdir -p $(OWN_OUT)
 	@status=0; \
@@ -39,7 +37,7 @@ own-checks:
 	grep -h -E "^(PASS|FAIL) " $(foreach check,utilisation vt_share hold_area ir_sum budgets,$(OWN_OUT)/srg_top-$(check).txt); \
 	exit $$status
 
-# the checks on small cases, each bad one expected to fail with its message
+# check self-tests, each bad case failing with its message
 OWN_CASES := build/own/tests
 OWN_RUNS := $(OWN_CASES)/runs
 OWN_GRID = $(pin) $(PYTHON) scripts/check_ir_sum.py --threads 1 --grid

@@ -3,7 +3,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk_route]
 set_clock_uncertainty -hold 8 [get_clocks clk_route]
 
 # clock tree
-# the flow sets clock_tree_built before it reads this file again after the tree, and the clocks and port budgets then follow the tree.
+# the flow sets clock_tree_built and rereads this file once the tree is built, and the port budgets then follow the tree
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
@@ -12,13 +12,13 @@ if {$::clock_tree_built} {
 }
 
 # functional mode
-# scan_en low selects every scan flop's functional input and leaves the clock gates to their enables.
+# scan_en low selects the functional inputs and leaves the clock gates to their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the flowlet macros ship only a typical view, so their own delays take twice the design's derate.
+# the flowlet macros have a typical view only, so they get twice the design's derate
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 

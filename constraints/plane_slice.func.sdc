@@ -3,7 +3,7 @@ set_clock_uncertainty -setup 30 [get_clocks clk_route]
 set_clock_uncertainty -hold 8 [get_clocks clk_route]
 
 # clock tree
-# the flow sets clock_tree_built before it reads this file again after the tree, and the clocks and port budgets then follow the tree.
+# the flow sets clock_tree_built and rereads this file once the tree is built, and the port budgets then follow the tree
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
@@ -12,13 +12,13 @@ if {$::clock_tree_built} {
 }
 
 # functional mode
-# scan_en low selects every scan flop's functional input and leaves the clock gates to their enables.
+# scan_en low selects the functional inputs and leaves the clock gates to their enables
 set_case_analysis 0 [get_ports scan_en]
 
 # variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the bank macros ship only a typical view, so their own delays take twice the design's derate.
+# the bank macros have a typical view only, so they get twice the design's derate
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram7_64x28]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram7_64x28]
 
@@ -36,10 +36,9 @@ set_input_delay {*}$route -max 550 $from_top
 set_input_delay {*}$route -min 0 $from_top
 
 # settings from the top
-# The settings feed the settings gate's enable through a compare with the
-# held values, and that gate is clocked near the tree's root, about 140 ps
-# ahead of the registers. They leave the top's committed set, which needs
-# about 310 ps to the farthest slice, so they get 400 ps and not 550.
+# 400 ps and not 550, because the settings feed the enable of a clock gate that is
+# clocked near the root, about 140 ps ahead of the registers. the top's committed
+# set needs about 310 ps to the farthest slice, which fits within the 400 ps.
 set_input_delay {*}$route -max 400 [get_ports cfg_*]
 set_input_delay {*}$route -min 0 [get_ports cfg_*]
 

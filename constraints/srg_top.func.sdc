@@ -7,7 +7,7 @@ set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
 # clock tree
-# the flow sets clock_tree_built before it reads this file again after the tree, and the clocks and port budgets then follow the tree.
+# the flow sets clock_tree_built and rereads this file once the tree is built, and the port budgets then follow the tree
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
@@ -16,22 +16,22 @@ if {$::clock_tree_built} {
 }
 
 # functional mode
-# scan_en low selects every scan flop's functional input and leaves the clock gates to their enables.
+# scan_en low selects the functional inputs and leaves the clock gates to their enables
 set_case_analysis 0 [get_ports scan_en]
-# test_mode low puts the reset synchronisers between the reset inputs and the registers.
+# test_mode low puts the reset synchronisers in the reset paths
 set_case_analysis 0 [get_ports test_mode]
 
-# partition outputs tied inside the blocks
-# bit 15 of every score and the top bits of hops 4 and 5 are tied low inside their partitions, so the blocks' Liberty gives these
-# pins no arc. holding them at 0 here keeps the path unit's and the queue's inputs behind them from reading as unconstrained.
+# partition outputs tied low
+# bit 15 of every score and the top bits of hops 4 and 5 are tied inside the partitions and have
+# no arc in the block Liberty. holding them at 0 keeps the inputs behind them from reading as unconstrained.
 set_case_analysis 0 [get_pins {u_slice*/score_data[26] u_slice*/score_data[53] u_slice*/score_data[80] u_slice*/score_data[107]}]
 set_case_analysis 0 [get_pins {u_path/route_data[40] u_path/route_data[46] u_path/route_data[47]}]
 
 # variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the bank and flowlet macros ship only a typical view, so their own delays take twice the design's derate.
-# at this level they are only seen when the partitions are read flat, hence the guard.
+# the bank and flowlet macros have a typical view only, so they get twice the design's derate
+# they are present only when the partitions are read flat
 foreach macro {fakeram7_64x28 fakeregfile_128x64} {
   set typical_only [get_lib_cells -quiet */$macro]
   if {[llength $typical_only]} {
@@ -66,7 +66,7 @@ set_output_delay {*}$route -min 0 [get_ports {route_valid route_data*}]
 set_input_delay {*}$route -max 550 [get_ports hint_*]
 set_input_delay {*}$route -min 0 [get_ports hint_*]
 
-# ahb-lite slave
+# AHB-Lite slave
 set bus_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
 set bus_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$fabric -max 830 $bus_inputs
@@ -92,15 +92,15 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[23]}]
 
 # resets
 # both resets are asynchronous and, with test_mode low, reach only the clears of their synchronisers,
-# whose outputs hold req_ready, route_valid and ahb_hreadyout low from the assertion on.
-# they are bounded to one route period, and their removal checks are cut because each synchroniser retimes the release.
+# which hold req_ready, route_valid and ahb_hreadyout low from assertion. they are bounded to one
+# route period, and removal is cut because each synchroniser retimes the release.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_route_n rst_fabric_n}]
 set_false_path -hold -from [get_ports {rst_route_n rst_fabric_n}]
 
 # crossings
-# the two clocks are asynchronous. each toggle and level crosses into a synchroniser's first stage, and each qualified
-# bus is held while the synchronised toggle that loads it is in flight. every such path is bounded to one route period,
-# the shorter of the two, without clock latency, and its hold check is cut because no edge of the other clock relates to it.
+# the two clocks are asynchronous. toggles and levels enter a synchroniser's first stage, and each
+# qualified bus is held while the toggle that loads it is in flight. every crossing is bounded to
+# one route period without clock latency, and hold is cut because no edge of the other clock relates to it.
 set first_stages [get_pins {*_sync.first_stage*/D}]
 set into_route [get_cells {committed_set* u_snapshot.number_held*}]
 set into_fabric [get_cells {u_snapshot.snapshot*}]

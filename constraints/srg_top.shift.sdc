@@ -2,13 +2,13 @@ create_clock -name clk_route -period 10000 [get_ports clk_route]
 set_clock_uncertainty -setup 50 [get_clocks clk_route]
 set_clock_uncertainty -hold 8 [get_clocks clk_route]
 
-# the tester drives both clocks at one rate and phase in this mode, so paths between them are timed as synchronous
+# the tester drives both clocks at one rate and phase, so paths between them are timed as synchronous
 create_clock -name clk_fabric -period 10000 [get_ports clk_fabric]
 set_clock_uncertainty -setup 50 [get_clocks clk_fabric]
 set_clock_uncertainty -hold 8 [get_clocks clk_fabric]
 
 # clock tree
-# the flow sets clock_tree_built before it reads this file again after the tree, and the clocks and port budgets then follow the tree.
+# the flow sets clock_tree_built and rereads this file once the tree is built, and the port budgets then follow the tree
 if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
@@ -17,22 +17,22 @@ if {$::clock_tree_built} {
 }
 
 # shift mode
-# scan_en high turns every scan flop to its scan input and holds the clock gates open.
+# scan_en high selects the scan inputs and holds the clock gates open
 set_case_analysis 1 [get_ports scan_en]
-# test_mode high bypasses the reset synchronisers, so the tester drives both resets at its clock edges.
+# test_mode high bypasses the reset synchronisers, so the tester drives both resets at its clock edges
 set_case_analysis 1 [get_ports test_mode]
 
-# partition outputs tied inside the blocks
-# bit 15 of every score and the top bits of hops 4 and 5 are tied low inside their partitions, so the blocks' Liberty gives these
-# pins no arc. holding them at 0 here keeps the path unit's and the queue's inputs behind them from reading as unconstrained.
+# partition outputs tied low
+# bit 15 of every score and the top bits of hops 4 and 5 are tied inside the partitions and have
+# no arc in the block Liberty. holding them at 0 keeps the inputs behind them from reading as unconstrained.
 set_case_analysis 0 [get_pins {u_slice*/score_data[26] u_slice*/score_data[53] u_slice*/score_data[80] u_slice*/score_data[107]}]
 set_case_analysis 0 [get_pins {u_path/route_data[40] u_path/route_data[46] u_path/route_data[47]}]
 
 # variation
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
-# the bank and flowlet macros ship only a typical view, so their own delays take twice the design's derate.
-# at this level they are only seen when the partitions are read flat, hence the guard.
+# the bank and flowlet macros have a typical view only, so they get twice the design's derate
+# they are present only when the partitions are read flat
 foreach macro {fakeram7_64x28 fakeregfile_128x64} {
   set typical_only [get_lib_cells -quiet */$macro]
   if {[llength $typical_only]} {
@@ -73,11 +73,10 @@ set_output_delay {*}$fabric -max 4000 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # crossings in shift
-# the qualified buses of the func mode's crossings (the committed set and the held counter number into the route domain,
-# the snapshot into the fabric domain) end only on functional D inputs of scan flops in the other domain. scan_en is held
-# high in this mode, so each of those flops takes its scan input and never its D input, and no hold requirement lies on
-# these paths here. chains 0 to 22 hold only route flops and chain 23 only fabric flops, so no scan path is cut.
-# their setup stays timed at the tester's period.
+# the qualified buses (the committed set and held counter number into the route domain, the snapshot
+# into the fabric domain) end only on functional D inputs, which scan_en high deselects, and their hold
+# is cut for that reason. every chain stays within one domain, so no scan path is cut. setup stays timed
+# at the tester's period.
 set into_route [get_cells {committed_set* u_snapshot.number_held*}]
 set into_fabric [get_cells {u_snapshot.snapshot*}]
 set_false_path -hold -from $into_route -to [get_clocks clk_route]

@@ -1,9 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 suppress_message STA 1212
 
-# views from the placed database (for the top's floorplan), from the routed
-# one with its tree and extracted parasitics (for the top's routing), from
-# the tree stage, or from the scan stage (for the top's early check in CI)
+# source stage and view folder
 set view $::env(VIEW)
 set source_stage [expr {[info exists ::env(SOURCE_STAGE)] ? $::env(SOURCE_STAGE) : "place"}]
 set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : $out}]
@@ -12,8 +10,8 @@ file mkdir $view_dir
 read_views $view
 read_db $out/$source_stage.odb
 
-# write_timing_model counts a port's driving cell into every arc, so the
-# view is written from a copy of the SDC without any
+# drop set_driving_cell from the view's SDC, because write_timing_model
+# counts a port's driving cell into every arc
 set source [open $::env(SDC)]
 set view_sdc [open $view_dir/abstract.sdc w]
 while {[gets $source line] >= 0} {
@@ -31,10 +29,9 @@ read_sdc $view_dir/abstract.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
-# The scan stage has no placed cells, so its views carry no wire load and
-# lack the port buffers and repairs of placement. Its chains are stitched here
-# in memory, in no particular order, so that the scan ports have arcs. The
-# chain list goes to the view folder to leave the placed one alone.
+# scan-stage views have no wire load, port buffers or repairs. the chains are
+# stitched in memory, in any order, only to give the scan ports arcs, and their
+# list goes to the view folder to leave the placed one alone.
 if {$source_stage eq "scan"} {
   source $::env(FLOW_DIR)/scan_stitch.tcl
   set out $view_dir
@@ -47,7 +44,7 @@ if {$source_stage eq "final"} {
 }
 set_clock_latency -source 0 [all_clocks]
 
-# insertion from the clock pin to the flops, which the top's tree matches
+# insertion from the clock pin to the flops, for the top's tree
 if {!$before_tree && $view eq "slow"} {
   sta::worst_slack_cmd max
   set port_arrival 0.0

@@ -10,7 +10,7 @@ proc setting {name} {
   return [dict get $::config $name]
 }
 
-# the resizer's area limit; the top's own utilisation counts its partitions
+# resizer area limit, which at the top also counts the partitions
 proc repair_utilisation {} {
   if {[dict exists $::config repair_utilisation]} {
     return [expr {round(100 * [setting repair_utilisation])}]
@@ -25,7 +25,7 @@ proc partitions {} {
   return {}
 }
 
-# kit views of one corner, first Vt first so that the SDC units are ps
+# views of one corner, LVT first so that the SDC units are ps
 proc read_views {{view slow}} {
   set corner [dict get {slow SS typical TT fast FF} $view]
   set lef_dir $::platform/lef
@@ -58,12 +58,11 @@ proc timing_setup {sdc} {
   read_sdc $sdc
   source $::platform/setRC.tcl
   set_wire_rc -clock -layer M5
-  # scan flops may be resized, since x1 flops on wide fanouts took 140 to
-  # 160 ps from clock to output at SS
+  # scan flops stay usable so that repair can upsize x1 flops on wide fanouts
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*}
 
-  # fanout cap for repair, since wide nets on one strong buffer pass the
-  # placement estimate and fail slew once routed
+  # cap the fanout, because wide nets on one strong buffer meet slew on the
+  # placement estimate and fail once routed
   set_max_fanout 24 [current_design]
 }
 

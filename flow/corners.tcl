@@ -1,4 +1,4 @@
-# slow and fast corners in one session, for the stages after placement
+# slow and fast corners in one session
 proc read_corners {} {
   set lef_dir $::platform/lef
   set lib_dir $::platform/lib/NLDM
@@ -31,7 +31,7 @@ proc read_corners {} {
   }
 }
 
-# the clock tree and the timing that follows it
+# SDC with the built tree
 proc read_tree_sdc {} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
@@ -57,7 +57,7 @@ proc stage_reports {stage} {
   report_utilisation $::out/$stage.utilisation.txt
 }
 
-# reports of a session with one corner loaded
+# reports with one corner loaded
 proc corner_reports {stage} {
   set path $::out/$stage.timing.txt
   set handle [open $path w]

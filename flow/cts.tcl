@@ -8,9 +8,9 @@ timing_setup $::env(SDC)
 set block [ord::get_db_block]
 
 # macros off the tree
-# The tree builder would put the macros on a macro tree of their own, clocked
-# well ahead of the flops. Their clock pins are taken off and hung on the
-# nearest leaf of the register tree once it is built.
+# the macro clock pins are detached here and hung on the register tree later,
+# because the tree builder would give the macros their own tree, clocked well
+# ahead of the flops
 set root_net [$block findNet [get_name [get_ports clk_route]]]
 set root_flops {}
 foreach iterm [$root_net getITerms] {
@@ -30,9 +30,8 @@ foreach macro [macros_of [setting macro_master]] {
 }
 
 # tree
-# Small buffers keep the insertion delay inside the partition's budget, and
-# the tree's own nets route without a non-default rule to leave tracks for
-# the signal nets.
+# small buffers keep the insertion within the partition budget, and no NDR
+# is applied, to leave tracks for the signal nets
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 repair_clock_inverters
 clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx12_ASAP7_75t_L \
@@ -55,14 +54,14 @@ proc nearest_net {iterm candidates} {
   return [$best getNet]
 }
 
-# Each macro clock pin gets a buffer of its own beside the nearest leaf
-# buffer, fed from that buffer's input. Hung on the leaf itself, the pin's
-# load took the leaf's flops to 77 ps of clock slew at typical.
-# Where the configuration sets macro_clock_under_strap (the path unit), each
-# buffer stands under the nearest M5 supply strap outside the macros, and
-# each further buffer at that strap two rows higher, on a rail of its own.
-# At the pin column, flowlet2's two buffers shared one rail 3.4 um from the
-# strap and gave the partition's worst drop (1.04% on VDD).
+# macro clock buffers
+# each macro clock pin gets its own buffer beside the nearest leaf buffer,
+# fed from that buffer's input, because the pin load on the leaf itself
+# degraded the clock slew at the leaf's flops.
+# with macro_clock_under_strap, each buffer is placed under the nearest M5
+# strap clear of the macros, and each further one at that strap two rows
+# higher on a rail of its own. two buffers on one rail far from a strap gave
+# the partition's worst IR drop.
 set strap_columns {}
 if {[dict exists $config macro_clock_under_strap] && [setting macro_clock_under_strap]} {
   foreach swire [[$block findNet VDD] getSWires] {
@@ -127,23 +126,19 @@ global_connect
 
 read_tree_sdc
 
+
 # gates balanced against the free flops
-# The tree builder leaves gated branches up to 100 ps from the free flops
-# (stage 7 of the path unit early, the slice's buffer entries late), which
-# setup repair cannot mend. Where the configuration sets hang_gates (the
-# slice), the large gates first move onto the register tree, since their own
-# branches from the root shared only the port's buffers with the launch
-# clock and 5% OCV on the rest cost 20 to 25 ps at global route; each gate
-# is then judged by the mean of its flops and gets delay buffers in two
-# rounds. Elsewhere (the path unit) a gate is judged by its first flop in one
-# round of 30 ps buffers: there the hang put the free flops 27 ps later and
-# took global-route setup from -27.6 to -49.1 ps, and the rounds alone to
-# -40.8 ps. An early gate
-# gets buffers ahead of its clock pin, and a late one is hung higher up the
-# tree, so that its flops come near the mean arrival of the free flops.
+# the tree builder leaves gated branches up to 100 ps from the free flops,
+# which setup repair cannot mend. an early gate gets buffers ahead of its
+# clock pin and a late one is hung higher up the tree, so that its flops come
+# near the mean arrival of the free flops.
+# with hang_gates, the large gates first move onto the register tree and each
+# gate is judged by the mean of its flops in two rounds. otherwise a gate is
+# judged by its first flop in one round of 30 ps buffers, because hanging the
+# path unit's gates delayed its free flops and cost setup.
 set hang_gates [expr {[dict exists $config hang_gates] && [setting hang_gates]}]
 if {$hang_gates} {
-  # the path iterator reads the last timing update, so one is forced first
+  # force a timing update, because the path iterator reads the last one
   proc pin_arrival {pin} {
     sta::worst_slack -max
     set arrival ""
@@ -214,9 +209,7 @@ if {$hang_gates} {
   set free_mean [expr {[tcl::mathop::+ {*}$free_arrivals] / [llength $free_arrivals]}]
   puts [format "free flops at %.1f ps" $free_mean]
 
-  # A gate is judged by the mean of its flops, not by one of them, and an
-  # early gate gets its delay buffers in two rounds, the second after the
-  # first's delay is measured: one buffer ahead of a gate adds 20 to 30 ps.
+  # gates and their flops
   set gates {}
   foreach inst [$block getInsts] {
     if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -226,13 +219,12 @@ if {$hang_gates} {
       }
     }
   }
-  # gates hung on the register tree
-  # The tree builder gives the gates a branch of their own from the root, so a
-  # path into a gated register shares only the port's buffers with its launch
-  # clock, and 5% OCV on the rest cost 20 to 25 ps at global route. Each gate
-  # moves to the net of the register tree, near it, that reaches it latest
-  # without passing the time that its flops need, and the rounds below add
-  # delay buffers for the rest.
+
+  # register tree nets and their arrivals
+  # a gate's own branch from the root shares only the port buffers with the
+  # launch clock, and OCV on the rest costs setup. each gate moves to the
+  # nearby register tree net that reaches it latest without passing the time
+  # its flops need.
   sta::worst_slack -max
   set register_nets [dict create]
   foreach iterm $root_flops {
@@ -264,14 +256,11 @@ if {$hang_gates} {
     connect_pin [get_nets [$net getName]] $pin
   }
 
-  # The gates move before any parasitics are estimated: pins moved in the
-  # database afterwards left the estimator inconsistent (EST-0104) at the next
-  # buffer insertion. Arrivals here have no wire load.
-  # Only gates of 32 flops or more move, at most four to a net, and only
-  # where the configuration sets hang_gates. The path unit's 128 small gates
-  # of the use bits, hung with the rest, loaded its register tree until the
-  # free flops stood 110 ps later, and its seven large gates alone still put
-  # them 27 ps later and took 20 ps of setup at global route.
+  # move the gates before any parasitics are estimated, because pins moved in
+  # the database afterwards leave the estimator inconsistent (EST-0104) at the
+  # next buffer insertion. arrivals here have no wire load.
+  # only gates of 32 flops or more move, at most four to a net, because the
+  # small gates loaded the register tree and delayed the free flops.
   set moves {}
   foreach {inst flops} $gates {
     if {![dict exists $config hang_gates] || ![setting hang_gates] || [llength $flops] < 32} {
@@ -326,6 +315,7 @@ if {$hang_gates} {
   set free_mean [mean_arrival [lmap iterm [lrange $root_flops 0 199] {$iterm getInst}]]
   puts [format "free flops at %.1f ps with wire load" $free_mean]
 
+  # delay buffers in two rounds, the second after the first is measured
   set gates_moved 0
   set step 25.0
   for {set round 0} {$round < 2} {incr round} {
@@ -382,12 +372,7 @@ if {$hang_gates} {
   estimate_parasitics -placement
   stage_reports cts_built
 
-  # gates balanced against the free flops
-  # The tree builder leaves gated branches up to 100 ps from the free flops
-  # (stage 7 of the path unit early, the slice's buffer entries late), which
-  # setup repair cannot mend. An early gate gets buffers ahead of its clock
-  # pin, and a late one is hung higher up the tree, so that its flops come
-  # near the mean arrival of the free flops.
+  # gates balanced by their first flop
   proc clock_arrival {flop} {
     set path $::out/clock_arrival.txt
     report_checks -from [get_pins [$flop getName]/CLK] -path_delay max -format full_clock_expanded \
@@ -479,13 +464,12 @@ if {$hang_gates} {
   puts "gates moved $gates_moved"
   estimate_parasitics -placement
 }
+
 # insertion matched across the partitions
-# The H-tree delivers the clock to every partition's pin within a few ps, so
-# the route clock's skew across the levels is set by the partitions' own
-# insertion: the first full pass had the slice's flops at 184 ps and the
-# path unit's at 271 ps, and 146.2 ps of skew over the block against 100.
-# A partition whose configuration names clock_insertion_ps gets delay
-# buffers at its clock port until its free flops reach that mean.
+# the H-tree delivers the clock to every partition pin within a few ps, so
+# skew across the levels comes from the partitions' own insertion. with
+# clock_insertion_ps, delay buffers at the clock port bring the free flops
+# to that mean.
 if {[dict exists $config clock_insertion_ps]} {
   set target [setting clock_insertion_ps]
   proc free_mean_now {flops} {
@@ -530,7 +514,7 @@ if {[dict exists $config clock_insertion_ps]} {
     [free_mean_now $sample] $target]
 }
 
-# clock buffers that the moved gates left without loads
+# clock buffers left without loads by the moved gates
 if {$hang_gates} {
   set removed 1
   set buffers_removed 0

@@ -10,8 +10,6 @@ set block [ord::get_db_block]
 source $::env(FLOW_DIR)/htree.tcl
 
 # partitions' own insertion
-# each routed partition leaves LEVEL/clock_insertion.txt (insertion_ps MEAN MIN
-# MAX at the slow corner) under INSERTION_DIR
 if {![info exists ::env(INSERTION_DIR)]} {
   error "cts_top: INSERTION_DIR must name the folder with the partitions' clock_insertion.txt"
 }
@@ -26,8 +24,8 @@ proc read_insertion {level} {
   return [list $mean $low $high]
 }
 
-# the top's registers talk to every partition, so their clock is matched to
-# the partitions' mean insertion, weighted by the pins each shares with the top
+# the top's flops are matched to the partitions' insertion, weighted by the
+# pins each partition shares with the top
 set weighted 0.0
 set shared_pins 0
 foreach level [partitions] {
@@ -60,9 +58,9 @@ set target [expr {$tap_mean + $partition_insertion}]
 puts [format "top flops to %.1f ps: taps at %.1f, partitions' insertion %.1f" $target $tap_mean $partition_insertion]
 
 # own trees
-# the builder is given the arms' nets, the gated nets and the fabric clock,
-# since without a list it buffers the H-tree again. it splits the list at
-# spaces, so the escaped names go in as one plain string.
+# the arm, gated and fabric clock nets are listed, because without a list the
+# builder buffers the H-tree again. the builder splits the list at spaces, so
+# the escaped names go in as one plain string.
 set tree_nets [list htree_west htree_east [[[$block findBTerm clk_fabric] getNet] getName]]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -71,8 +69,8 @@ foreach inst [$block getInsts] {
 }
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 
-# the builder's latency balancing looks for clock paths from the listed nets,
-# which start at the port instead, so it warns at every sink (CTS-0179). the
+# CTS-0179 comes at every sink, because the builder's latency balancing looks
+# for clock paths from the listed nets, which start at the port instead. the
 # gates are balanced further down.
 suppress_message CTS 179
 repair_clock_inverters
@@ -82,9 +80,9 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -buf_list $tree_buffers -root_b
 detailed_placement
 
 # leaf buffers beside their sinks
-# legalisation pushed some leaf buffers up to 60 um away from their flops,
-# which then saw 98.8 ps of clock slew at TT. a leaf more than 15 um from its
-# sinks' centre is moved back beside them.
+# legalisation pushes some leaf buffers tens of microns from their flops, which
+# then see poor clock slew, so a leaf more than 15 um from its sinks' centre is
+# moved back beside them
 set leaves_moved 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} {
@@ -136,8 +134,7 @@ detailed_placement
 read_tree_sdc
 estimate_parasitics -placement
 
-# the tree a pin hangs on (an arm's branch buffer, or the port of a clock
-# with a stock tree) and the nearest gate above it
+# clock tree and nearest gate above a pin
 proc clock_source {iterm} {
   set net [$iterm getNet]
   set gate ""
@@ -167,7 +164,7 @@ proc clock_source {iterm} {
   return [list "" $gate]
 }
 
-# the top's registers on each tree, and on each gate
+# top flops by tree and by gate
 proc collect_flops {} {
   set ::tree_flops [dict create]
   set ::gate_flops [dict create]
@@ -231,10 +228,9 @@ proc um_point {point} {
 }
 
 # gates balanced against the free flops of their tree
-# a gated branch is built apart, so its flops come late by the gate and its
-# buffers. each gate moves up to the net that takes out that delay and 20 ps
-# more, through a feed buffer of its own sized to bring its flops to the
-# free flops' mean. the feed keeps the gates from loading one another.
+# each gate moves up the tree by its lateness plus 20 ps and gets a feed buffer
+# of its own, sized to bring its flops to the free flops' mean. the feed keeps
+# the gates from loading one another.
 collect_flops
 dict for {tree pins} $tree_flops {
   set free_mean($tree) [mean [arrivals [free_flops $tree] $tree]]
@@ -290,6 +286,7 @@ proc best_size {inst cells pins tree target} {
   return [list $best_cell $best_error]
 }
 
+# feed buffer sizes
 dict for {gate pins} $gate_flops {
   set clock_pin [[$block findInst $gate] findITerm CLK]
   set tree [lindex [clock_source $clock_pin] 0]
@@ -300,8 +297,7 @@ estimate_parasitics -placement
 
 # delay at the arms' branch points
 # the delay goes ahead of each arm's branch buffer, so that the buffer beside
-# the root still drives the long wires, and the last stage is sized to the
-# target
+# the root still drives the long wires
 foreach arm {htree_west_buffer htree_east_buffer} {
   set pins [dict get $tree_flops $arm]
   set arm_input [[$block findInst $arm] findITerm A]
@@ -334,11 +330,11 @@ detailed_placement
 estimate_parasitics -placement
 check_placement -verbose -report_file_name $out/cts_tree.check_placement.txt
 
-# supplies for the new buffers before the H-tree is set do-not-touch, since
-# global_connect skips such cells
+# supplies for the new buffers, before the H-tree is set do-not-touch,
+# because global_connect skips such cells
 global_connect
 
-# the H-tree is left alone by later repair
+# H-tree held through later repair
 foreach inst [$block getInsts] {
   if {[string match htree_* [$inst getName]]} {
     $inst setDoNotTouch 1
@@ -377,7 +373,7 @@ arrival_row $handle "both arms" $route_pins htree_west_buffer
 arrival_row $handle clk_fabric [dict get $tree_flops clk_fabric] clk_fabric
 close $handle
 
-# slack at the slow corner, at the partitions' edges and over the whole top
+# slack at the slow corner, at the partition edges and over the whole top
 set parts [get_cells [lmap part [concat {*}[lmap level [partitions] {macros_of $level}]] {$part getName}]]
 set handle [open $out/cts_tree.boundary.txt w]
 foreach {label options} [list to_partitions [list -to $parts] from_partitions [list -from $parts] all {}] {

@@ -4,7 +4,7 @@ read_db $out/grt.odb
 set top_layer [lindex [setting route_layers] end]
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 
-# DROUTE_END_ITER stops the router early, markers and all
+# optional early stop, which keeps the DRC markers
 set end_iteration {}
 if {[info exists ::env(DROUTE_END_ITER)] && $::env(DROUTE_END_ITER) ne ""} {
   set end_iteration [list -droute_end_iter $::env(DROUTE_END_ITER)]

@@ -2,23 +2,13 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 suppress_message STA 1212
 
-# ECO on the routed database, in three sessions (ECO_STEP):
-#   extract  parasitics of the routed block into eco_before.spef
-#   repair   slew, capacitance and hold (and setup where it can) on those
-#            parasitics; new and resized cells are placed, the rest stay
-#            locked; nets whose pins changed lose their wires and get new
-#            guides from an incremental global route (eco_placed.odb)
-#   route    detailed routing of those nets (eco.odb)
-# Extraction stands in a session of its own: run ahead of detailed_route in
-# one session, it left the router with 376,589 violations on the slice
-# against none without it.
 set step $::env(ECO_STEP)
 set block_name route
 
 # instance names that are also net names
-# write_verilog gives a cell and a wire of one name, which no netlist reader
-# takes. The tree stage named the macro clock buffers after their nets up to
-# commit d4dc3d0, so those are renamed, with no change to the layout.
+# write_verilog would give a cell and a wire of one name, which netlist readers
+# reject. older tree-stage databases named the macro clock buffers after their
+# nets, so those are renamed, with no change to the layout.
 proc rename_clashes {} {
   set block [ord::get_db_block]
   set renamed 0
@@ -42,7 +32,7 @@ proc routing_layers {} {
   set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
 }
 
-# the signal nets on a list of instances' pins
+# signal nets on the pins of a list of instances
 proc nets_of_insts {insts} {
   set nets [dict create]
   foreach inst $insts {
@@ -87,11 +77,10 @@ proc slew_violators {} {
 }
 
 # drivers of the slew misses that repair_design leaves
-# The top's second round at 4079d5c found the miss on cfg_stale_load[8] (an
-# INVx2 with about 200 um of wire to the four slices, 329.0 ps at SS on the
-# extracted wires) and inserted nothing. The driver of each pin still over
-# its limit less the margin takes the next larger cell of its function and
-# Vt, until the pin meets it; registers and clock gates keep their cells.
+# repair_design can leave a long net on a small driver without inserting a
+# buffer. the driver of each pin still over its limit less the margin takes
+# the next larger cell of its function and Vt until the pin meets it.
+# registers and clock gates keep their cells.
 proc upsize_slew_drivers {margin_pct} {
   set upsized 0
   foreach {pin_name limit} [slew_violators] {
@@ -141,6 +130,8 @@ proc upsize_slew_drivers {margin_pct} {
   utl::info FLW 45 "$upsized drivers upsized for slew"
 }
 
+# extraction runs in a session of its own, because ahead of detailed_route in
+# one session it left the router with hundreds of thousands of violations
 if {$step eq "extract"} {
   read_views slow
   read_db $out/route.odb
@@ -151,17 +142,16 @@ if {$step eq "extract"} {
   exit
 }
 
+# repairs on the extracted parasitics
 if {$step eq "repair"} {
   read_corners
   read_db $out/route.odb
   rename_clashes
   timing_setup $::env(SDC)
   read_tree_sdc
-  # placement estimates under the extracted parasitics, so that a net that
-  # the resizer creates or changes has an estimated wire: with the SPEF
-  # alone its buffers were judged without their wires, and the path unit's
-  # second round at 9ded512 ended -88.3 ps at SS against -47.7 with the
-  # estimates (runs/2026-12-23-path-unit-timing.rst)
+  # placement estimates go under the extracted parasitics so that a net the
+  # resizer creates or changes has a wire. with the SPEF alone, new buffers
+  # were judged without their wires.
   estimate_parasitics -placement
   foreach corner {slow fast} {
     read_spef -corner $corner $out/eco_before.spef
@@ -169,8 +159,7 @@ if {$step eq "repair"} {
   stage_reports eco_before
   set block [ord::get_db_block]
 
-  # what the repairs may change: every placed cell is locked, and a cell
-  # that the repairs add or resize is placed again
+  # lock every placed cell. cells the repairs add or resize are placed again.
   set before [dict create]
   set locked {}
   foreach inst [$block getInsts] {
@@ -183,40 +172,35 @@ if {$step eq "repair"} {
 
   global_route -start_incremental
 
-  # registers keep their cells, since a resized register's nets lose their
-  # wires, its clock net too: at 9ded512 the path unit's rerouted clock nets
-  # reached 137.7 ps of clock slew at TT. As dont_use, not dont_touch, which
+  # registers keep their cells, because a resized register's nets lose their
+  # wires, the clock net included. dont_use is used and not dont_touch, which
   # bars the buffers ahead of their pins (RSZ-3006).
   set register_cells [get_lib_cells {*/SDFH* */DFFH* */DFFL*}]
   set_dont_use $register_cells
 
   # slew and capacitance on the routed parasitics, at both corners
-  # The test ports are left free, since the resizer skips the nets that case
-  # analysis holds constant: the path unit's scan_en tree kept slews of up to
-  # 339 ps at SS behind one BUFx2 over 60 um, which sign-off still measures.
+  # the test ports are released, because the resizer skips nets that case
+  # analysis holds constant and sign-off still measures their slew
   set test_ports [get_ports -quiet {scan_en test_mode}]
-  # Where the configuration names eco_slew_margin_pct (the top), the repair
-  # aims that far under the limits, since the top's second round left one scan
-  # input at 321.6 ps against 320 at sign-off (ebd52a4).
+  # eco_slew_margin_pct aims the repair under the limits, because a pin that
+  # the repair had passed still read just over its limit at sign-off
   unset_case_analysis $test_ports
   set slew_margin [expr {[dict exists $::config eco_slew_margin_pct] ? [setting eco_slew_margin_pct] : 0}]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
   upsize_slew_drivers $slew_margin
   set_case_analysis 0 $test_ports
-  # setup by sizing alone: no new cells on the critical paths, whose nets
-  # would all need new routes
+  # setup by sizing alone, because new cells on the critical paths would need
+  # new routes for all their nets
   repair_timing -setup -setup_margin 5 -skip_buffering -skip_gate_cloning -skip_pin_swap \
     -skip_buffer_removal -max_iterations 100 -verbose
+
   # useful skew at the clock gates
-  # The tree stage balances the gated branches on estimated wires, and on
-  # the routed path unit of e5a8f5e they came 20 to 35 ps ahead of the free
-  # flops, which cost the stage 7 and 8 registers behind their gates up to
-  # 65 ps of setup. Where the configuration sets eco_gate_skew, a gate whose
-  # flops end setup misses gets delay buffers ahead of its clock pin, one at
-  # a time and each measured, while the paths that start at its flops keep
-  # 10 ps more than a buffer's delay. It follows the slew and setup repairs:
-  # ahead of them, the path unit's second round (d18963d) read a slew miss
-  # of its first round as setup at 111 gates and gave them 234 buffers.
+  # the tree stage balances the gated branches on estimated wires, and once
+  # routed they can come tens of ps ahead of the free flops. with eco_gate_skew,
+  # a gate whose flops end setup misses gets delay buffers ahead of its clock
+  # pin, one at a time and each measured, while the paths that start at its
+  # flops keep 10 ps more than a buffer's delay. this follows the slew and
+  # setup repairs, because an unrepaired slew miss reads as setup at many gates.
   if {[dict exists $::config eco_gate_skew] && [setting eco_gate_skew]} {
     proc gate_flops {net depth} {
       set flops {}
@@ -237,9 +221,9 @@ if {$step eq "repair"} {
       }
       return $flops
     }
-    # worst setup slack of the paths through pins that start or end at a
-    # flop outside the gate, since a path between two of its own flops keeps
-    # its slack when the gate moves
+    # worst setup slack of the paths that start or end at a flop outside the
+    # gate, because a path between two of its own flops keeps its slack when
+    # the gate moves
     proc outside_slack {side pins own} {
       if {$pins eq {}} {
         return 1e9
@@ -295,10 +279,10 @@ if {$step eq "repair"} {
     }
     utl::info FLW 40 "$skew_buffers skew buffers at the clock gates"
   }
+
   # hold at both corners with scan_en free, as at the tree stage
-  # Only the smallest delay cell is used, and setup is kept: with setup
-  # violations allowed, an HB2 on a slice input broke its gating check by
-  # 66 ps.
+  # only HB1xp67 is used and setup violations are not allowed, because with them
+  # allowed an HB2 on a slice input broke its clock gating check
   unset_case_analysis $test_ports
   set_dont_use [get_lib_cells {*/BUF* */HB*}]
   unset_dont_use [get_lib_cells */HB1xp67*]
@@ -355,10 +339,9 @@ if {$step eq "repair"} {
 }
 
 # detailed routing of the changed nets
-# The router can stop with DRT-1231 (a pin without an access point) on a
-# pin of a net that the repair did not touch. The pins it names go into
-# eco.retry.txt, and the next attempt unroutes their nets too. With
-# ECO_REROUTE_ALL=1 every signal net is unrouted and keeps its guides.
+# the router can stop with DRT-1231 (a pin without an access point) on a net
+# that the repair did not touch. the pins it names go into eco.retry.txt, and
+# the next attempt unroutes their nets too.
 if {$step eq "route"} {
   read_views slow
   read_db $out/eco_placed.odb
@@ -383,8 +366,8 @@ if {$step eq "route"} {
   }
 
   # nets that the detailed router left in a violation
-  # Its last iterations can stall on a few shorts at a macro's pin column,
-  # so those nets are unrouted and routed again with the changed ones.
+  # its last iterations can stall on a few shorts at a macro pin column, so
+  # those nets are rerouted with the changed ones
   set handle [open $out/route.drc.rpt]
   set report [read $handle]
   close $handle
@@ -404,6 +387,7 @@ if {$step eq "route"} {
   utl::info FLW 38 "[llength $violating] nets in the detailed route's violations"
   lappend retry_nets {*}$violating
 
+  # ECO_REROUTE_ALL=1 unroutes every signal net, which keeps its guides
   if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
     set retry_nets {}
     foreach net [$block getNets] {
@@ -416,8 +400,8 @@ if {$step eq "route"} {
   routing_layers
   if {[catch {detailed_route -output_drc $out/eco.drc.rpt -verbose 1 -drc_report_iter_step 5} message]} {
     set text $message
-    # the error's text names the pin only in the log and on the console,
-    # and the log file may not be flushed yet
+    # the error names the pin only in the log and on the console, and the log
+    # may not be flushed yet
     if {[info exists ::env(ECO_ATTEMPT)]} {
       foreach file [list $out/eco_route$::env(ECO_ATTEMPT).log $out/eco_route$::env(ECO_ATTEMPT).out] {
         if {![file exists $file]} {

@@ -8,8 +8,8 @@ timing_setup $::env(SDC)
 read_tree_sdc
 
 # fill
-# no decap cells, which would land beside routed wires, and fill of every
-# threshold flavour (DPL-0050)
+# fillers of every Vt to avoid DPL-0050, and no decap cells, which would land
+# beside routed wires
 set fillers {}
 foreach vt {L R SL} {
   lappend fillers FILLERxp5_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt
@@ -19,7 +19,7 @@ check_placement -verbose -report_file_name $out/final.check_placement.txt
 global_connect
 
 # views
-# written ahead of extraction, which drops the router's patches
+# written before extraction, which drops the router's patches
 write_db $out/final.odb
 write_def $out/final.def
 set physical_only {}

@@ -13,7 +13,7 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.054
 set row_height 0.27
 
-# area, with the scan flops at their final size
+# area with the scan flops at their final size
 set cell_area 0.0
 set macro_area 0.0
 set scan_area 0.0
@@ -39,7 +39,7 @@ proc snap {value pitch {offset 0.0}} {
   return [expr {$offset + $pitch * round(($value - $offset) / $pitch)}]
 }
 
-# the tap term covers one TAPCELL every 25 um of row plus two end caps
+# tap allowance of one TAPCELL per 25 um of row and two end caps
 proc block_outline {used} {
   global site_width row_height
   set utilisation [setting utilisation]
@@ -54,7 +54,7 @@ proc block_outline {used} {
   set core_width [expr {sqrt($core_area / $aspect)}]
   set core_height [expr {$core_area / $core_width}]
 
-  # the die width is an odd number of half M5 pitches, so that pins mirrored
+  # an odd number of half M5 pitches across the die, so that pins mirrored
   # about the vertical axis still land on the parent's tracks
   set core_width [expr {$site_width * ceil($core_width / $site_width)}]
   set core_height [expr {$row_height * ceil($core_height / $row_height)}]

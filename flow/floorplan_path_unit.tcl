@@ -5,11 +5,9 @@ proc outline {} {
 
 proc place_macros {} {
   global config dbu site_width row_height core_llx core_lly core_urx core_ury
-  # two pairs whose pin columns face each other across a channel, so that
-  # the shared write data and the two read data of one bit meet at one
-  # height. A pair is kept inside the core, so centres of 0 and 1 put it
-  # against the west and east edges, out of the way of the nets that cross
-  # the block.
+  # the pin columns of each pair face across a channel, so that the write and
+  # read data of one bit meet at one height. centres of 0 and 1 clamp the pairs
+  # against the west and east core edges, clear of the nets that cross the block.
   set tables [macros_of [setting macro_master]]
   set master [[lindex $tables 0] getMaster]
   set table_width [expr {[$master getWidth] / double($dbu)}]

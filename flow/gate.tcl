@@ -1,6 +1,6 @@
 set failures {}
 
-# every endpoint timed
+# unconstrained endpoints
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints
 set setup_text [sta::redirect_string_end]
@@ -11,7 +11,7 @@ if {[regexp {There (?:are|is) (\d+) unconstrained endpoints?} $setup_text -> cou
   lappend failures "$count unconstrained endpoints"
 }
 
-# macros placed, inside the core, apart
+# macros fixed, in the core, apart
 set core [$block getCoreArea]
 set macros {}
 foreach inst [$block getInsts] {
@@ -36,7 +36,7 @@ foreach inst [$block getInsts] {
   lappend macros $inst
 }
 
-# every supply pin on a supply net that has a grid
+# supply pins on the grid
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
     set type [[$iterm getMTerm] getSigType]
@@ -50,7 +50,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-# the supply grid in one piece; cells are judged once they are legal
+# grid connectivity, without the cells, which are not legal yet
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -floorplanning -error_file $out/gate.grid.$net.txt}]} {
     lappend failures "the $net grid is not connected, see gate.grid.$net.txt"

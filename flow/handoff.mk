@@ -1,12 +1,3 @@
-# hand-off views of every routed level
-
-# One SPEF serves SS, TT and FF. final.tcl extracts once and reads that SPEF
-# into both corners of corners.tcl, which differ only in their Liberty, and
-# the kit's rcx_patterns.rules holds a single model (DensityModel 0), so a
-# SPEF written for each corner would hold the same parasitics.
-# The flow writes no SDC for the scan ports. scan_in and scan_out are ports
-# of the RTL, and the committed SDCs constrain them in both modes.
-
 HANDOFF ?= build/handoff
 HANDOFF_LEVELS := $(ROUTE_LEVELS)
 HANDOFF_CORNERS := slow typical fast
@@ -20,6 +11,8 @@ $(eval $(call routed_views,srg_top))
 views-srg_top: $(ROUTE)/srg_top/views.done
 
 # final.tcl writes the SPEF beside the database
+# one SPEF serves SS, TT and FF, because the corners differ only in their
+# Liberty and the kit's rcx_patterns.rules holds a single model
 $(ROUTE)/%/final.spef: $(ROUTE)/%/final.odb
 	@test -f $@
 

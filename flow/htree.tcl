@@ -13,7 +13,7 @@ proc centre_of {object} {
   return [list [expr {($llx + $urx) / 2}] [expr {($lly + $ury) / 2}]]
 }
 
-# nearest free row position for a cell, without moving anything else
+# nearest free site for a cell, nothing else moved
 proc free_site {master x y {skip NULL}} {
   set block [ord::get_db_block]
   set width [$master getWidth]
@@ -32,8 +32,8 @@ proc free_site {master x y {skip NULL}} {
     }
   }
 
-  # rows shorter than a strap pitch, such as the pieces left by the halos at
-  # the channels' corners, may meet no strap, so their rails float
+  # skip rows shorter than a strap pitch, such as the pieces the halos leave at
+  # the channel corners, because they may meet no strap and their rails float
   set shortest [expr {round(([setting strap_pitch] + 0.2) * [$block getDbUnitsPerMicron])}]
   set best {}
   set best_cost {}
@@ -117,7 +117,7 @@ proc move_pin {iterm net} {
   $iterm connect $net
 }
 
-# slow corner arrival of a clock's rising edge at an instance pin
+# rising-edge clock arrival at a pin, slow corner
 proc clock_arrival_at {pin_name side {clock clk_route}} {
   set pin [get_pins $pin_name]
   get_property $pin arrival_max_rise
@@ -211,12 +211,12 @@ set south_y [expr {($path_lly + [lindex [box_of [lindex $south_slices 0]] 3]) / 
 set htree_parts [concat [list $htree_path] $north_slices $south_slices]
 set htree_taps [lmap part $htree_parts {$part getName}]
 
-# a database that holds the tree already gets only the procs and taps above
+# stop here if the database already holds the tree
 if {[$htree_block findInst htree_root_buffer] ne "NULL"} {
   return
 }
 
-# the top's own clock sinks, split at the centre line
+# top clock sinks, split at the centre line
 set clock_port [$htree_block findBTerm clk_route]
 set clock_net [$clock_port getNet]
 set west_sinks {}
@@ -234,9 +234,8 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # buffers
-# the root drives the north branch, the south branch on M7 over the path
-# unit, and a buffer of its own for the arms, so that the arms' long wires
-# load neither the root nor the tap branches
+# the arms get their own buffer from the root, so that their long wires load
+# neither the root nor the tap branches
 set htree_targets {}
 set core [$htree_block getCoreArea]
 set band_y [expr {($path_lly + $path_ury) / 2}]
@@ -303,7 +302,7 @@ foreach iterm $east_sinks {
 }
 global_connect
 
-# the tree is estimated on M6 and M7, not on the M5 that timing_setup sets
+# tree wires on M6 and M7, not the M5 that timing_setup sets
 set_wire_rc -clock -layers {M6 M7}
 set_propagated_clock [get_clocks clk_route]
 estimate_parasitics -placement
@@ -344,7 +343,7 @@ for {set round 0} {$round < 24} {incr round} {
   puts [format "htree: %s to %s, spread %.1f ps" [$buffer getName] $candidate $best_spread]
 }
 
-# resized buffers back onto free sites, then held there
+# resized buffers back onto free sites and fixed
 foreach buffer $tunable {
   place_near $buffer {*}[dict get $htree_targets [$buffer getName]]
 }

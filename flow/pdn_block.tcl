@@ -3,15 +3,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails, and M5 straps that double as the supply pins
+# rails, and M5 straps that are also the supply pins
 define_pdn_grid -name core -voltage_domains CORE -pins [setting supply_pin_layer]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [setting strap_pitch] \
   -offset [setting strap_offset]
-# extra straps over the slice's bank column, since the banks draw their
-# current through the V4 cuts under the straps (0.92% of drop with the
-# regular pitch alone)
+# extra straps over the bank column, because the banks draw their current
+# through the V4 cuts under the straps
 if {[dict exists $config bank_straps]} {
   add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [setting strap_pitch] \
     -offset [expr {[setting strap_offset] + [setting strap_pitch] / 2.0}] \

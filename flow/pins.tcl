@@ -17,8 +17,8 @@ proc ports_of_group {group} {
   return $found
 }
 
-# each entry is EDGE:GROUP:START:END, with START and END as fractions of the
-# edge, west to east or south to north; GROUP joins patterns with +
+# entries are EDGE:GROUP:START:END, with START and END as fractions of the edge
+# from its west or south end. GROUP joins port patterns with +.
 proc place_pin_groups {entries} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

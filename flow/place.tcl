@@ -16,7 +16,7 @@ if {[setting routability_driven]} {
 global_placement {*}$placement_modes -density [setting place_density] -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
-# chains by location, then the tree-free repairs
+# scan chains by location
 stitch_chains [setting scan_chains] [setting scan_first_port]
 global_connect
 estimate_parasitics -placement
@@ -28,7 +28,7 @@ if {$stage eq "global"} {
   exit
 }
 
-# test ports free, or their nets stay unbuffered
+# release the test ports, or their nets stay unbuffered
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 repair_design
@@ -39,8 +39,8 @@ if {[setting repair_timing]} {
 }
 detailed_placement
 
-# repairs again on legal positions, since legalising moves some buffers by
-# tens of microns. slew goes last, as unbuffering for setup can leave a long
+# repair again after legalisation, which moves some buffers by tens of
+# microns. slew goes last because unbuffering for setup can leave a long
 # wire on a weak driver.
 estimate_parasitics -placement
 if {[setting repair_timing]} {

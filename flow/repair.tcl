@@ -2,8 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 suppress_message STA 1212
 
-# one corner a session
-# with both corners loaded the repair took 2 to 3 s an iteration
+# one corner per session, because repair with both corners loaded took 2 to 3 s an iteration
 set stage $::env(STAGE)
 if {$stage eq "setup"} {
   read_views slow
@@ -21,9 +20,9 @@ estimate_parasitics -placement
 corner_reports cts_${stage}_before
 
 # shift-mode hold at the top
-# both clocks run at one rate in the shift mode, so the crossings and reset
-# paths that the func SDC cuts are timed for hold. the top's early and late
-# flops are about 100 ps apart, so this runs at the slow corner.
+# both clocks run at one rate in shift, so the crossings and reset paths that
+# the func SDC cuts are timed for hold. it runs at the slow corner because the
+# top's early and late flops are about 100 ps apart.
 if {$stage eq "shift"} {
   set_dont_use [get_lib_cells {*/BUF* */HB*}]
   unset_dont_use [get_lib_cells */HB4xp67*]
@@ -37,7 +36,7 @@ if {$stage eq "shift"} {
   exit
 }
 
-# the margin covers global routing's parasitics, about 50 ps in the slice
+# setup, with margin for the parasitics of global routing
 if {$stage eq "setup"} {
   repair_timing -setup -setup_margin 20 -repair_tns 30 -max_utilization [repair_utilisation] -max_iterations 120 -verbose
   detailed_placement
@@ -49,9 +48,9 @@ if {$stage eq "setup"} {
 }
 
 # hold
-# scan_en is left free, so the shift paths get their delay cells too. the
-# resizer takes one hold cell a run, so HB4xp67 takes large misses to 20 ps
-# short and HB1xp67 closes the rest.
+# scan_en is released so that the shift paths are repaired too. the resizer
+# uses one hold cell per run, so HB4xp67 brings large misses to within 20 ps
+# and HB1xp67 closes the rest.
 set test_ports [get_ports -quiet {scan_en test_mode}]
 unset_case_analysis $test_ports
 set_dont_use [get_lib_cells {*/BUF* */HB*}]

@@ -42,14 +42,14 @@ $(ROUTE)/%/place.odb: $(BUILD)/%/place.odb
 	@mkdir -p $(@D)
 	cp $< $@
 
-# clock tree, then setup at the slow corner and hold at the fast corner
+# clock tree, setup at the slow corner, hold at the fast corner
 $(ROUTE)/%/cts_tree.key: $(ROUTE)/%/place.odb flow/cts.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/%/cts_tree.odb: $(ROUTE)/%/cts_tree.key
 	$(call route_openroad,$*,$(if $(filter srg_top,$*),cts_top,cts),cts_tree,$(if $(filter srg_top,$*),INSERTION_DIR=$(ROUTE)))
 
-# the top's tree and repairs time the partitions by their routed views
+# the top times the partitions by their routed views
 $(ROUTE)/srg_top/cts_tree.key: flow/cts_top.tcl flow/htree.tcl \
   $(foreach block,$(ROUTE_PARTITIONS),$(ROUTE)/$(block)/views.done)
 
@@ -65,7 +65,7 @@ $(ROUTE)/%/cts.key: $(ROUTE)/%/cts_setup.odb flow/repair.tcl $(ROUTE_TCL) flow/%
 $(ROUTE)/%/cts.odb: $(ROUTE)/%/cts.key
 	$(call route_openroad,$*,repair,hold)
 
-# the top's hold in the shift mode, after the func repairs
+# top hold in shift mode, after the func repairs
 $(ROUTE)/srg_top/cts_shift.key: $(ROUTE)/srg_top/cts.odb flow/repair.tcl $(ROUTE_TCL) flow/srg_top.cfg FORCE
 	@$(route_key) constraints/srg_top.shift.sdc --text "$(route_openroad_version)"
 
@@ -82,10 +82,9 @@ $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 	$(call route_openroad,$*,route,grt)
 
 # detailed route
-# The path unit's router is stopped after 40 iterations: it was down to four
-# shorts at the flowlet macros' pin columns there, and the next iteration
-# ran on one thread for over ten minutes. The ECO stage routes those nets
-# again.
+# the path unit's router stops after 40 iterations, because the last few shorts
+# at the flowlet pin columns run on one thread for a long time. the ECO stage
+# routes those nets again.
 DROUTE_END_ITER_path_unit := 40
 route_end = $(or $(DROUTE_END_ITER),$(DROUTE_END_ITER_$(1)))
 
@@ -95,9 +94,9 @@ $(ROUTE)/%/route.key: $(ROUTE)/%/grt.odb flow/detail.tcl $(ROUTE_TCL) flow/%.cfg
 $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
 	$(call route_openroad,$*,detail,drt,DROUTE_END_ITER=$(call route_end,$*))
 
-# ECO routing is tried again with the nets that the router could not reach
-# (exit 3, or the pins of DRT-1231 in its log), and the third attempt
-# reroutes every signal net on its guides
+# ECO route, retried with the nets that the router could not reach (exit 3, or
+# the DRT-1231 pins in its log). the third attempt reroutes every signal net on
+# its guides.
 # eco_route LEVEL FOLDER
 define eco_route
 	@echo "openroad eco_route $(1)"
@@ -117,13 +116,9 @@ define eco_route
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error|ECO route" $(2)/eco_route$$attempt.out | tail -5; exit $$status; fi
 endef
 
-# A second round repairs the first round's result on its own extracted
-# parasitics. The top's first round closed hold at FF on global-route
-# parasitics and left 18 scan shifts between its counters up to 8.5 ps
-# short once routed. In the path unit of 3e6302a, the first round's slew
-# repair gave a 23-load enable net a BUFx16f beside its driver (the new nets
-# carry no parasitics in that session), and rerouted, the net reached 1.04 ns
-# of slew and -345.5 ps of setup at sign-off.
+# a second ECO round repairs the first round's result on its own extracted
+# parasitics, because the first round's new nets carry no parasitics and can
+# miss hold and slew once routed
 ECO_ROUNDS_srg_top := 2
 ECO_ROUNDS_path_unit := 2
 
@@ -156,13 +151,13 @@ $(ROUTE)/%/final.key: $(ROUTE)/%/eco.odb flow/final.tcl $(ROUTE_TCL) flow/%.cfg 
 $(ROUTE)/%/final.odb: $(ROUTE)/%/final.key
 	$(call route_openroad,$*,final,final)
 
-# final.tcl writes these after the database
-# As further targets of the rule above they were remade "due to unknown
-# reasons" (make 4.4.1) when make reached one of them first by another path.
+# written by final.tcl after the database
+# as further targets of the rule above they were remade "due to unknown
+# reasons" (make 4.4.1) when make reached one of them first by another path
 $(ROUTE)/%/final.def $(ROUTE)/%/final.v: $(ROUTE)/%/final.odb
 	@test -f $@
 
-# a partition's views from its routed database, one corner a session
+# partition views from the routed database, one corner per session
 $(ROUTE)/%/views.key: $(ROUTE)/%/final.odb flow/abstract.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	@$(route_key) constraints/$*.func.sdc $(ROUTE)/$*/final.spef --text "$(route_openroad_version)"
 
@@ -209,7 +204,7 @@ $(addprefix final-,$(ROUTE_LEVELS)): final-%: $(ROUTE)/%/final.odb
 $(addprefix gds-,$(ROUTE_LEVELS)): gds-%: $(ROUTE)/%/final.gds
 $(addprefix views-,$(ROUTE_PARTITIONS)): views-%: $(ROUTE)/%/views.done
 
-# routed layout pictures for the record
+# routed layout pictures
 $(ROUTE)/%/final.png: $(ROUTE)/%/final.gds flow/layout_picture.py
 	@FLOW_HOME=$(FLOW_HOME) $(route_pin) klayout -zz -rd gds_file=$< -rd png_file=$@ \
 	  -r flow/layout_picture.py > $(ROUTE)/$*/picture.out 2>&1

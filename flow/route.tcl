@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/corners.tcl
 suppress_message STA 1212
 
-# slow corner alone, as after the tree
+# slow corner only
 read_views slow
 # the top starts from its shift-mode hold repair
 read_db $out/[expr {[dict exists $config shift_hold_repair] ? "cts_shift.odb" : "cts.odb"}]
@@ -11,7 +11,7 @@ read_tree_sdc
 
 # hold at the slow corner
 # the top's flops are clocked between the slices and the path unit, so paths
-# into the later partition missed hold at SS by up to 40 ps
+# into the later partition can miss hold at SS
 if {[dict exists $config slow_hold_repair] && [setting slow_hold_repair]} {
   estimate_parasitics -placement
   set test_ports [get_ports -quiet {scan_en test_mode}]
@@ -31,22 +31,22 @@ set top_layer [lindex [setting route_layers] end]
 set clock_layers [expr {[dict exists $config clock_layers] ? [setting clock_layers] : "M4 $top_layer"}]
 set_routing_layers -signal M2-$top_layer -clock [join $clock_layers -]
 
-# the path unit overflows on M2 and M4, so those keep the least in reserve
+# M2 and M4 keep the least in reserve, because the path unit overflows on them
 foreach {layer adjustment} {M2 0.20 M3 0.20 M4 0.05 M5 0.10} {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
 # global route
-# congestion is allowed, so that the detailed router shows where it lands
+# allow congestion so that the detailed router shows where it lands
 global_route -congestion_report_file $out/grt_before.congestion.rpt -congestion_iterations 20 \
   -allow_congestion -verbose
 estimate_parasitics -global_routing
 corner_reports grt_before
 
 # repair on routed parasitics
-# detours cost the slice 30 to 60 ps, so slew and setup are repaired again
-# and the block is routed afresh. an incremental route of the changed nets
-# took longer than a whole one in the path unit. grt_repair = 0 skips this.
+# detours cost the slice tens of ps, so slew and setup are repaired again and
+# the block is routed afresh. a full route was faster than an incremental one
+# in the path unit.
 if {![dict exists $config grt_repair] || [setting grt_repair]} {
   repair_design
   repair_timing -setup -setup_margin 15 -repair_tns 30 -max_utilization [repair_utilisation] -max_iterations 80 \

@@ -14,8 +14,8 @@ if {$scan_enable eq "NULL"} {
   [$block findBTerm scan_en] connect $scan_enable
 }
 
-# scan_replace crashes on this kit, so each flop is rebuilt under its own
-# name. the synchronisers' DFFASRHQN cells have no scan twin and stay.
+# rebuild each flop as a scan flop under its own name, because scan_replace
+# crashes on this kit. the DFFASRHQN synchronisers have no scan equivalent and stay.
 set swapped 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]

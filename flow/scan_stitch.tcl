@@ -15,7 +15,7 @@ proc flop_domain {inst} {
   return unclocked
 }
 
-# order a list of flops as a serpentine through vertical stripes
+# serpentine order through vertical stripes
 proc serpentine {flops stripes} {
   set located {}
   foreach inst $flops {
@@ -62,7 +62,7 @@ proc stitch_chains {chain_count first_port} {
 
   set ::flop_domain [flop_domains]
 
-  # chains stay within one clock domain, with chains shared out by flop count
+  # chains per clock domain, shared out by flop count
   set domains [dict create]
   foreach inst $flops {
     dict lappend domains [flop_domain $inst] $inst
@@ -93,7 +93,7 @@ proc stitch_chains {chain_count first_port} {
     if {[llength $chain] > 1 && [first_stage [lindex $chain end]]} {
       set chain [lreplace $chain end-1 end [lindex $chain end] [lindex $chain end-1]]
     }
-    # port buffer, since the input was unused when the ports were buffered
+    # scan_in buffer, because the input was unused when the ports were buffered
     set scan_port [$block findBTerm "scan_in\[$index\]"]
     set port_net [$scan_port getNet]
     if {$port_net eq "NULL"} {
@@ -114,9 +114,9 @@ proc stitch_chains {chain_count first_port} {
       $scan_input connect $previous
       set previous [[$inst findITerm QN] getNet]
     }
-    # the chain drives the port through the buffer that synthesis left
-    # behind the tie, or a new one beside the last flop. moving the port
-    # onto the flop's net would leave that buffer on a net of the port's name.
+    # drive scan_out through the buffer that synthesis left behind the tie, or a
+    # new one beside the last flop. moving the port onto the flop's net would
+    # leave that buffer on a net named after the port.
     set scan_output [$block findBTerm "scan_out\[$index\]"]
     set port_net [$scan_output getNet]
     set port_buffer NULL
@@ -157,7 +157,7 @@ proc stitch_chains {chain_count first_port} {
   }
   close $report
 
-  # the ties that drove the scan outputs may now drive nothing
+  # ties left without loads
   foreach inst [$block getInsts] {
     if {[string match TIELO* [[$inst getMaster] getName]]} {
       set net [[$inst findITerm L] getNet]

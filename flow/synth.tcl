@@ -6,7 +6,7 @@ set top [dict get $config top]
 set out $::env(OUT_DIR)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# libraries, slow corner, first Vt gives the flops
+# slow corner libraries, flops from LVT
 set vt_libs {}
 foreach vt {LVT RVT SLVT} {
   lappend vt_libs \
@@ -19,7 +19,7 @@ foreach vt {LVT RVT SLVT} {
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 set macro_libs [list $lib_dir/fakeram7_64x28.lib $lib_dir/fakeregfile_128x64.lib]
 
-# DFFHQx4 has no scan twin, so every flop must come out as DFFHQN
+# DFFHQx4 has no scan equivalent, so every flop must map to DFFHQN
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*}
 set dont_use_args {}
 foreach cell $dont_use {
@@ -43,16 +43,17 @@ setattr -unset init
 
 hierarchy -check -top $top
 
-# the black boxes carry their localparams, which a netlist reader rejects
+# drop the black boxes' localparams, which netlist readers reject
 foreach module [dict get $config blackboxes] {
   set dumped [tee -q -s result.string dump t:$module]
   foreach {match name} [regexp -all -inline {parameter \\(\S+)} $dumped] {
     setparam -unset $name t:$module
   }
 }
-# synth's coarse steps without memory widening, which gave an array's
-# registers the names of other bits. Tcl's proc shadows the Yosys pass, so
-# each step goes through the yosys command.
+
+# coarse synth steps without memory widening, which gave array registers the
+# names of other bits. each step goes through the yosys command because Tcl's
+# proc shadows the Yosys pass.
 yosys proc
 yosys check
 yosys flatten
@@ -73,7 +74,7 @@ yosys opt_clean
 synth -top $top -flatten -noabc -run fine:
 opt -purge
 
-# cells named after the wires they drive, so registers keep their RTL names
+# name cells after the wires they drive, to keep the RTL register names
 renames -wire
 
 # flops, then logic

@@ -1,4 +1,4 @@
-# taps and insertion of the route clock at SS and FF, one sta session a corner
+# route clock taps and insertion at SS and FF, one corner per session
 .PHONY: tap-report
 
 tap-report:

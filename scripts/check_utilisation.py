@@ -23,7 +23,7 @@ def utilisation(level, design, target, limit, failures):
         failures.append(f"utilisation of {level} is {share:.3f}, above {limit:.2f}")
 
 
-# the scan-stage database: synthesised cells at their scan size, taps and macros, before any buffer
+# the scan-stage database, with synthesised cells at their scan size, taps and macros and no buffers
 def start(level, design, target, tolerance, failures):
     width, height, core_area, cells, macros, left_out, share = share_of_core(design)
     if any(item.x is None for item in design.components if item.master.kind in ("tap", "macro")):

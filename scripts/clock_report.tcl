@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] flat_design.tcl]
 
-# {clock {late early ideal}} at a pin's rising edge, from the clock's own edge
+# late, early and ideal arrival of each clock at a pin's rising edge, from the clock's own edge
 proc clock_arrivals {pin} {
   set found {}
   set vertex [lindex [$pin vertices] 0]
@@ -25,7 +25,7 @@ proc clock_arrivals {pin} {
 # a slack query brings every arrival up to date
 sta::worst_slack -max
 
-# sinks: every register and macro clock pin
+# register and macro clock pins
 set unclocked 0
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {

@@ -34,7 +34,7 @@ foreach file $::env(FLAT_NETLISTS) {
 }
 link_design $top
 
-# every leaf needs a timing view, except the kit's well taps and spacers
+# a timing view for every leaf but the kit's well taps and spacers
 set physical_only $::env(FLAT_PHYSICAL)
 set leaf_count 0
 set physical_count 0
@@ -53,7 +53,7 @@ foreach name [lrange $unlinked 0 9] {
   problem "unlinked instance $name"
 }
 
-# partitions are the hierarchical instances of the top
+# partitions, the hierarchical instances of the top
 set partitions {}
 set level_of [dict create top $top]
 foreach inst [get_cells *] {
@@ -83,7 +83,7 @@ proc owner {pin} {
 }
 
 # parasitics, one file for the top and one for every copy of a partition
-# the top's file must be read first, because a partition's file read later joins its boundary nets to
+# the top's file is read first, because a partition's file read later joins its boundary nets to
 # the top's pieces at the partition pins, while a top's file read last replaces those nets whole.
 set spef_of $::env(FLAT_SPEF)
 if {[dict size $spef_of]} {
@@ -125,7 +125,7 @@ if {[dict size $spef_of]} {
   }
   stop_on_problems
 
-  # every driver with a load must be annotated whole; cells with a floating output are left out
+  # every loaded driver must be fully annotated. cells with a floating output are left out.
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
@@ -169,7 +169,7 @@ if {[dict size $spef_of]} {
   puts $report "parasitics: none, wires have no delay"
 }
 
-# clock pins of a partition: scalar inputs whose inner net feeds the clock network
+# partition clock pins, the scalar inputs whose inner net feeds the clock network
 proc clock_taps {partition} {
   set taps {}
   foreach pin [get_pins $partition/*] {
@@ -191,8 +191,8 @@ proc clock_taps {partition} {
 # constraints
 set clock_tree_built [expr {!$ideal_top}]
 if {$ideal_top && [llength $trees]} {
-  # the trees inside the partitions must start from an ideal top at zero, so the clock ports lose the
-  # driving cell of the SDC, which would otherwise drive every untreed top register from one buffer.
+  # the clock ports drop the SDC's driving cell, so that the partition trees start from an ideal
+  # top at zero. it would otherwise drive every untreed top register from one buffer.
   rename set_driving_cell set_driving_cell_of_sdc
   proc set_driving_cell {args} {
     set data_ports [lmap port [all_inputs -no_clocks] {get_full_name $port}]

@@ -20,8 +20,8 @@ KNOWN_WARNINGS = [
     re.compile(r"timing group from output port"),
     # a module without a netlist becomes a black box, and the link check counts these itself
     re.compile(r"Creating black box"),
-    # the route and fabric clocks are unrelated (1000 and 1666.7 ps); every path between them is
-    # bounded by set_max_delay -ignore_clock_latency and has no hold check
+    # the route and fabric clocks are unrelated (1000 and 1666.7 ps), and every path between them
+    # is bounded by set_max_delay -ignore_clock_latency without a hold check
     re.compile(r"No common period was found between clocks clk_route and clk_fabric"),
 ]
 

@@ -79,9 +79,9 @@ foreach name $owners {
 puts $report "startpoints [llength [concat {*}[dict values $starts]]], endpoints [llength [concat {*}[dict values $ends]]], boundary pins [llength $boundary]"
 
 # inter-partition paths
-# paths are picked by where they start and end, since OpenSTA finds none through two -through points
-# on one wire (a score from a slice straight into the path unit). they must pass a partition input only
-# where both ends lie in partitions of the same level.
+# paths are picked by where they start and end, because OpenSTA finds none through two -through
+# points on one wire (a score from a slice straight into the path unit). they must pass a partition
+# input only where both ends lie in partitions of the same level.
 puts $report "\ninter-partition paths"
 puts $report [format "%-6s  %-12s  %-12s  %9s  %7s" check source destination worst_ps failing]
 foreach min_max $checks {
@@ -107,7 +107,7 @@ foreach min_max $checks {
   }
 }
 
-# every path of the corner
+# all paths of the corner
 puts $report "\nall paths"
 foreach min_max $checks {
   puts $report [format "%-6s  worst_ps %s  tns_ps %s" [dict get $check_names $min_max] \

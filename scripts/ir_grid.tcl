@@ -29,7 +29,7 @@ set tech [ord::get_db_tech]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# layer resistance from the kit's file, since the database keeps whatever
+# layer resistance from the kit's file, because the database keeps whatever
 # set_layer_rc said last. M8 and M9 take M7's sheet resistance and V9 takes
 # V8's, as in the ir check, because the kit gives none for them.
 set kit_rc [dict create]
@@ -108,7 +108,7 @@ foreach master [dict keys $block_power] {
   }
 }
 
-# the top's own cells
+# top cells
 set cell_power $::env(IR_CELL_POWER)
 if {$cell_power ne ""} {
   set powers [dict create]
