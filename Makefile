@@ -262,7 +262,7 @@ signoff-own:
 	@status=0; \
 	$(MAKE) own-checks $(foreach level,$(LEVELS),OWN_RUN_$(level)=$(SIGNOFF_RUNS)/$(level)) \
 	  $(foreach block,$(PARTITIONS),OWN_LEF_$(block)=$(ROUTE)/$(block)/$(block).lef) || status=1; \
-	$(MAKE) flat-timing clock-report || status=1; \
+	$(MAKE) flat-timing clock-report tap-report || status=1; \
 	for level in $(PARTITIONS); do \
 	  $(PYTHON) scripts/scan_flush.py $$level --netlist $(ROUTE)/$$level/final.v \
 	    --chains $(BUILD)/$$level/scan_chains.txt --out build/gatesim/$$level-final-flush \

@@ -11,26 +11,28 @@ $(eval $(call routed_views,srg_top))
 views-srg_top: $(ROUTE)/srg_top/views.done
 
 # final.tcl writes the SPEF beside the database
-# one SPEF serves SS, TT and FF, because the corners differ only in their
-# Liberty and the kit's rcx_patterns.rules holds a single model
 $(ROUTE)/%/final.spef: $(ROUTE)/%/final.odb
 	@test -f $@
 
 # handoff_level LEVEL
+# the SPEF of each corner is the one extraction, because the kit's
+# rcx_patterns.rules holds a single model and the corners differ only in
+# their Liberty
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: $(ROUTE)/$(1)/final.gds
 $(HANDOFF)/$(1)/$(1).lef: $(ROUTE)/$(1)/$(1).lef
 $(foreach view,$(HANDOFF_CORNERS),
 $(HANDOFF)/$(1)/$(1)_$(view).lib: $(ROUTE)/$(1)/$(1)_$(view).lib)
 $(HANDOFF)/$(1)/$(1).v: $(ROUTE)/$(1)/final.v
-$(HANDOFF)/$(1)/$(1).spef: $(ROUTE)/$(1)/final.spef
+$(foreach view,$(HANDOFF_CORNERS),
+$(HANDOFF)/$(1)/$(1)_$(view).spef: $(ROUTE)/$(1)/final.spef)
 $(HANDOFF)/$(1)/$(1).func.sdc: constraints/$(1).func.sdc
 $(HANDOFF)/$(1)/$(1).shift.sdc: constraints/$(1).shift.sdc
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 
 HANDOFF_FILES := $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF)/$(level)/$(level),\
-  .gds .lef $(foreach view,$(HANDOFF_CORNERS),_$(view).lib) .v .spef .func.sdc .shift.sdc))
+  .gds .lef $(foreach view,$(HANDOFF_CORNERS),_$(view).lib) .v $(foreach view,$(HANDOFF_CORNERS),_$(view).spef) .func.sdc .shift.sdc))
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)

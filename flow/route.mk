@@ -209,6 +209,13 @@ $(ROUTE)/%/final.png: $(ROUTE)/%/final.gds flow/layout_picture.py
 	@FLOW_HOME=$(FLOW_HOME) $(route_pin) klayout -zz -rd gds_file=$< -rd png_file=$@ \
 	  -r flow/layout_picture.py > $(ROUTE)/$*/picture.out 2>&1
 
-layout-pictures: $(foreach level,$(ROUTE_LEVELS),$(ROUTE)/$(level)/final.png)
+# the top's outlines, macros and H-tree, without the power grid
+$(ROUTE)/srg_top/release.png: $(foreach level,$(ROUTE_LEVELS),$(ROUTE)/$(level)/final.def) flow/release_picture.py
+	@$(KLAYOUT_PYTHON) flow/release_picture.py --top $(ROUTE)/srg_top/final.def \
+	  $(foreach block,$(ROUTE_PARTITIONS),--partition $(block)=$(ROUTE)/$(block)/final.def --lef $(ROUTE)/$(block)/$(block).lef) \
+	  --lef $(ASAP7)/lef/fakeram7_64x28.lef --lef $(ASAP7)/lef/fakeregfile_128x64.lef --out $@
+
+layout-pictures: $(foreach level,$(ROUTE_LEVELS),$(ROUTE)/$(level)/final.png) $(ROUTE)/srg_top/release.png
 	@for level in $(ROUTE_LEVELS); do cp $(ROUTE)/$$level/final.png runs/$$level-layout.png; done
-	@ls -l $(foreach level,$(ROUTE_LEVELS),runs/$(level)-layout.png)
+	@cp $(ROUTE)/srg_top/release.png runs/srg_top-release.png
+	@ls -l $(foreach level,$(ROUTE_LEVELS),runs/$(level)-layout.png) runs/srg_top-release.png
