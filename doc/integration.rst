@@ -182,8 +182,9 @@ SPEF          extracted parasitics, one file for every corner
 SDC           constraints of the func and shift modes
 ============  ==================================================
 
-One SPEF serves SS, TT and FF, because the kit's extraction rules hold a
-single model and the corners differ only in their Liberty. The SDC files
+The SPEF files of SS, TT and FF (LEVEL_slow.spef, LEVEL_typical.spef,
+LEVEL_fast.spef) hold the same extraction, because the kit's extraction
+rules hold a single model and the corners differ only in their Liberty. The SDC files
 source the sign-off command's sdc.tcl (``at_mean_arrival``), so a user
 without that command must replace those references by the clock arrivals
 they stand for. ``make handoff`` built every view of every level at
