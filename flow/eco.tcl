@@ -80,7 +80,33 @@ proc slew_violators {} {
 # repair_design can leave a long net on a small driver without inserting a
 # buffer. the driver of each pin still over its limit less the margin takes
 # the next larger cell of its function and Vt until the pin meets it.
-# registers and clock gates keep their cells.
+# a register keeps its cell and gets a buffer beside it for all its loads,
+# whose new nets also get new guides.
+proc worst_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+proc buffer_register_output {inst net target} {
+  set location [[sta::sta_to_db_inst $inst] getLocation]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set loads [get_pins -of_objects $net -filter "direction==input"]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
+    -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
+    -buffer_name slew_buffer -net_name slew
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $loads 0]] -filter "direction==output"]]
+  foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8} {
+    replace_cell $buffer ${size}_ASAP7_75t_R
+    if {[worst_slew $loads] <= $target} {
+      break
+    }
+  }
+  return $buffer
+}
+
 proc upsize_slew_drivers {margin_pct} {
   set upsized 0
   foreach {pin_name limit} [slew_violators] {
@@ -97,7 +123,17 @@ proc upsize_slew_drivers {margin_pct} {
     set inst [get_cells -of_objects $driver]
     set cell [get_lib_cells -of_objects $inst]
     set name [get_name $cell]
-    if {[regexp {^(SDF|DFF|ICG)} $name]
+    if {[regexp {^(SDF|DFF)} $name]} {
+      set net [get_nets -of_objects $pin]
+      set before [worst_slew [get_pins -of_objects $net]]
+      set buffer [buffer_register_output $inst $net $target]
+      utl::info FLW 46 [format "%s: %s after register %s, worst slew of its net %.1f ps, then %.1f ps at the register and %.1f ps at the loads" \
+        [get_full_name $buffer] [get_name [get_lib_cells -of_objects $buffer]] [get_full_name $inst] $before \
+        [get_property $driver slew_max] [worst_slew [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $buffer]/Y]]]]]
+      incr upsized
+      continue
+    }
+    if {[regexp {^ICG} $name]
         || ![regexp {^(.+)x(p?[0-9]+(p[0-9]+)?f?)_ASAP7_75t_([A-Z]+)$} $name -> base - - vt]} {
       utl::warn FLW 43 "$pin_name: driver [get_full_name $inst] ($name) is not resized here"
       continue
@@ -127,7 +163,7 @@ proc upsize_slew_drivers {margin_pct} {
       incr upsized
     }
   }
-  utl::info FLW 45 "$upsized drivers upsized for slew"
+  utl::info FLW 45 "$upsized drivers upsized or buffered for slew"
 }
 
 # extraction runs in a session of its own, because ahead of detailed_route in
