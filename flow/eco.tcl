@@ -223,7 +223,6 @@ if {$step eq "repair"} {
   unset_case_analysis $test_ports
   set slew_margin [expr {[dict exists $::config eco_slew_margin_pct] ? [setting eco_slew_margin_pct] : 0}]
   repair_design -slew_margin $slew_margin -cap_margin $slew_margin -verbose
-  upsize_slew_drivers $slew_margin
   set_case_analysis 0 $test_ports
   # setup by sizing alone, because new cells on the critical paths would need
   # new routes for all their nets
@@ -326,6 +325,13 @@ if {$step eq "repair"} {
   set_case_analysis 0 $test_ports
   unset_dont_use [get_lib_cells */BUF*]
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFLQx4*}
+
+  # slew misses left by repair_design, after the setup and hold repairs
+  # a buffer inserted ahead of them changed their sizing, and the nets that
+  # the route then redid lost 39 ps of setup on the path unit
+  unset_case_analysis $test_ports
+  upsize_slew_drivers $slew_margin
+  set_case_analysis 0 $test_ports
 
   # new and resized cells
   set changed {}

@@ -1,0 +1,91 @@
+Closure: use-bits gate enables, slew misses after the ECO repair, release
+==========================================================================
+
+Use-bits clock gates
+--------------------
+
+At 4079d5c the path unit's 19 setup misses (-24.3 ps at SS) and its slew
+misses (up to 0.340 ns) all lay on one cone: ``tick_cycles`` and the
+prescaler compare, the use bits' shift term, and a 23-load enable net to the
+128 use-bits clock gates, with 133 ps of wire behind a BUFx16f beside its
+driver. The gates only need to open in a cycle that can shift, and every
+shift falls in the last tick of a window of 512 (tick count 511 modulo 512).
+
+18cc13b registers that condition (``window_last`` in ``path_tick``, equal to
+``&count[8:0]``) and opens the gates on it, on a write to the group and on a
+route reset. The shift itself and the data of the use bits are unchanged: in
+a cycle in which a gate is open without a shift or a write, the bits load
+their own value. The gates now open for TICK.CYCLES + 1 cycles in every 512
+ticks instead of one. Bench and coverage passed at the path unit and at the
+top (``signoff run --only bench,coverage``: one route a cycle, latency 12,
+3,076 cycles).
+
+=============================  ================  ================
+path unit, flow report, SS     4079d5c           18cc13b
+=============================  ================  ================
+global route, setup WNS        -23.1 ps          -15.1 ps
+global route, setup TNS        -73.0 ps          -30.6 ps
+detailed route                 2,630 s, clean    1,903 s, clean
+routed, setup WNS / TNS        (not kept)        -23.8 / -111.5 ps
+worst path at global route     ``bound7`` to     ``score_q`` to
+                               ``sums8``         ``sums8``
+=============================  ================  ================
+
+No path through the prescaler is among the worst after 18cc13b. The
+remaining misses are the best-of and sum paths of ``path_select`` (edges 7
+and 8), which the ECO stage's sizing repairs.
+
+Slew misses that repair_design leaves
+-------------------------------------
+
+On the top of 4079d5c the ECO's second round reported two slew violations
+and repaired nothing. On the extracted wires ``cfg_stale_load[8]``, an INVx2
+with about 200 um of wire to the four slices, read 329.0 ps at SS, and
+313.1 ps on placement estimates, which the resizer judges by. Locking the
+placed cells was not the cause (the same result with them unlocked). In a
+trial on that database the next larger inverter brought it to 226.4 ps.
+The ECO now gives the driver of each pin that is still over its limit less
+the margin the next larger cell of its function and Vt until the pin meets
+it.
+
+On the path unit's second round of 18cc13b the one miss was a register's
+net, ``first_bits[570]`` (391.1 ps at its loads). Its pins lie 16 um apart,
+but the first round's ECO route, which added a hold buffer on it, took it
+over 170 um (guides from y = 0 to 73 um, 23.3 fF against 5.1 fF before the
+ECO). A register keeps its cell in the ECO, so it now gets a buffer beside
+it for all its loads, and both nets get new guides (16 um in the trial).
+
+With that buffer inserted ahead of the setup and hold repairs, the second
+round sized 33 cells instead of 53, the nets of the resized cells were
+routed again, and the path unit ended at -34.2 ps at SS against +5.1 ps
+without the buffer. 3d.. moves the step after the setup and hold repairs,
+where a trial on the same input sized the same 53 cells as before and left
+the wires of their nets in place.
+
+=============================  ================  ================  ================
+path unit, second ECO round    no slew step      slew buffer       slew buffer after
+                                                 first             the repairs
+=============================  ================  ================  ================
+cells resized                  53                33                53
+nets of changed cells          0 of 176          111 of 118        0 of 178
+unrouted by the step
+final setup WNS, SS            +5.1 ps           -34.2 ps
+final hold WNS, FF             +4.9 ps           +4.9 ps
+slews over 320 ps (flow)       5 (one net)       0
+=============================  ================  ================  ================
+
+Why the unrouting step finds no wire on the nets of resized cells in some
+rounds is not known.
+
+Stage keys
+----------
+
+3a98bfb leaves whole-line comments and blank lines of .tcl, .cfg and .sdc
+inputs out of a stage's key, so that the style pass over the flow's comments
+(c44a3f7) reran no stage. The keys of the existing build folder were
+converted once by hand: a key line was rewritten only where the stored
+digest equalled that of a committed version of the file whose code, with
+comments and blank lines removed, is the same as now, and each key kept its
+date. The slice's next make then reran only its ECO (whose script had
+changed), and its eco.odb came out identical, so its final stage did not
+run again.
