@@ -2,18 +2,18 @@ name,figure,value
 path_unit,bench_cycles,3076
 path_unit,bench_route_latency_cycles,12
 path_unit,bench_routes_per_cycle,1
-path_unit,cell_area_um2,4843.33
-path_unit,core_area_um2,9578.74
-path_unit,die_area_um2,10023.2
+path_unit,cell_area_um2,4774.24
+path_unit,core_area_um2,9582.84
+path_unit,die_area_um2,10027
 path_unit,excepted_endpoints,0
 path_unit,exceptions,2
-path_unit,hold_slack_ns,0.005012
+path_unit,hold_slack_ns,0.004861
 path_unit,period_ns,1
-path_unit,power_mw,51.0977
-path_unit,setup_slack_ns,-0.024257
-path_unit,synth_cells,29115
+path_unit,power_mw,50.9295
+path_unit,setup_slack_ns,0.005427
+path_unit,synth_cells,29097
 path_unit,timed_endpoints,18608
-path_unit,wire_length_um,291249
+path_unit,wire_length_um,278527
 plane_slice,bench_cycles,3076
 plane_slice,bench_route_latency_cycles,12
 plane_slice,bench_routes_per_cycle,1
@@ -32,16 +32,16 @@ plane_slice,wire_length_um,137300
 srg_top,bench_cycles,3076
 srg_top,bench_route_latency_cycles,12
 srg_top,bench_routes_per_cycle,1
-srg_top,cell_area_um2,2053.2
+srg_top,cell_area_um2,2050.27
 srg_top,core_area_um2,40936
 srg_top,die_area_um2,42718.2
 srg_top,excepted_endpoints,1235
 srg_top,exceptions,20
-srg_top,hold_slack_ns,0.005003
+srg_top,hold_slack_ns,-0.007526
 srg_top,max_delays_ns,1
 srg_top,period_ns,1
-srg_top,power_mw,211.647
-srg_top,setup_slack_ns,0.041459
+srg_top,power_mw,211.505
+srg_top,setup_slack_ns,0.029464
 srg_top,synth_cells,9222
 srg_top,timed_endpoints,14774
-srg_top,wire_length_um,146009
+srg_top,wire_length_um,146362
