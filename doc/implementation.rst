@@ -32,4 +32,9 @@ ee20bad  the threshold and margin sums of every Valiant candidate are    report:
          test adds; bit 0 of each weight is the thermometer code's       select and adders into
          parity in two levels; the selection is unchanged (bench and     ``threshold_sum7``, and -49.7 ps into
          coverage at both levels)                                        the running sums ``sums8``
+18cc13b  the use-bits clock gates open through the last tick of each     report: setup -24.3 ps at SS on 19
+         window (``window_last``, a register equal to the tick count's   paths from ``tick_cycles`` through
+         nine low bits all set) in place of the shift term; shifts and   the prescaler compare and the shift
+         the use bits' data are unchanged (bench and coverage at both    term to the 128 gate enables, and
+         levels)                                                         slews up to 0.361 ns on that net
 =======  ==============================================================  =====================================

@@ -58,7 +58,7 @@ it for all its loads, and both nets get new guides (16 um in the trial).
 With that buffer inserted ahead of the setup and hold repairs, the second
 round sized 33 cells instead of 53, the nets of the resized cells were
 routed again, and the path unit ended at -34.2 ps at SS against +5.1 ps
-without the buffer. 3d.. moves the step after the setup and hold repairs,
+without the buffer. 4abf85b moves the step after the setup and hold repairs,
 where a trial on the same input sized the same 53 cells as before and left
 the wires of their nets in place.
 

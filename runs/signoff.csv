@@ -32,16 +32,16 @@ plane_slice,wire_length_um,137300
 srg_top,bench_cycles,3076
 srg_top,bench_route_latency_cycles,12
 srg_top,bench_routes_per_cycle,1
-srg_top,cell_area_um2,2050.27
+srg_top,cell_area_um2,2056.74
 srg_top,core_area_um2,40936
 srg_top,die_area_um2,42718.2
 srg_top,excepted_endpoints,1235
 srg_top,exceptions,20
-srg_top,hold_slack_ns,-0.007526
+srg_top,hold_slack_ns,0.005037
 srg_top,max_delays_ns,1
 srg_top,period_ns,1
-srg_top,power_mw,211.505
-srg_top,setup_slack_ns,0.029464
+srg_top,power_mw,211.521
+srg_top,setup_slack_ns,0.031141
 srg_top,synth_cells,9222
 srg_top,timed_endpoints,14774
-srg_top,wire_length_um,146362
+srg_top,wire_length_um,146415

@@ -131,7 +131,7 @@ not, and each is seen to fail on the bad inputs under tests/cases/.
 ## RTL freeze and outline
 
 The RTL is frozen at commit f0a3da4 (Implementation, RTL freeze), with the
-three changes listed there since. At 56% starting utilisation of each
+four changes listed there since. At 56% starting utilisation of each
 partition's synthesised cells, scan and macros, and the plan's 8.64 um
 channels, the netlists of 1754f43 give slices of 84.168 x 67.776 um, a
 path unit of 129.528 x 78.576 um and a top of 181.440 x 236.016 um
