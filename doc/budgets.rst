@@ -16,6 +16,11 @@ that has no row. A port group is named as the SDC selects it, by the
 patterns of its ``get_ports`` or, in the shift mode, by
 ``all_inputs -no_clocks`` and ``all_outputs``.
 
+In the ``make signoff`` run of release 1.0 (commit 7554694) every row
+matched its files, and flat timing of the three routed levels met every
+path across a partition's boundary (setup +61.4 ps at SS, hold +73.4 ps at
+SS and +19.2 ps at FF), so the budgets hold on that layout.
+
 Plane slice
 -----------
 

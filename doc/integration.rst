@@ -64,15 +64,15 @@ it assumes that the chip delivers the supply along the M9 straps
 themselves. A bump array or a sparser upper grid adds its own drop, which
 is outside the 3% and must be budgeted by the chip.
 
-On the routed top of commit 4079d5c every sum is within the 3%: the worst
-is 2.135%, on VSS over ``u_slice1`` (1.518% in the top's grid and 0.617% in
-the slice), and the top's own cells read at most 0.951%. The rows five
-rows under and over each partition are cut, since the grid's M5 straps
-stop short of the rail nearest the path unit's lower edge, which at
+On the routed top of release 1.0 (commit 7554694) every sum is within the
+3%: the worst is 2.135%, on VSS over ``u_slice1`` (1.518% in the top's grid
+and 0.617% in the slice), and the top's own cells read at most 1.108%. The
+rows five rows under and over each partition are cut, since the grid's M5
+straps stop short of the rail nearest the path unit's lower edge, which at
 9ded512 left one row at 4.660%. The sign-off ir figure of the top is a
-tool row (see below). The block drew 211.65 mW in its whole sign-off run
-at commit 4079d5c, of which the partitions take about 207.6 mW (four
-slices of 39.13 mW and the path unit's 51.10 mW).
+tool row (see below). The block drew 211.5 mW in its whole sign-off run of
+release 1.0, of which the partitions take 207.45 mW (four slices of
+39.13 mW and the path unit's 50.93 mW).
 
 Clocks
 ------
@@ -122,10 +122,10 @@ build/flat/tap_report.txt, with each corner's full report beside it. The
 tree stage writes its own tap report at SS on placement parasitics
 (build/route/srg_top/tap_arrival.txt).
 
-On the routed levels of commit 4079d5c the tap report passes: the five
-taps lie within 8.9 ps at SS and 6.4 ps at FF, and the latest flop is
-438.5 ps (SS) and 268.5 ps (FF) from the clock port. The run record of the
-path unit's timing has the figures and an excerpt of 9ded512's report.
+On the routed levels of release 1.0 (commit 7554694) the tap report
+passes: the five taps lie within 3.6 ps at SS and 3.5 ps at FF, and the
+latest flop is 433.5 ps (SS) and 275.6 ps (FF) from the clock port. The
+run record of the closure has the figures and an excerpt of the report.
 
 After a change of outline, ``make cts-srg_top`` rebuilds every stage that
 the change affects, through the top's floorplan and placement to its H-tree
@@ -187,9 +187,8 @@ LEVEL_fast.spef) hold the same extraction, because the kit's extraction
 rules hold a single model and the corners differ only in their Liberty. The SDC files
 source the sign-off command's sdc.tcl (``at_mean_arrival``), so a user
 without that command must replace those references by the clock arrivals
-they stand for. ``make handoff`` built every view of every level at
-commit 09d58c1 (the top before its second ECO round); it has not been
-rerun on the builds of 9ded512 or 4079d5c.
+they stand for. ``make handoff`` built every view of every level from a clean checkout of
+commit 7554694 (release 1.0).
 
 The kit has no layout for the bank RAMs and flowlet tables, so they are
 empty cells in the GDS, and the design rule and layout checks treat them as
@@ -210,19 +209,14 @@ The following rest on an estimate.
   it. The drop along a block's straps between those vias is in neither
   level's figure.
 
-The figures of the current build are in the README and in the run record
-of the path unit's timing. Every check that does not pass is listed in
-signoff/pending. At commit 4079d5c the rows are:
+The figures of release 1.0 are in the README and in the run record of the
+closure. Every check that does not pass is listed in signoff/pending. At
+commit 7554694 one row is left:
 
 ========================  =====================================================
 key                       open point
 ========================  =====================================================
-path_unit:slack           setup at SS -24.3 ps on 19 paths from the tick
-                          prescaler to the use-bits clock gates
-path_unit:electrical      slew up to 0.340 ns at SS and 0.361 ns at FF on the
-                          loads of that enable net
-srg_top:electrical        slew at SS 329.0 ps against 320 ps on one pin
 srg_top:ir                tool row, each block's current on one M1 node, with
-                          check_ir_sum.py --grid standing in
-srg_top:levels            the path unit's own run is open
+                          check_ir_sum.py --grid standing in (2.135% against
+                          3% over both levels)
 ========================  =====================================================

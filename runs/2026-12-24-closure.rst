@@ -89,3 +89,77 @@ comments and blank lines removed, is the same as now, and each key kept its
 date. The slice's next make then reran only its ECO (whose script had
 changed), and its eco.odb came out identical, so its final stage did not
 run again.
+
+Port-delay reference at the top
+-------------------------------
+
+The top of 4abf85b met hold in the flow's final report (+5.0 ps at FF) but
+missed it at sign-off on 59 endpoints behind the hint inputs (-7.5 ps at FF,
+``hint_data[0]`` to ``u_hints.g_slice[0].u_fields.data_in[0]``). The port
+delays are referred to the register nearest the clock's mean arrival
+(``at_mean_arrival``), and the ECO read its SDC before the extracted
+parasitics, so it chose ``counters[50]`` on arrivals without wires. In a
+trial on that database, reading the tree SDC again after the SPEF chose
+``slice_hint_load[5]`` and showed the hint paths at -9.0 ps at FF, against
++8.8 ps before. 53b039a reads it again at the top (``eco_reference_after_spef``);
+the first round then added 229 hold buffers (121 before), and the top's
+sign-off slack became +31.1 ps setup at SS and +5.0 ps hold at FF.
+
+make signoff at 7554694
+-----------------------
+
+``make signoff THREADS=12 CPUS=0-11`` ran in a clean clone of 7554694 whose
+build/ was a link to the build folder of the runs above. make reran only
+the scan-stage DEF writes and the layout pictures, whose rules follow file
+dates, and took 2,614 s.
+
+================  ========  ==================================================
+level             time      verdict
+================  ========  ==================================================
+plane_slice       278 s     SIGNOFF PASS: 27 passed (setup +0.7 ps at SS,
+                            hold +2.0 ps, IR 0.62% VDD and VSS, 39.13 mW)
+path_unit         389 s     SIGNOFF PASS: 27 passed (setup +5.4 ps, hold
+                            +4.9 ps, IR 0.43% VDD, 0.45% VSS, 50.93 mW)
+srg_top           1,116 s   SIGNOFF OPEN: 28 passed, open: ir (tool row,
+                            9.78% VDD at ``u_slice1``, 9.88% VSS at
+                            ``u_slice3``); setup +31.1 ps, hold +5.0 ps,
+                            211.5 mW, levels passed
+================  ========  ==================================================
+
+The own checks, flat timing and the clock reports of the same run:
+
+=====================  ==================================================
+check                  result
+=====================  ==================================================
+flat timing, SS        setup +61.4 ps, hold +73.4 ps
+flat timing, FF        hold +19.2 ps
+clock report, SS       insertion 433.5 ps, skew 72.6 ps, tap spread 3.6 ps
+utilisation            slice 0.5569, path unit 0.5578 at the start,
+                       channels 8.664 to 8.736 um
+SLVT share             21.9% of the block's cells
+hold cells             1.9% of the standard-cell area
+IR sum with the grid   2.135% (limit 3%)
+budgets                33 rows match the partitions' SDC and files
+scan flush             4, 4 and 24 chains on the routed netlists
+four-state reset       every level
+=====================  ==================================================
+
+Excerpt of build/flat/tap_report.txt::
+
+    tap                               SS_ps      FF_ps
+    u_path/clk_route                  124.6       79.6
+    u_slice0/clk_route                121.2       76.2
+    u_slice1/clk_route                121.0       76.1
+    u_slice2/clk_route                121.4       78.9
+    u_slice3/clk_route                121.3       78.9
+    spread                              3.6        3.5  limit 20 ps
+
+    insertion from the port       sinks     SS_min     SS_max     FF_min     FF_max
+    top (srg_top)                  2305      360.9      433.5      216.2      275.6
+    u_path (path_unit)             4278      385.3      428.4      230.7      265.7
+    u_slice0 (plane_slice)         1200      373.9      419.6      230.2      261.1
+
+``make handoff`` in the same clone then wrote every view of the three
+levels into build/handoff/ (GDS, LEF, Liberty and SPEF at SS, TT and FF,
+netlist, SDC of both modes); the top's GDS is 125 MB, its SPEF 24 MB a
+corner.

@@ -63,6 +63,14 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-23  plane_slice  4079d5c  routed, ECO  +0.7      0         +5.1   0         0      2,583.5     2026-12-23-path-unit-timing.rst
 2026-12-23  path_unit    4079d5c  routed, ECO  -24.3     -234      +5.0   0         0      4,843.3     2026-12-23-path-unit-timing.rst
 2026-12-23  srg_top      4079d5c  routed, ECO  +41.5     0         +4.1   0         0      2,053.2     2026-12-23-path-unit-timing.rst
+2026-12-24  path_unit    18cc13b  glob. route  -15.1     -31       +0.8   0                            2026-12-24-closure.rst
+2026-12-24  path_unit    18cc13b  routed, ECO  +5.1      0         +4.9   0         0                  2026-12-24-closure.rst
+2026-12-24  path_unit    0d2bc89  routed, ECO  -34.2     -153      +4.9   0         0                  2026-12-24-closure.rst
+2026-12-24  path_unit    4abf85b  routed, ECO  +5.4      0         +4.9   0         0      4,774.2     2026-12-24-closure.rst
+2026-12-24  srg_top      4abf85b  routed, ECO  +29.5     0         -7.5   0         0      2,050.3     2026-12-24-closure.rst
+2026-12-24  plane_slice  7554694  routed, ECO  +0.7      0         +2.0   0         0      2,583.5     2026-12-24-closure.rst
+2026-12-24  path_unit    7554694  routed, ECO  +5.4      0         +4.9   0         0      4,774.2     2026-12-24-closure.rst
+2026-12-24  srg_top      7554694  routed, ECO  +31.1     0         +5.0   0         0      2,056.7     2026-12-24-closure.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a

@@ -10,39 +10,42 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 (`plane_slice`, eight 64x28 banks each), one path unit (`path_unit`, four
 128x64 register files) and the top (`srg_top`).
 
-![srg_top routed](runs/srg_top-layout.png)
+![srg_top: partition outlines (blue), macros (grey), channels and the route clock's H-tree (red), without the power grid](runs/srg_top-release.png)
 
-The design is **not signed off**. At commit 9ded512 every level was built
-again from an empty build folder through make, and at 4079d5c the ECO stage
-of both partitions and the whole top were built again on a changed ECO
-repair and top floorplan (runs/2026-12-23-path-unit-timing.rst). Each
-level's whole sign-off run was made on the build of 4079d5c. The plane
-slice's run ends `SIGNOFF PASS`. The path unit meets hold and its clock
-checks, and stays open on setup (-24.3 ps at SS on 19 paths from the tick
-prescaler to the use-bits clock gates) and on the slews of that enable
-net. The path unit's run ends `SIGNOFF OPEN`. The top meets setup (+41.5 ps)
-and hold (+4.1 ps) in both modes, and its run ends `SIGNOFF OPEN` on one
-slew of 329.0 ps, its ir tool row and the path unit's run. Flat timing, the clock report (skew 80.2 ps, insertion 438.5 ps, tap
-spread 8.9 ps) and every own check, the IR sum over both levels among
-them (2.135%), pass. Every miss is listed in signoff/pending with its
-figure.
+**Release 1.0** is commit 7554694. One `make signoff` from a clean checkout
+of that commit, on a build folder that already held every stage built from
+its files (make reran only the scan-stage DEF writes and the pictures,
+which follow file dates), gave `SIGNOFF PASS`
+for the plane slice and the path unit and `SIGNOFF OPEN` for the top, whose
+only open item is the ir tool row: the sign-off command puts each hardened
+block's current on one node at its centre, so its figure for the top is not
+a measurement of the grid (signoff/pending). The top is therefore **not
+signed off**. Flat timing, the clock report, the tap report, every own
+check (the IR sum over both levels among them), the scan flush and the
+four-state reset check pass. `signoff run --release` at each level gave the
+verdicts in runs/2026-12-24-closure.rst.
 
 ## Targets and results
 
+Figures of the `make signoff` run at 7554694 (runs/2026-12-24-closure.rst)
+unless the run column says otherwise.
+
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| routes per cycle | 1.0 | 1.0 | bench `workload` in the whole runs at 9ded512, runs/signoff.csv |
+| routes per cycle | 1.0 | 1.0 | bench `workload` in each level's whole run |
 | request to route | at most 13 cycles | 12 | same |
-| cells, all levels | about 114,000 | 112,229 synthesised at 9ded512 (slice 18,473 four times, path unit 29,115, top 9,222) | synthesis of each level, `synth_cells` of the whole runs |
-| slack in every mode and corner, routed | not negative | slice: setup +0.7 ps at SS, hold +5.1 ps at FF; path unit: setup -24.3 ps at SS (fails), hold +5.0 ps at FF; top: setup +41.5 ps at SS, hold +4.1 ps at FF | whole runs at 4079d5c; runs/2026-12-23-path-unit-timing.rst |
-| inter-partition paths, flat | not negative | setup +3.0 ps at SS, hold +74.9 ps at SS and +23.5 ps at FF | `make flat-timing` on the levels of 4079d5c |
-| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 438.5 ps, 80.2 ps, 8.9 ps across the levels at SS (6.4 ps at FF) | `make clock-report tap-report` on the levels of 4079d5c |
-| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `make own-checks` on the scan-stage databases of 4079d5c |
-| channels | at most 10 um | 8.664 to 8.736 um | `make own-checks` on the routed top of 4079d5c |
-| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.9%; hold cells 1.9% of the block's cell area | `make own-checks` on the routed levels of 4079d5c |
-| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.63% VDD, 0.62% VSS; path unit 0.56% VDD, 0.51% VSS; top 9.78%, 9.91% (tool row); sum over the levels with the top's grid 2.135% | whole runs and `check_ir_sum.py --grid` at 4079d5c |
-| coverage | 90% of lines and branches | lines 100% at every level, branches 98.2% (top), 100% (slice), 95.5% (path unit) | whole runs at 9ded512 and 4079d5c |
-| mutants caught | 85% of 30, 70% of 20 control | top 90%, 100%; slice 96.7%, 90.0%; path unit 100%, 100% | whole runs at 9ded512 and 4079d5c |
+| cells, all levels | about 114,000 | 112,211 synthesised (slice 18,473 four times, path unit 29,097, top 9,222) | `synth_cells` of the whole runs |
+| slack in every mode and corner, routed | not negative | slice: setup +0.7 ps at SS, hold +2.0 ps; path unit: setup +5.4 ps, hold +4.9 ps; top: setup +31.1 ps, hold +5.0 ps | whole runs (`setup_slack_ns`, `hold_slack_ns`) |
+| inter-partition paths, flat | not negative | setup +61.4 ps at SS, hold +73.4 ps at SS and +19.2 ps at FF | `make flat-timing` |
+| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 433.5 ps, 72.6 ps, 3.6 ps across the levels at SS | `make clock-report` |
+| die area | at most 43,400 um2 | 42,718 um2 (181.44 x 235.44 um) | top's whole run |
+| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `make own-checks` |
+| channels | at most 10 um | 8.664 to 8.736 um | `make own-checks` |
+| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.9%; hold cells 1.9% of the block's cell area | `make own-checks` |
+| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 0.43% VDD, 0.45% VSS; top 9.78%, 9.88% (tool row); sum over the levels with the top's grid 2.135% | whole runs; `check_ir_sum.py --grid` in `make own-checks` |
+| power at TT, workload | none given | slice 39.13 mW, path unit 50.93 mW, top with its blocks 211.5 mW | whole runs |
+| coverage | 90% of lines and branches | lines 100% at every level, branches 100% (slice), 95.5% (path unit), 98.2% (top) | whole runs |
+| mutants caught | 85% of 30, 70% of 20 control | slice 96.7%, 90.0%; path unit 100%, 100%; top 90%, 100% | whole runs |
 
 ## Layout of the repository
 
@@ -101,15 +104,14 @@ Other targets:
 | `make pictures`, `make layout-pictures` | placement and routed layout pictures into runs/ |
 
 Build results go to build/, which may be a link to a cache folder. A stage
-reruns when the content of its inputs changes, not their dates. The last
-`make signoff` from a clean clone was at commit a999168
-(runs/2026-12-22-clean-signoff.rst). At 9ded512 every level was built
-through make from an empty build folder (partitions side by side, the path
-unit at twelve threads, the slice at three, then the top at twelve); at
-4079d5c make rebuilt the partitions' ECO stages and the whole top in that
-folder. The whole runs, flat timing, clock and tap reports, own checks,
-scan flush and reset check were then run one by one with the commands that
-`make signoff` uses.
+reruns when the content of its inputs changes, not their dates; whole-line
+comments and blank lines of .tcl, .cfg and .sdc files do not count. The
+last `make signoff` from a clean clone was at commit 7554694
+(runs/2026-12-24-closure.rst). Its build folder was the one in which the
+partitions were built at 9ded512 and 4079d5c, and at 18cc13b to 53b039a
+make rebuilt the path unit from synthesis, the slice's ECO stage (with an
+identical result) and the whole top, with the path unit and the top at
+twelve threads and the slice at three.
 
 ## Own checks
 
@@ -143,19 +145,28 @@ unit) from their scan-stage databases.
 ## Open items
 
 Every check that does not pass stands in signoff/pending with its figure.
-The main ones, at 4079d5c:
+At 7554694 one row is left:
 
-- Path unit setup: -24.3 ps at SS on 19 paths from the tick prescaler
-  through the use bits' shift term to the enables of the 128 use-bits
-  clock gates, behind one 23-load enable net; the loads of that net also
-  miss the slew limit (up to 0.361 ns at FF). Neither an RTL change nor a
-  buffer tree for that net was tried.
-- Top slew: 329.0 ps against 320 on one settings net to the slices, which
-  the ECO's repair read as met on placement estimates.
-- The top's ir figure is a tool row: with signoff 1.6d the ir check still
-  puts each block's current on one M1 node at its centre (9.78% and 9.91%
-  there). `check_ir_sum.py --grid` stands in and passes on the routed top
-  (2.135%).
-- The levels check of the top reads the path unit's open run.
-- `make handoff` and one `make signoff` through its own target were not
-  run on this build; the stages and checks were run one by one.
+- The top's ir figure is a tool row: signoff 1.6d still puts each block's
+  current on one M1 node at the block's centre, where the block has no M1
+  pin, and reads 9.78% (VDD, at `u_slice1`) and 9.88% (VSS, at `u_slice3`)
+  there. `check_ir_sum.py --grid` stands in: it solves the top's grid with
+  each block's power at its vias from M5 to M6 and adds each block's own
+  worst drop, and passes at 2.135% against 3%.
+
+Known weaknesses, not checked by sign-off:
+
+- The ECO route can take a changed net far out of its way: the path unit's
+  first round at 18cc13b routed a 16 um net over 170 um. The ECO repairs
+  the slew that results, but it does not look for such detours.
+- Why the ECO's unrouting step finds no wire on the nets of resized cells
+  in some rounds is not known; the nets are routed, and drc, lvs and
+  routing pass.
+- At the partitions the ECO still reads the SDC before the extracted
+  parasitics, so the reference register of their port delays is chosen on
+  arrivals without wires (only the top reads it again,
+  `eco_reference_after_spef`). Their whole runs pass.
+- The mutants that survive at the top (3 of 30: the scorer's parity check,
+  the flowlet macro clear, a flowlet read enable) and in the slice (1 of 30
+  and 2 of 20 control) are the ones that runs/2026-12-21-bench.rst explains:
+  no input at the ports can show them.
