@@ -163,3 +163,29 @@ Excerpt of build/flat/tap_report.txt::
 levels into build/handoff/ (GDS, LEF, Liberty and SPEF at SS, TT and FF,
 netlist, SDC of both modes); the top's GDS is 125 MB, its SPEF 24 MB a
 corner.
+
+Release runs
+------------
+
+``signoff run signoff/LEVEL.toml --release`` ran in the same clone of
+7554694 after ``make signoff``, each with its own ``--out`` (the slice at
+-j 3 beside the make run's top, the path unit at -j 3, the top at -j 12).
+Their verdicts as printed::
+
+    SIGNOFF PASS plane_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS path_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF FAIL srg_top (not signed off): 28 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+A release run allows no open item, so the top's ir tool row fails there:
+9.78% on VDD at ``u_slice1`` and 9.879% on VSS at ``u_slice3``, each on
+the single node at a block's centre where the check puts the block's
+current. The lock check is not applicable in a clone outside the
+project's own folder. Release 1.0 is therefore signed off at the plane
+slice and the path unit, and not at the top.
+
+CI
+--
+
+``.ci/run`` on a clean clone with an empty HOME passed at d05887e (841 s
+on three cores beside a routing run of twelve threads) and at f5945b7
+(914 s on three cores beside the top's release run).

@@ -22,8 +22,11 @@ block's current on one node at its centre, so its figure for the top is not
 a measurement of the grid (signoff/pending). The top is therefore **not
 signed off**. Flat timing, the clock report, the tap report, every own
 check (the IR sum over both levels among them), the scan flush and the
-four-state reset check pass. `signoff run --release` at each level gave the
-verdicts in runs/2026-12-24-closure.rst.
+four-state reset check pass. `signoff run --release` on the same build
+printed `SIGNOFF PASS` for the plane slice and the path unit and
+`SIGNOFF FAIL` for the top, since a release run allows no open item and
+fails the ir tool row (runs/2026-12-24-closure.rst). Release 1.0 is
+signed off at the plane slice and the path unit, and not at the top.
 
 ## Targets and results
 
