@@ -188,4 +188,5 @@ CI
 
 ``.ci/run`` on a clean clone with an empty HOME passed at d05887e (841 s
 on three cores beside a routing run of twelve threads) and at f5945b7
-(914 s on three cores beside the top's release run).
+(914 s on three cores beside the top's release run), and at e97705b in
+369 s on the otherwise idle machine (15 cores, no other run).

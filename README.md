@@ -87,12 +87,10 @@ CI places neither partition in full. These views carry no wire load, port
 buffers or placement repairs, which the early run does not need because it
 judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
-first. On a clean clone with an empty HOME, `.ci/run` took 431 s at
-commit 354b400 on eight cores (taskset) with one thread of a routing run
-on another core, 897 s at 09d58c1, 720 s at 4ef0cae and 833 s at b3a0b23
-on three cores beside build and sign-off runs, and 416 s at c4f0b28 on
-eight cores beside a sign-off run on the other seven. A time on a quiet
-machine has not been measured.
+first. On a clean clone with an empty HOME, `.ci/run` took 369 s at
+commit e97705b on the otherwise idle machine (15 cores, no other run), and
+between 416 s and 914 s at earlier commits beside build and sign-off runs
+(runs/2026-12-24-closure.rst and earlier records).
 Other targets:
 
 | target | what it does |
