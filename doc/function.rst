@@ -224,16 +224,20 @@ Path selection
 The path unit receives 16 candidates (with ``VALIANT_COUNT`` = 3) per
 request.
 
-1. The best minimal candidate is the lowest score of the four planes' minimal
-   candidates, and the best Valiant candidate the lowest score of the twelve
-   Valiant candidates. Ties go to the lower plane, then to the lower
-   candidate number.
+Only the planes that PLANES.ENABLE of the committed set marks as enabled
+take part. A plane out of service keeps its congestion table, its hints and
+its aging, so that it returns with current loads when it is enabled again.
+
+1. The best minimal candidate is the lowest score of the enabled planes'
+   minimal candidates, and the best Valiant candidate the lowest score of the
+   enabled planes' Valiant candidates. Ties go to the lower plane, then to
+   the lower candidate number.
 2. The minimal candidate is chosen when its score is at most the best
    Valiant score plus THRESHOLD[class].
 3. Otherwise a Valiant candidate is drawn. With diff the score minus the
-   best Valiant score, each Valiant candidate has the weight 0 when diff >
-   MARGIN, and otherwise 1 + [diff <= MARGIN / 2] + [diff <= MARGIN / 4] +
-   [diff <= MARGIN / 8] (integer division). The weights add up to at most
+   best Valiant score, each Valiant candidate has the weight 0 when its plane
+   is disabled or diff > MARGIN, and otherwise 1 + [diff <= MARGIN / 2] +
+   [diff <= MARGIN / 4] + [diff <= MARGIN / 8] (integer division). The weights add up to at most
    16 x ``VALIANT_COUNT``, and L is the smallest number of bits that holds
    that many values (6 for ``VALIANT_COUNT`` = 3). With r the low L bits of
    the random number u, the chosen candidate is the first, in order plane 0
@@ -293,11 +297,17 @@ time is counted from when the route left the block. Because an entry loses
 its use bits between 512 and 1,024 ticks after its last use, the 10-bit
 difference never wraps into a false hit.
 
-- An ordered request that finds a live entry takes the entry's path, whatever
-  its tag, and writes the entry back with the current time and the old tag.
-  A tag mismatch is counted (stat_alias) and the route is marked pinned.
+- An ordered request that finds a live entry on an enabled plane takes the
+  entry's path, whatever its tag, and writes the entry back with the current
+  time and the old tag. A tag mismatch is counted (stat_alias) and the route
+  is marked pinned.
 - An ordered request that finds an expired entry takes the selected path and
   writes the entry with its own tag, that path and the current time.
+- An ordered request that finds a live entry on a disabled plane is handled
+  as for an expired entry, and is counted (stat_moved). This is the only case
+  in which an ordered flow changes its path while its entry is live. The
+  packets already sent on the old plane may arrive after the first one on
+  the new plane.
 - An unordered request takes the selected path and writes nothing, so it
   never disturbs a live entry.
 
@@ -305,7 +315,25 @@ Decisions in flight are bypassed. The flowlet read happens seven stages
 before the decision, so the decision uses, in this order of preference, the
 previous request's decision when it wrote the same index, the youngest of the
 seven decisions before that which wrote the same index, and the macro's data.
-An entry taken from a bypass counts as having a use bit set.
+An entry taken from a bypass counts as having a use bit set, and its plane is
+enabled, because every decision in flight was taken under the committed set
+of the request that reads it (Settings in the route domain).
+
+Settings in the route domain
+----------------------------
+
+Every route is made with one committed set. When a transfer reaches the
+route domain, ``req_ready`` is low from the next cycle on, and the set is
+loaded once the requests in flight have passed every stage that reads a
+setting. A count of idle edges is cleared at every edge that takes a request
+and otherwise rises by one, up to 15. A route reset sets it to 15. The set
+is loaded at the first edge at which a transfer is waiting in the route
+domain and the count stands at 11 or more, so it is loaded 12 edges after
+the last request taken at the latest, or at once when no request was taken
+in the 11 edges before. ``req_ready`` then follows its usual rule again
+(Pipeline, Output queue and credits). A commit therefore stops the intake
+for at most 13 cycles and changes neither the rate nor the latency of the
+other requests.
 
 Hop list
 --------

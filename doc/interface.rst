@@ -90,18 +90,24 @@ with ``ahb_haddr[1:0]`` = 0 are accepted, and any other size or alignment
 ends with an ERROR response. Reads of unused addresses return zero, and
 writes to them or to read-only fields are ignored, with an OKAY response.
 The setting registers (OWN to THRESHOLD) are staging registers: they reach
-the route domain only through CTRL.COMMIT.
+the route domain only through CTRL.COMMIT. A commit while PLANES.ENABLE is
+zero is refused, since no route could be made. The write to CTRL then ends
+with an ERROR response, nothing is copied or transferred, the committed set
+stays as it was, and STATUS.REFUSED is set until the next commit that is
+taken.
 
 =======  ============  ====  ==================================================
 address  register      type  fields (reset value)
 =======  ============  ====  ==================================================
 0x000    ID            RO    [31:0] 0x53524701
 0x004    CTRL          W     [0] COMMIT: 1 copies the staging registers into
-                             the committed set and transfers it; reads as 0
+                             the committed set and transfers it, unless
+                             PLANES.ENABLE is zero; reads as 0
 0x008    STATUS        RO    [0] COMMITTED: a valid committed set exists;
                              [1] BUSY: a transfer is outstanding;
                              [2] ROUTE_UP: the route domain is in the drain
-                             or run state
+                             or run state; [3] REFUSED: the last commit was
+                             refused
 0x010    OWN           RW    [8:0] GROUP (0); [20:16] ROUTER (0)
 0x014    TICK          RW    [7:0] CYCLES (0): a tick is CYCLES + 1 cycles
 0x018    DRAIN         RW    [8:0] TICKS (0): fabric drain time in ticks
@@ -110,10 +116,12 @@ address  register      type  fields (reset value)
 0x020    HINT          RW    [2:0] ALPHA (2): averaging weight 2^-ALPHA
 0x024    STALE         RW    [13:0] LOAD (0x2000): score of a stale candidate
 0x028    MARGIN        RW    [15:0] VALUE (0x0400): Valiant draw margin
+0x02C    PLANES        RW    [3:0] ENABLE (0xF): bit p set puts plane p in
+                             service
 0x040    THRESHOLD[c]  RW    [15:0] VALUE (0x0100), one register per traffic
          to 0x07C            class c at 0x040 + 4c
 0x100    COUNTER[n]    RO    [31:0] route-domain counter n at 0x100 + 4n,
-         to 0x130            read through a snapshot
+         to 0x134            read through a snapshot
 =======  ============  ====  ==================================================
 
 The counters count from zero after a route reset and wrap at 2^32.
@@ -125,7 +133,7 @@ n      name           counts
 1      ROUTES         routes taken at the route port
 2      MINIMAL        routes with path type 0
 3      VALIANT        routes with path type 1
-4      PINNED         ordered requests that found a live flowlet entry
+4      PINNED         ordered requests that took a live flowlet entry's path
 5      ALIAS          of those, entries with another flow's tag
 6      HINTS          hints taken at the intake
 7      HINT_REFUSED   hints dropped at the intake in the initialise and wait
@@ -135,6 +143,8 @@ n      name           counts
 10     STALE          slice results with at least one stale candidate
 11     PARITY         slice results with at least one parity error
 12     STALL          cycles with ``route_valid`` high and ``route_ready`` low
+13     MOVED          ordered requests whose live flowlet entry named a
+                      disabled plane, which took the selected path
 =====  =============  =====================================================
 
 Access times
@@ -142,10 +152,11 @@ Access times
 
 A register read or write completes without wait states. A counter read waits
 for its snapshot, about eight ``clk_fabric`` cycles, and for any earlier
-snapshot still outstanding. Every write to CTRL waits while a transfer is
-outstanding, whatever its data, so that ``ahb_hreadyout`` does not depend on
-``ahb_hwdata`` in the same cycle. An ERROR response takes the usual two
-cycles.
+snapshot still outstanding. Every write to CTRL has one wait state, in
+which its data is registered, and waits further while a transfer is
+outstanding, whatever its data, so that ``ahb_hreadyout`` and ``ahb_hresp``
+do not depend on ``ahb_hwdata`` in the same cycle. An ERROR response takes
+the usual two cycles.
 
 Requests that meet
 ------------------
@@ -169,6 +180,15 @@ an AHB write to a setting while a transfer runs        the staging register is w
                                                        transfer carries the committed set, which does not
                                                        change
 a commit while a transfer runs                         the commit waits for the transfer to finish
+a commit while requests are taken                      the intake stops, the requests in flight finish
+                                                       with the old set, and the new set is loaded before
+                                                       the next request is taken (Function, Settings in
+                                                       the route domain)
+a commit with PLANES.ENABLE zero                       ERROR response; the committed set and the route
+                                                       domain are unchanged, STATUS.REFUSED is set
+an ordered flow whose plane is taken out of service    its next request takes the selected path on an
+                                                       enabled plane, rewrites the entry and is counted
+                                                       (MOVED)
 a counter read during a route reset                    ERROR response
 a hint and an aging step for one group in one cycle    one update carries both, the aging step first
 a flowlet read of the row written at the same edge     the macro returns the old data and the bypass
@@ -243,6 +263,7 @@ cfg_own_router     in   5                       OWN.ROUTER
 cfg_tick           in   8                       TICK.CYCLES
 cfg_drain          in   9                       DRAIN.TICKS
 cfg_margin         in   16                      MARGIN.VALUE
+cfg_plane_enable   in   4                       PLANES.ENABLE
 cfg_threshold      in   16 x 16                 THRESHOLD[c] at bits [16c + 15 : 16c]
 route_valid        out  1                       a route is present
 route_data         out  64                      the route word
@@ -251,6 +272,8 @@ stat_minimal       out  1                       a route of path type 0
 stat_valiant       out  1                       a route of path type 1
 stat_pinned        out  1                       an ordered request found a live entry
 stat_alias         out  1                       that entry had another flow's tag
+stat_moved         out  1                       an ordered request left a live entry on a
+                                                disabled plane
 scan_en            in   1                       scan shift enable
 scan_in, scan_out  in,  4                       scan chains
                    out

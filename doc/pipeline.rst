@@ -22,7 +22,8 @@ edge   level      registered at this edge
                   Valiant score
 8      path unit  threshold test (best Valiant score plus threshold against
                   the best minimal score), weights and their running sums,
-                  flowlet entry after the bypass of seven decisions
+                  flowlet entry after the bypass of seven decisions, with
+                  the flag that its plane is enabled
 9      path unit  weighted pick and flowlet decision, with the previous
                   decision's bypass
 10     path unit  route with its hop list, at the boundary; flowlet write
@@ -63,6 +64,15 @@ stages.
 - In the path unit, the decision at edge 9 compares its 10-bit index with the
   decision registered at the edge before and takes that decision's entry on
   a match.
+
+The plane check of a flowlet entry stays out of the second loop. It is made
+on the entry that edge 8 registers: an entry from the macro is enabled when
+PLANES.ENABLE has its plane's bit set, and an entry from one of the seven
+bypassed decisions is enabled. At edge 9 the decision only ANDs the
+registered flag into the entry's live test, and the previous decision's
+entry needs no check, because a decision in flight was taken under the same
+committed set and names an enabled plane (Function, Settings in the route
+domain).
 
 Start of the run state
 ----------------------

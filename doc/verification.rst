@@ -72,6 +72,19 @@ registers              reset values, masks, read-only and unused addresses, ERRO
                        responses, bursts, commit while busy, counters
 =====================  =============================================================
 
+Planes out of service are tested with exact replay where the commit falls
+in a gap without requests, and by rules where it falls in traffic. The
+bench covers one plane disabled under load (no route names it, and the
+enabled planes share the load by the rules of Path selection), three planes
+disabled, a plane put back in service, an ordered flow pinned on a plane
+that is then disabled (it moves once and MOVED counts it), a refused commit
+with PLANES.ENABLE zero, and a commit in the middle of traffic (the intake
+stops for at most 13 cycles, every route is made with one set, and no
+request taken after the stop names a disabled plane). A parity error is
+made by turning the parity bit of one row in the banks' behavioural model
+at a given time (a test-only plusarg of the model, which the RTL does not
+contain), and the bench checks the routes and COUNTER PARITY that follow.
+
 Partitions are tested where they stand, through the top's bench.
 
 Sign-off functional checks
