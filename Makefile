@@ -1,6 +1,5 @@
 THREADS ?= 4
 CPUS ?=
-RTL ?= rtl
 PYTHON ?= python3
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 
@@ -13,7 +12,11 @@ ifndef FLOW_HOME
 $(error FLOW_HOME must point at the OpenROAD flow installation)
 endif
 
-SOURCES := rtl/srg_pkg.sv $(sort $(filter-out rtl/srg_pkg.sv,$(wildcard $(addsuffix /*.sv,$(RTL)))))
+# RTL of each level, from the files list of its design
+$(foreach level,$(LEVELS),$(eval sources_$(level) := $(shell $(PYTHON) -c \
+  'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(level).json)))
+$(foreach level,$(LEVELS),$(if $(sources_$(level)),,$(error designs/$(level).json gives no RTL files)))
+
 sdc = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(BUILD)/sdc/$(1).$(2).sdc)
 pin = $(if $(CPUS),taskset -c $(CPUS))
 key = $(PYTHON) scripts/flow_key.py $@ $(filter-out FORCE,$^)
@@ -48,13 +51,13 @@ FORCE:
 .SECONDARY:
 
 # synthesis
-$(BUILD)/%/synth.key: flow/synth.tcl flow/config.tcl flow/abc.script flow/%.cfg $(SOURCES) FORCE
-	@$(key) --text "$(yosys_version)" --text "$(RTL)"
+$(BUILD)/%/synth.key: flow/synth.tcl flow/config.tcl flow/abc.script flow/%.cfg FORCE
+	@$(key) $(sources_$*) --text "$(yosys_version)"
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	@echo "yosys synth $*"
 	@start=$$(date +%s); \
-	FLOW_DIR=$(CURDIR)/flow CONFIG=flow/$*.cfg OUT_DIR=$(BUILD)/$* SOURCES="$(SOURCES)" $(pin) \
+	FLOW_DIR=$(CURDIR)/flow CONFIG=flow/$*.cfg OUT_DIR=$(BUILD)/$* SOURCES="$(sources_$*)" $(pin) \
 	  yosys -q -l $(BUILD)/$*/synth.log -c flow/synth.tcl > $(BUILD)/$*/synth.out 2>&1; status=$$?; \
 	echo "synth $$(( $$(date +%s) - start )) s" > $(BUILD)/$*/synth.time; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR|error" $(BUILD)/$*/synth.log | tail -5; exit $$status; fi

@@ -1,6 +1,9 @@
+import json
 import pathlib
 import subprocess
 import sys
+
+import pytest
 
 SCRIPT = pathlib.Path(__file__).resolve().parent.parent / "scripts" / "flow_key.py"
 
@@ -38,3 +41,27 @@ def test_comments_count_in_other_files(tmp_path):
     run_key(key, source)
     source.write_text("// label\nmodule unit;\nendmodule\n")
     assert "changed by" in run_key(key, source)
+
+
+def test_removed_input_changes_the_key(tmp_path):
+    kept = tmp_path / "kept.sv"
+    dropped = tmp_path / "dropped.sv"
+    key = tmp_path / "unit.key"
+    kept.write_text("module kept;\nendmodule\n")
+    dropped.write_text("module dropped;\nendmodule\n")
+    run_key(key, kept, dropped)
+    assert "a removed input" in run_key(key, kept)
+
+
+def make_print(target, value, *arguments):
+    rule = f"{target}: ; @echo {value}"
+    result = subprocess.run(["make", "-s", "-C", str(SCRIPT.parent.parent), f"--eval={rule}", target, *arguments],
+                            capture_output=True, text=True, check=True)
+    return result.stdout.split()
+
+
+@pytest.mark.parametrize("level", ["plane_slice", "path_unit", "srg_top"])
+def test_synthesis_reads_the_design_files(level):
+    design = json.loads((SCRIPT.parent.parent / "designs" / f"{level}.json").read_text())
+    assert make_print("print-sources", f"$(sources_{level})") == design["files"]
+
