@@ -19,9 +19,13 @@ $(foreach level,$(LEVELS),$(if $(sources_$(level)),,$(error designs/$(level).jso
 
 sdc = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(BUILD)/sdc/$(1).$(2).sdc)
 pin = $(if $(CPUS),taskset -c $(CPUS))
+# key recipes carry + so that make -n computes the keys and lists only the
+# stages that would run. a key rewritten that way reruns its stage once, even
+# when the change is undone before the next run.
 key = $(PYTHON) scripts/flow_key.py $@ $(filter-out FORCE,$^)
 yosys_version := $(shell yosys -V)
 openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
+klayout_version = $(shell klayout -v)
 
 COMMON_TCL := flow/common.tcl flow/config.tcl
 # the top is placed on the partitions' views from their routed databases
@@ -52,7 +56,7 @@ FORCE:
 
 # synthesis
 $(BUILD)/%/synth.key: flow/synth.tcl flow/config.tcl flow/abc.script flow/%.cfg FORCE
-	@$(key) $(sources_$*) --text "$(yosys_version)"
+	+@$(key) $(sources_$*) --text "$(yosys_version)"
 
 $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 	@echo "yosys synth $*"
@@ -67,7 +71,7 @@ $(BUILD)/%/synth.v: $(BUILD)/%/synth.key
 # partition grid script, the top's is added below
 $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan_%.tcl flow/pins.tcl \
   flow/pdn_block.tcl $(COMMON_TCL) flow/%.cfg FORCE
-	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+	+@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
 $(BUILD)/srg_top/floorplan.key: flow/pdn_top.tcl $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
   $(foreach view,slow typical fast,$(ROUTE)/$(block)/$(block)_$(view).lib))
@@ -77,26 +81,33 @@ $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key
 
 # scan swap
 $(BUILD)/%/scan.key: $(BUILD)/%/floorplan.odb flow/scan.tcl $(COMMON_TCL) flow/%.cfg FORCE
-	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+	+@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
 $(BUILD)/%/scan.odb: $(BUILD)/%/scan.key
 	$(call openroad,$*,scan)
 
 # starting utilisation from the scan stage
-$(BUILD)/%/scan.def: $(BUILD)/%/scan.odb flow/write_def.tcl
+$(BUILD)/%/scan_def.key: $(BUILD)/%/scan.odb flow/write_def.tcl $(COMMON_TCL) flow/%.cfg FORCE
+	+@$(key) --text "$(openroad_version)"
+
+$(BUILD)/%/scan.def: $(BUILD)/%/scan_def.key
 	$(call openroad,$*,write_def,,STAGE=scan,scan_def)
 
 # placement and its shift-mode timing
 $(BUILD)/%/place.key: $(BUILD)/%/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(COMMON_TCL) \
   flow/%.cfg FORCE
-	@$(key) $(call sdc,$*,func) $(call sdc,$*,shift) --text "$(openroad_version)"
+	+@$(key) $(call sdc,$*,func) $(call sdc,$*,shift) --text "$(openroad_version)"
 
 $(BUILD)/%/place.odb: $(BUILD)/%/place.key
 	$(call openroad,$*,place)
 	$(call openroad,$*,timing,shift,STAGE=place.shift,place_shift)
 
-# picture by date only, so that a new checkout does not place again
-$(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.py
+# placement picture from the DEF that the place stage writes
+$(BUILD)/%/place_picture.key: flow/picture.py FORCE | $(BUILD)/%/place.odb
+	+@$(key) $(BUILD)/$*/place.def $(if $(filter srg_top,$*),$(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef)) \
+	  --text "$(klayout_version)"
+
+$(BUILD)/%/place.png: $(BUILD)/%/place_picture.key
 	@cd $(BUILD)/$* && FLOW_HOME=$(FLOW_HOME) klayout -zz -rd def_file=place.def -rd png_file=place.png \
 	  -rd extra_lefs="$(foreach block,$(if $(filter srg_top,$*),$(PARTITIONS)),$(CURDIR)/$(ROUTE)/$(block)/$(block).lef)" \
 	  -r $(CURDIR)/flow/picture.py > picture.out 2>&1
@@ -104,14 +115,14 @@ $(BUILD)/%/place.png: $(BUILD)/%/place.odb flow/picture.py
 # global placement and the floorplan gate, for CI
 $(BUILD)/%/global.key: $(BUILD)/%/scan.odb flow/place.tcl flow/global.tcl flow/gate.tcl flow/scan_stitch.tcl \
   $(COMMON_TCL) flow/%.cfg FORCE
-	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+	+@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
 $(BUILD)/%/global.odb: $(BUILD)/%/global.key
 	$(call openroad,$*,global)
 
 # partition views, one corner per session
 $(BUILD)/%/abstract.key: $(BUILD)/%/place.odb flow/abstract.tcl $(COMMON_TCL) flow/%.cfg FORCE
-	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+	+@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
 $(BUILD)/%/abstract.done: $(BUILD)/%/abstract.key
 	$(call openroad,$*,abstract,,VIEW=slow,abstract_slow)
@@ -129,7 +140,7 @@ $(foreach block,$(PARTITIONS),$(eval $(call partition_views,$(block))))
 # partition views from the scan stage for the top's early CI check, which
 # judges constraints and not slack
 $(BUILD)/%/early_views.key: $(BUILD)/%/scan.odb flow/abstract.tcl flow/scan_stitch.tcl $(COMMON_TCL) flow/%.cfg FORCE
-	@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
+	+@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
 $(BUILD)/%/early_views.done: $(BUILD)/%/early_views.key
 	$(call openroad,$*,abstract,,VIEW=slow SOURCE_STAGE=scan VIEW_DIR=$(BUILD)/early/$*,early_views_slow)

@@ -14,8 +14,10 @@ endif
 ASAP7 := $(FLOW_HOME)/platforms/asap7
 ROUTE_TCL := flow/common.tcl flow/config.tcl flow/corners.tcl
 route_pin = $(if $(CPUS),taskset -c $(CPUS))
+# + on the key recipes computes the keys under make -n too
 route_key = $(PYTHON) scripts/flow_key.py $@ $(filter-out FORCE,$^)
 route_openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
+route_klayout_version = $(shell klayout -v)
 
 # route_openroad LEVEL SCRIPT STAGE [EXTRA ENV]
 define route_openroad
@@ -44,7 +46,7 @@ $(ROUTE)/%/place.odb: $(BUILD)/%/place.odb
 
 # clock tree, setup at the slow corner, hold at the fast corner
 $(ROUTE)/%/cts_tree.key: $(ROUTE)/%/place.odb flow/cts.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/%/cts_tree.odb: $(ROUTE)/%/cts_tree.key
 	$(call route_openroad,$*,$(if $(filter srg_top,$*),cts_top,cts),cts_tree,$(if $(filter srg_top,$*),INSERTION_DIR=$(ROUTE)))
@@ -54,20 +56,20 @@ $(ROUTE)/srg_top/cts_tree.key: flow/cts_top.tcl flow/htree.tcl \
   $(foreach block,$(ROUTE_PARTITIONS),$(ROUTE)/$(block)/views.done)
 
 $(ROUTE)/%/cts_setup.key: $(ROUTE)/%/cts_tree.odb flow/repair.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/%/cts_setup.odb: $(ROUTE)/%/cts_setup.key
 	$(call route_openroad,$*,repair,setup)
 
 $(ROUTE)/%/cts.key: $(ROUTE)/%/cts_setup.odb flow/repair.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/%/cts.odb: $(ROUTE)/%/cts.key
 	$(call route_openroad,$*,repair,hold)
 
 # top hold in shift mode, after the func repairs
 $(ROUTE)/srg_top/cts_shift.key: $(ROUTE)/srg_top/cts.odb flow/repair.tcl $(ROUTE_TCL) flow/srg_top.cfg FORCE
-	@$(route_key) constraints/srg_top.shift.sdc --text "$(route_openroad_version)"
+	+@$(route_key) constraints/srg_top.shift.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/srg_top/cts_shift.odb: $(ROUTE)/srg_top/cts_shift.key
 	$(call route_openroad,srg_top,repair,shift,SDC=constraints/srg_top.shift.sdc)
@@ -76,7 +78,7 @@ $(ROUTE)/srg_top/grt.key: $(ROUTE)/srg_top/cts_shift.odb
 
 # global route
 $(ROUTE)/%/grt.key: $(ROUTE)/%/cts.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 	$(call route_openroad,$*,route,grt)
@@ -89,7 +91,7 @@ DROUTE_END_ITER_path_unit := 40
 route_end = $(or $(DROUTE_END_ITER),$(DROUTE_END_ITER_$(1)))
 
 $(ROUTE)/%/route.key: $(ROUTE)/%/grt.odb flow/detail.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) --text "$(route_openroad_version)" --text "end $(call route_end,$*)"
+	+@$(route_key) --text "$(route_openroad_version)" --text "end $(call route_end,$*)"
 
 $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
 	$(call route_openroad,$*,detail,drt,DROUTE_END_ITER=$(call route_end,$*))
@@ -135,7 +137,7 @@ define eco_second_round
 endef
 
 $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
+	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
 	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)")
 
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
@@ -146,7 +148,7 @@ $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 
 # fill, final views and extracted timing
 $(ROUTE)/%/final.key: $(ROUTE)/%/eco.odb flow/final.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/%/final.odb: $(ROUTE)/%/final.key
 	$(call route_openroad,$*,final,final)
@@ -159,7 +161,7 @@ $(ROUTE)/%/final.def $(ROUTE)/%/final.v: $(ROUTE)/%/final.odb
 
 # partition views from the routed database, one corner per session
 $(ROUTE)/%/views.key: $(ROUTE)/%/final.odb flow/abstract.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	@$(route_key) constraints/$*.func.sdc $(ROUTE)/$*/final.spef --text "$(route_openroad_version)"
+	+@$(route_key) constraints/$*.func.sdc $(ROUTE)/$*/final.spef --text "$(route_openroad_version)"
 
 $(ROUTE)/%/views.done: $(ROUTE)/%/views.key
 	$(call route_openroad,$*,abstract,views_slow,VIEW=slow SOURCE_STAGE=final)
@@ -205,12 +207,19 @@ $(addprefix gds-,$(ROUTE_LEVELS)): gds-%: $(ROUTE)/%/final.gds
 $(addprefix views-,$(ROUTE_PARTITIONS)): views-%: $(ROUTE)/%/views.done
 
 # routed layout pictures
-$(ROUTE)/%/final.png: $(ROUTE)/%/final.gds flow/layout_picture.py
-	@FLOW_HOME=$(FLOW_HOME) $(route_pin) klayout -zz -rd gds_file=$< -rd png_file=$@ \
+$(ROUTE)/%/final_picture.key: $(ROUTE)/%/final.gds flow/layout_picture.py FORCE
+	+@$(route_key) --text "$(route_klayout_version)"
+
+$(ROUTE)/%/final.png: $(ROUTE)/%/final_picture.key
+	@FLOW_HOME=$(FLOW_HOME) $(route_pin) klayout -zz -rd gds_file=$(ROUTE)/$*/final.gds -rd png_file=$@ \
 	  -r flow/layout_picture.py > $(ROUTE)/$*/picture.out 2>&1
 
 # the top's outlines, macros and H-tree, without the power grid
-$(ROUTE)/srg_top/release.png: $(foreach level,$(ROUTE_LEVELS),$(ROUTE)/$(level)/final.def) flow/release_picture.py
+$(ROUTE)/srg_top/release_picture.key: $(foreach level,$(ROUTE_LEVELS),$(ROUTE)/$(level)/final.def) \
+  $(foreach block,$(ROUTE_PARTITIONS),$(ROUTE)/$(block)/$(block).lef) flow/release_picture.py FORCE
+	+@$(route_key) --text "$(shell $(KLAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)')"
+
+$(ROUTE)/srg_top/release.png: $(ROUTE)/srg_top/release_picture.key
 	@$(KLAYOUT_PYTHON) flow/release_picture.py --top $(ROUTE)/srg_top/final.def \
 	  $(foreach block,$(ROUTE_PARTITIONS),--partition $(block)=$(ROUTE)/$(block)/final.def --lef $(ROUTE)/$(block)/$(block).lef) \
 	  --lef $(ASAP7)/lef/fakeram7_64x28.lef --lef $(ASAP7)/lef/fakeregfile_128x64.lef --out $@

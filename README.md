@@ -15,7 +15,7 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 **Release 1.0** is commit 7554694. One `make signoff` from a clean checkout
 of that commit, on a build folder that already held every stage built from
 its files (make reran only the scan-stage DEF writes and the pictures,
-which follow file dates), gave `SIGNOFF PASS`
+which then followed file dates), gave `SIGNOFF PASS`
 for the plane slice and the path unit and `SIGNOFF OPEN` for the top, whose
 only open item is the ir tool row: the sign-off command puts each hardened
 block's current on one node at its centre, so its figure for the top is not
