@@ -12,6 +12,14 @@ ifndef FLOW_HOME
 $(error FLOW_HOME must point at the OpenROAD flow installation)
 endif
 
+# openroad threads of each level, fixed because results repeat only at one
+# count. THREADS on the command line does not change them. they are not in the
+# stage keys, so a new count here must come with a rebuild of that level.
+override threads_plane_slice := 3
+override threads_path_unit := 12
+override threads_srg_top := 12
+$(foreach level,$(LEVELS),$(eval $(BUILD)/$(level)/% $(ROUTE)/$(level)/%: override THREADS := $(threads_$(level))))
+
 # RTL of each level, from the files list of its design
 $(foreach level,$(LEVELS),$(eval sources_$(level) := $(shell $(PYTHON) -c \
   'import json, sys; print(*json.load(open(sys.argv[1]))["files"])' designs/$(level).json)))
@@ -264,9 +272,9 @@ signoff: $(foreach level,$(LEVELS),$(ROUTE)/$(level)/final.gds) $(foreach block,
 signoff-runs:
 	@mkdir -p $(SIGNOFF_RUNS)
 	@status=0; \
-	for level in $(LEVELS); do \
-	  start=$$(date +%s); \
-	  $(pin) signoff run signoff/$$level.toml -j $(THREADS) > $(SIGNOFF_RUNS)/$$level.out 2>&1 || status=1; \
+	for run in $(foreach level,$(LEVELS),$(level):$(threads_$(level))); do \
+	  level=$${run%:*}; start=$$(date +%s); \
+	  $(pin) signoff run signoff/$$level.toml -j $${run#*:} > $(SIGNOFF_RUNS)/$$level.out 2>&1 || status=1; \
 	  echo "signoff-runs: $$level $$(tail -1 $(SIGNOFF_RUNS)/$$level.out) ($$(( $$(date +%s) - start )) s)"; \
 	done; \
 	exit $$status

@@ -65,3 +65,8 @@ def test_synthesis_reads_the_design_files(level):
     design = json.loads((SCRIPT.parent.parent / "designs" / f"{level}.json").read_text())
     assert make_print("print-sources", f"$(sources_{level})") == design["files"]
 
+
+@pytest.mark.parametrize("level,threads", [("plane_slice", "3"), ("path_unit", "12"), ("srg_top", "12")])
+def test_thread_count_is_fixed_per_level(level, threads):
+    for folder in ("build/flow", "build/route"):
+        assert make_print(f"{folder}/{level}/print-threads", "$(THREADS)", "THREADS=8") == [threads]
