@@ -29,8 +29,10 @@ sdc = $(firstword $(wildcard constraints/$(1).$(2).sdc) $(BUILD)/sdc/$(1).$(2).s
 pin = $(if $(CPUS),taskset -c $(CPUS))
 # key recipes carry + so that make -n computes the keys and lists only the
 # stages that would run. a key rewritten that way reruns its stage once, even
-# when the change is undone before the next run.
-key = $(PYTHON) scripts/flow_key.py $@ $(filter-out FORCE,$^)
+# when the change is undone before the next run. a key whose input is not
+# built yet is left alone under make -n.
+dry_run = $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run)
+key = $(PYTHON) scripts/flow_key.py $(dry_run) $@ $(filter-out FORCE,$^)
 yosys_version := $(shell yosys -V)
 openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
 klayout_version = $(shell klayout -v)

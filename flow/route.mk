@@ -15,7 +15,7 @@ ASAP7 := $(FLOW_HOME)/platforms/asap7
 ROUTE_TCL := flow/common.tcl flow/config.tcl flow/corners.tcl
 route_pin = $(if $(CPUS),taskset -c $(CPUS))
 # + on the key recipes computes the keys under make -n too
-route_key = $(PYTHON) scripts/flow_key.py $@ $(filter-out FORCE,$^)
+route_key = $(PYTHON) scripts/flow_key.py $(if $(findstring n,$(firstword -$(MAKEFLAGS))),--dry-run) $@ $(filter-out FORCE,$^)
 route_openroad_version := $(shell openroad -version 2>/dev/null | tail -1)
 route_klayout_version = $(shell klayout -v)
 

@@ -11,12 +11,18 @@ def main():
     parser.add_argument("key_file")
     parser.add_argument("inputs", nargs="*", help="files, or text after --text")
     parser.add_argument("--text", action="append", default=[])
-    arguments = parser.parse_args()
+    parser.add_argument("--dry-run", action="store_true")
+    arguments = parser.parse_intermixed_args()
 
     digest = hashlib.sha256()
     lines = []
     for path in arguments.inputs:
         if not os.path.isfile(path):
+            # under make -n an earlier stage that would write the input has
+            # not run, so the key is left for the real run
+            if arguments.dry_run:
+                print(f"flow_key: {arguments.key_file} waits for {path}")
+                return
             sys.exit(f"flow_key: missing input {path}")
         with open(path, "rb") as handle:
             data = handle.read()

@@ -70,3 +70,17 @@ def test_synthesis_reads_the_design_files(level):
 def test_thread_count_is_fixed_per_level(level, threads):
     for folder in ("build/flow", "build/route"):
         assert make_print(f"{folder}/{level}/print-threads", "$(THREADS)", "THREADS=8") == [threads]
+
+
+def test_missing_input_fails(tmp_path):
+    result = subprocess.run([sys.executable, str(SCRIPT), str(tmp_path / "stage.key"), str(tmp_path / "absent.v")],
+                            capture_output=True, text=True)
+    assert result.returncode != 0 and "missing input" in result.stderr
+    assert not (tmp_path / "stage.key").exists()
+
+
+def test_dry_run_leaves_the_key_for_a_missing_input(tmp_path):
+    key = tmp_path / "stage.key"
+    key.write_text("old\n")
+    assert "waits for" in run_key(key, "--dry-run", tmp_path / "absent.v")
+    assert key.read_text() == "old\n"
