@@ -11,6 +11,7 @@ module path_decision
   input  logic                    tick_step,
   input  logic                    use_shift,
   input  logic [8:0]              drain,
+  input  logic [PLANES-1:0]       plane_enable,
 
   // macro entry and use bits at edge 4
   input  logic [FLOWLET_BITS-1:0] entry4,
@@ -39,7 +40,8 @@ module path_decision
   output logic                    path_type,
   output logic [GROUP_BITS-1:0]   group,
   output logic                    pinned,
-  output logic                    aliased
+  output logic                    aliased,
+  output logic                    moved
 );
 
   // tag, plane, type and group; the time is kept apart
@@ -165,9 +167,11 @@ module path_decision
     end
   end
 
-  // a bypassed entry is at most eight ticks old, so it is always live
+  // a bypassed entry is at most eight ticks old, so it is always live, and its plane is enabled,
+  // because no decision in flight was taken under another committed set
   logic [PATH_BITS-1:0] entry_path8;
   logic                 entry_live8;
+  logic                 entry_enabled8;
   logic                 entry_aliased8;
   logic [PATH_BITS-1:0] merged_path;
 
@@ -177,25 +181,34 @@ module path_decision
     if (reset) begin
       entry_path8 <= '0;
       entry_live8 <= 1'b0;
+      entry_enabled8 <= 1'b0;
       entry_aliased8 <= 1'b0;
     end else begin
       entry_path8 <= merged_path;
       entry_live8 <= (|history_hit) || macro_live;
+      entry_enabled8 <= (|history_hit) || plane_enable[path7[TAG_BITS +: 2]];
       entry_aliased8 <= merged_path[TAG_BITS-1:0] != tag7;
     end
   end
 
-  // decision, with the previous decision bypassed in the same cycle
+  // decision, with the previous decision bypassed in the same cycle; the plane flag is combined
+  // with the live flag from registers alone, which keeps it out of this loop
+  logic                 entry_usable;
+  logic                 entry_stranded;
   logic                 previous_hit;
   logic                 take_previous;
   logic                 take_entry;
+  logic                 leave_entry;
   logic [PATH_BITS-1:0] pinned_path;
   logic [PATH_BITS-1:0] decided_path;
   logic                 decided_aliased;
 
+  assign entry_usable = entry_live8 && entry_enabled8;
+  assign entry_stranded = entry_live8 && !entry_enabled8;
   assign previous_hit = write && (write_index == index8);
   assign take_previous = valid8 && ordered8 && previous_hit;
-  assign take_entry = valid8 && ordered8 && !previous_hit && entry_live8;
+  assign take_entry = valid8 && ordered8 && !previous_hit && entry_usable;
+  assign leave_entry = valid8 && ordered8 && !previous_hit && entry_stranded;
   assign pinned_path = take_previous ? write_entry[PATH_BITS-1:0] : entry_path8;
   assign decided_path = (take_previous || take_entry) ? pinned_path :
                         {selected_group, selected_type, selected_plane, tag8};
@@ -208,12 +221,14 @@ module path_decision
       write_entry <= '0;
       pinned <= 1'b0;
       aliased <= 1'b0;
+      moved <= 1'b0;
     end else begin
       write <= valid8 && ordered8;
       write_index <= index8;
       write_entry <= {now, decided_path};
       pinned <= take_previous || take_entry;
       aliased <= decided_aliased;
+      moved <= leave_entry;
     end
   end
 

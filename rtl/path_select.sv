@@ -12,6 +12,7 @@ module path_select
   input  logic [PLANES*SLICE_SCORE_BITS-1:0]  score_data,
   input  logic [CLASSES*16-1:0]               threshold,
   input  logic [15:0]                         margin,
+  input  logic [PLANES-1:0]                   plane_enable,
 
   // selected path, formed late in the cycle before edge 9
   output logic [1:0]                          selected_plane,
@@ -180,14 +181,14 @@ module path_select
 
   // the candidate copies of a slice load only with its bundle
   for (genvar p = 0; p < PLANES; p++) begin : g_plane
-    logic plane_enable;
+    logic plane_load;
     logic plane_clk;
 
-    assign plane_enable = reset || score_valid[p];
+    assign plane_load = reset || score_valid[p];
 
     srg_clock_gate u_gate (
       .clk         (clk),
-      .enable      (plane_enable),
+      .enable      (plane_load),
       .test_enable (scan_en),
       .gated_clk   (plane_clk)
     );
@@ -220,13 +221,16 @@ module path_select
   assign take_minimal = {1'b0, minimal_score7} <= {1'b0, valiant_best7} + {1'b0, threshold7};
 
   // weights; the bounds fall with j, so the four compares form a thermometer code
+  // A candidate of a plane out of service scores 16'hFFFF and gets bit 16 set as well, which puts it
+  // above every bound (at most 24447 + 65535), so its weight is zero. The bit is a leaf of the
+  // compare tree and adds no level to it.
   logic [BOUNDS-1:0] near [VALIANTS];
   logic [2:0]        weight [VALIANTS];
 
   always_comb begin
     for (int i = 0; i < VALIANTS; i++) begin
       for (int j = 0; j < BOUNDS; j++) begin
-        near[i][j] = at_most({1'b0, scores7[i]}, bound7[j]);
+        near[i][j] = at_most({!plane_enable[i / VALIANT_COUNT], scores7[i]}, bound7[j]);
       end
       weight[i][2] = near[i][3];
       weight[i][1] = near[i][1] && !near[i][3];

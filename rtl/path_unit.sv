@@ -22,6 +22,7 @@ module path_unit
   input  logic [7:0]                  cfg_tick,
   input  logic [8:0]                  cfg_drain,
   input  logic [15:0]                 cfg_margin,
+  input  logic [PLANES-1:0]           cfg_plane_enable,
   input  logic [CLASSES*16-1:0]       cfg_threshold,
 
   // route to the output queue, and its stall flag back
@@ -34,6 +35,7 @@ module path_unit
   output logic                        stat_valiant,
   output logic                        stat_pinned,
   output logic                        stat_alias,
+  output logic                        stat_moved,
 
   // scan
   input  logic                        scan_en,
@@ -62,8 +64,23 @@ module path_unit
   logic [7:0]                          tick_cycles;
   logic [8:0]                          drain_ticks;
   logic [15:0]                         margin;
+  logic [PLANES-1:0]                   plane_enable;
   logic [CLASSES*16-1:0]               threshold;
   logic                                hold;
+
+  // a plane out of service enters with every score at the maximum, above any real score, so the
+  // best-of compares after this register need no enable of their own
+  logic [PLANES*SLICE_SCORE_BITS-1:0]  score_data_enabled;
+
+  always_comb begin
+    score_data_enabled = score_data;
+    for (int p = 0; p < PLANES; p++) begin
+      for (int c = 0; c < CANDIDATES; c++) begin
+        score_data_enabled[p*SLICE_SCORE_BITS + c*CANDIDATE_BITS + 11 +: SCORE_BITS] =
+          score_data[p*SLICE_SCORE_BITS + c*CANDIDATE_BITS + 11 +: SCORE_BITS] | {SCORE_BITS{!plane_enable[p]}};
+      end
+    end
+  end
 
   always_ff @(posedge clk_route) begin
     if (reset) begin
@@ -80,6 +97,7 @@ module path_unit
       tick_cycles <= '0;
       drain_ticks <= '0;
       margin <= '0;
+      plane_enable <= '0;
       threshold <= '0;
       hold <= 1'b0;
     end else begin
@@ -90,12 +108,13 @@ module path_unit
       class2 <= bcast_class;
       dest2 <= bcast_dest;
       score_valid6 <= score_valid;
-      score_data6 <= score_data;
+      score_data6 <= score_data_enabled;
       own_group <= cfg_own_group;
       own_router <= cfg_own_router;
       tick_cycles <= cfg_tick;
       drain_ticks <= cfg_drain;
       margin <= cfg_margin;
+      plane_enable <= cfg_plane_enable;
       threshold <= cfg_threshold;
       hold <= route_hold;
     end
@@ -200,6 +219,7 @@ module path_unit
     .score_data     (score_data6),
     .threshold      (threshold),
     .margin         (margin),
+    .plane_enable   (plane_enable),
     .selected_plane (selected_plane),
     .selected_type  (selected_type),
     .selected_group (selected_group)
@@ -211,6 +231,7 @@ module path_unit
   logic [GROUP_BITS-1:0] group9;
   logic                  pinned9;
   logic                  aliased9;
+  logic                  moved9;
 
   path_decision u_decision (
     .clk            (clk_route),
@@ -221,6 +242,7 @@ module path_unit
     .tick_step      (tick_step),
     .use_shift      (use_shift),
     .drain          (drain_ticks),
+    .plane_enable   (plane_enable),
     .entry4         (entry4),
     .first4         (first4),
     .second4        (second4),
@@ -240,7 +262,8 @@ module path_unit
     .path_type      (type9),
     .group          (group9),
     .pinned         (pinned9),
-    .aliased        (aliased9)
+    .aliased        (aliased9),
+    .moved          (moved9)
   );
 
   // route word, edge 10
@@ -302,12 +325,14 @@ module path_unit
       stat_valiant <= 1'b0;
       stat_pinned <= 1'b0;
       stat_alias <= 1'b0;
+      stat_moved <= 1'b0;
     end else begin
       route_valid <= valid_at[9];
       stat_minimal <= valid_at[9] && !route_type;
       stat_valiant <= valid_at[9] && route_type;
       stat_pinned <= valid_at[9] && pinned9;
       stat_alias <= valid_at[9] && aliased9;
+      stat_moved <= valid_at[9] && moved9;
     end
   end
 

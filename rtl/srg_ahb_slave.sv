@@ -27,7 +27,7 @@ module srg_ahb_slave (
   localparam logic [2:0] SIZE_WORD = 3'd2;
   localparam logic [9:0] ADDRESS_CTRL = 10'h001;
   localparam logic [3:0] ADDRESS_COUNTER = 4'h1;
-  localparam logic [5:0] COUNTERS = 6'd13;
+  localparam logic [5:0] COUNTERS = 6'd14;
 
   logic        phase_valid;
   logic        phase_write;

@@ -12,6 +12,7 @@ module srg_counters
   input  logic              path_valiant,
   input  logic              path_pinned,
   input  logic              path_alias,
+  input  logic              path_moved,
   input  logic              hint_taken,
   input  logic              hint_refused,
   input  logic [PLANES-1:0] slice_hint_drop,
@@ -19,12 +20,12 @@ module srg_counters
   input  logic [PLANES-1:0] slice_stale,
   input  logic [PLANES-1:0] slice_parity,
 
-  output logic [13*32-1:0]  counters
+  output logic [14*32-1:0]  counters
 );
 
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 14;
 
-  logic [8:0]        single_event;
+  logic [9:0]        single_event;
   logic [PLANES-1:0] hint_drop_event;
   logic [PLANES-1:0] hint_stale_event;
   logic [PLANES-1:0] stale_event;
@@ -49,7 +50,7 @@ module srg_counters
       stale_event <= '0;
       parity_event <= '0;
     end else begin
-      single_event <= {route_stall, hint_refused, hint_taken, path_alias, path_pinned,
+      single_event <= {path_moved, route_stall, hint_refused, hint_taken, path_alias, path_pinned,
                        path_valiant, path_minimal, route_taken, request_taken};
       hint_drop_event <= slice_hint_drop;
       hint_stale_event <= slice_hint_stale;
@@ -72,6 +73,7 @@ module srg_counters
   assign increment[10] = ones(stale_event);
   assign increment[11] = ones(parity_event);
   assign increment[12] = {2'd0, single_event[8]};
+  assign increment[13] = {2'd0, single_event[9]};
 
   // counters, clocked only when they count
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter

@@ -1,7 +1,7 @@
 module srg_registers
   import srg_pkg::*;
 #(
-  parameter int SET_BITS = CLASSES * 16 + 16 + LOAD_BITS + 3 + 3 + 16 + 9 + 8 + ROUTER_BITS + GROUP_BITS
+  parameter int SET_BITS = CLASSES * 16 + PLANES + 16 + LOAD_BITS + 3 + 3 + 16 + 9 + 8 + ROUTER_BITS + GROUP_BITS
 ) (
   input  logic                clk,
   input  logic                reset,
@@ -33,9 +33,10 @@ module srg_registers
   localparam logic [9:0] ADDRESS_HINT = 10'h008;
   localparam logic [9:0] ADDRESS_STALE = 10'h009;
   localparam logic [9:0] ADDRESS_MARGIN = 10'h00A;
+  localparam logic [9:0] ADDRESS_PLANES = 10'h00B;
   localparam logic [5:0] ADDRESS_THRESHOLD = 6'h01;
   localparam logic [3:0] ADDRESS_COUNTER = 4'h1;
-  localparam logic [5:0] COUNTERS = 6'd13;
+  localparam logic [5:0] COUNTERS = 6'd14;
 
   logic [GROUP_BITS-1:0]  own_group;
   logic [ROUTER_BITS-1:0] own_router;
@@ -46,6 +47,7 @@ module srg_registers
   logic [2:0]             alpha;
   logic [LOAD_BITS-1:0]   stale_load;
   logic [15:0]            margin;
+  logic [PLANES-1:0]      plane_enable;
   logic [15:0]            threshold [CLASSES];
   logic [CLASSES*16-1:0]  threshold_bits;
   logic [SET_BITS-1:0]    staging_set;
@@ -118,6 +120,15 @@ module srg_registers
     .data_out (margin)
   );
 
+  srg_gated_register #(.WIDTH(PLANES), .RESET_VALUE({PLANES{1'b1}})) u_planes (
+    .clk      (clk),
+    .reset    (reset),
+    .scan_en  (scan_en),
+    .load     (write_of(address, ADDRESS_PLANES, write)),
+    .data_in  (write_data[PLANES-1:0]),
+    .data_out (plane_enable)
+  );
+
   for (genvar c = 0; c < CLASSES; c++) begin : g_threshold
     srg_gated_register #(.WIDTH(16), .RESET_VALUE(16'h0100)) u_threshold (
       .clk      (clk),
@@ -131,7 +142,7 @@ module srg_registers
     assign threshold_bits[c * 16 +: 16] = threshold[c];
   end
 
-  assign staging_set = {threshold_bits, margin, stale_load, alpha, age_shift, age_period,
+  assign staging_set = {threshold_bits, plane_enable, margin, stale_load, alpha, age_shift, age_period,
                         drain_ticks, tick_cycles, own_router, own_group};
 
   // committed set
@@ -174,6 +185,7 @@ module srg_registers
         ADDRESS_HINT: read_data[2:0] = alpha;
         ADDRESS_STALE: read_data[LOAD_BITS-1:0] = stale_load;
         ADDRESS_MARGIN: read_data[15:0] = margin;
+        ADDRESS_PLANES: read_data[PLANES-1:0] = plane_enable;
         default: read_data = '0;
       endcase
     end

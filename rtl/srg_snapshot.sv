@@ -10,10 +10,10 @@ module srg_snapshot (
 
   input  logic             clk_route,
   input  logic             route_up,
-  input  logic [13*32-1:0] counters
+  input  logic [14*32-1:0] counters
 );
 
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 14;
 
   logic        request_toggle;
   logic        acknowledge_toggle;

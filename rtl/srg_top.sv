@@ -44,7 +44,7 @@ module srg_top
   output logic [23:0]  scan_out
 );
 
-  localparam int SET_BITS = CLASSES * 16 + 16 + LOAD_BITS + 3 + 3 + 16 + 9 + 8 + ROUTER_BITS + GROUP_BITS;
+  localparam int SET_BITS = CLASSES * 16 + PLANES + 16 + LOAD_BITS + 3 + 3 + 16 + 9 + 8 + ROUTER_BITS + GROUP_BITS;
 
   // resets
   logic route_reset_sync;
@@ -105,10 +105,11 @@ module srg_top
   logic [2:0]             cfg_alpha;
   logic [LOAD_BITS-1:0]   cfg_stale_load;
   logic [15:0]            cfg_margin;
+  logic [PLANES-1:0]      cfg_plane_enable;
   logic [CLASSES*16-1:0]  cfg_threshold;
 
-  assign {cfg_threshold, cfg_margin, cfg_stale_load, cfg_alpha, cfg_age_shift, cfg_age_period_setting,
-          cfg_drain, cfg_tick, cfg_own_router, cfg_own_group} = shadow_set;
+  assign {cfg_threshold, cfg_plane_enable, cfg_margin, cfg_stale_load, cfg_alpha, cfg_age_shift,
+          cfg_age_period_setting, cfg_drain, cfg_tick, cfg_own_router, cfg_own_group} = shadow_set;
 
   srg_setting_transfer #(.WIDTH(SET_BITS)) u_transfer (
     .clk_fabric      (clk_fabric),
@@ -311,34 +312,37 @@ module srg_top
   logic                  stat_valiant;
   logic                  stat_pinned;
   logic                  stat_alias;
+  logic                  stat_moved;
 
   path_unit u_path (
-    .clk_route      (clk_route),
-    .rst_route_n    (route_reset_n),
-    .bcast_valid    (bcast_valid),
-    .bcast_index    (bcast_index),
-    .bcast_tag      (bcast_tag),
-    .bcast_ordered  (bcast_ordered),
-    .bcast_class    (bcast_class),
-    .bcast_dest     (bcast_dest),
-    .score_valid    (score_valid),
-    .score_data     (score_data),
-    .cfg_own_group  (cfg_own_group),
-    .cfg_own_router (cfg_own_router),
-    .cfg_tick       (cfg_tick),
-    .cfg_drain      (cfg_drain),
-    .cfg_margin     (cfg_margin),
-    .cfg_threshold  (cfg_threshold),
-    .route_valid    (path_route_valid),
-    .route_data     (path_route_data),
-    .route_hold     (route_hold),
-    .stat_minimal   (stat_minimal),
-    .stat_valiant   (stat_valiant),
-    .stat_pinned    (stat_pinned),
-    .stat_alias     (stat_alias),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (path_scan_out)
+    .clk_route        (clk_route),
+    .rst_route_n      (route_reset_n),
+    .bcast_valid      (bcast_valid),
+    .bcast_index      (bcast_index),
+    .bcast_tag        (bcast_tag),
+    .bcast_ordered    (bcast_ordered),
+    .bcast_class      (bcast_class),
+    .bcast_dest       (bcast_dest),
+    .score_valid      (score_valid),
+    .score_data       (score_data),
+    .cfg_own_group    (cfg_own_group),
+    .cfg_own_router   (cfg_own_router),
+    .cfg_tick         (cfg_tick),
+    .cfg_drain        (cfg_drain),
+    .cfg_margin       (cfg_margin),
+    .cfg_plane_enable (cfg_plane_enable),
+    .cfg_threshold    (cfg_threshold),
+    .route_valid      (path_route_valid),
+    .route_data       (path_route_data),
+    .route_hold       (route_hold),
+    .stat_minimal     (stat_minimal),
+    .stat_valiant     (stat_valiant),
+    .stat_pinned      (stat_pinned),
+    .stat_alias       (stat_alias),
+    .stat_moved       (stat_moved),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[19:16]),
+    .scan_out         (path_scan_out)
   );
 
   // route port and output queue
@@ -355,7 +359,7 @@ module srg_top
   );
 
   // counters
-  logic [13*32-1:0] counters;
+  logic [14*32-1:0] counters;
 
   srg_counters u_counters (
     .clk              (clk_route),
@@ -368,6 +372,7 @@ module srg_top
     .path_valiant     (stat_valiant),
     .path_pinned      (stat_pinned),
     .path_alias       (stat_alias),
+    .path_moved       (stat_moved),
     .hint_taken       (hint_taken),
     .hint_refused     (hint_refused),
     .slice_hint_drop  (stat_hint_drop),
