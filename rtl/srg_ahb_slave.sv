@@ -15,7 +15,9 @@ module srg_ahb_slave (
   output logic [9:0]  register_address,
   output logic        register_write,
   output logic        commit,
+  output logic        refuse,
   input  logic        busy,
+  input  logic        planes_off,
 
   input  logic        route_up,
   input  logic        snapshot_idle,
@@ -40,16 +42,21 @@ module srg_ahb_slave (
   logic        error_second;
   logic        waiting;
   logic        returning;
+  logic        control_held;
+  logic        control_commit;
 
   logic        ready;
   logic        error;
   logic        write_now;
   logic        commit_now;
+  logic        refuse_now;
+  logic        control_capture;
   logic        request_now;
   logic        capture_now;
   logic        error_second_next;
   logic        waiting_next;
   logic        returning_next;
+  logic        control_held_next;
 
   // address phase, sampled in reset as well; the master drives IDLE while the fabric reset is asserted,
   // so this register needs no reset, and an access sampled during the internal reset is kept for later
@@ -72,6 +79,9 @@ module srg_ahb_slave (
     error = 1'b0;
     write_now = 1'b0;
     commit_now = 1'b0;
+    refuse_now = 1'b0;
+    control_capture = 1'b0;
+    control_held_next = 1'b0;
     request_now = 1'b0;
     capture_now = 1'b0;
     error_second_next = 1'b0;
@@ -86,9 +96,23 @@ module srg_ahb_slave (
         error_second_next = 1'b1;
       end else if (phase_write) begin
         if (phase_control) begin
-          // every CTRL write waits while busy, which keeps the write data out of the hreadyout path
-          ready = ~busy;
-          commit_now = ~busy & hwrite_commit;
+          // every CTRL write takes one wait state to register its data and then waits while busy,
+          // which keeps the write data out of the hreadyout and hresp paths
+          ready = 1'b0;
+          control_held_next = 1'b1;
+          if (!control_held) begin
+            control_capture = 1'b1;
+          end else if (!busy) begin
+            control_held_next = 1'b0;
+            if (control_commit && planes_off) begin
+              error = 1'b1;
+              error_second_next = 1'b1;
+              refuse_now = 1'b1;
+            end else begin
+              ready = 1'b1;
+              commit_now = control_commit;
+            end
+          end
         end else begin
           write_now = 1'b1;
         end
@@ -115,10 +139,16 @@ module srg_ahb_slave (
       error_second <= 1'b0;
       waiting <= 1'b0;
       returning <= 1'b0;
+      control_held <= 1'b0;
+      control_commit <= 1'b0;
     end else begin
       error_second <= error_second_next;
       waiting <= waiting_next;
       returning <= returning_next;
+      control_held <= control_held_next;
+      if (control_capture) begin
+        control_commit <= hwrite_commit;
+      end
     end
   end
 
@@ -129,6 +159,7 @@ module srg_ahb_slave (
   assign register_address = phase_address[11:2];
   assign register_write = write_now & ~reset;
   assign commit = commit_now & ~reset;
+  assign refuse = refuse_now & ~reset;
   assign snapshot_request = request_now & ~reset;
   assign snapshot_number = phase_address[5:2];
   assign snapshot_capture = capture_now & ~reset;

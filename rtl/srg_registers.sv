@@ -11,6 +11,8 @@ module srg_registers
   input  logic                write,
   input  logic [31:0]         write_data,
   input  logic                commit,
+  input  logic                refuse,
+  output logic                planes_off,
   output logic [31:0]         read_data,
 
   input  logic                busy,
@@ -129,6 +131,8 @@ module srg_registers
     .data_out (plane_enable)
   );
 
+  assign planes_off = (plane_enable == '0);
+
   for (genvar c = 0; c < CLASSES; c++) begin : g_threshold
     srg_gated_register #(.WIDTH(16), .RESET_VALUE(16'h0100)) u_threshold (
       .clk      (clk),
@@ -145,12 +149,20 @@ module srg_registers
   assign staging_set = {threshold_bits, plane_enable, margin, stale_load, alpha, age_shift, age_period,
                         drain_ticks, tick_cycles, own_router, own_group};
 
-  // committed set
+  // committed set, and the flag of a refused commit
+  logic refused;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       committed_valid <= 1'b0;
-    end else if (commit) begin
-      committed_valid <= 1'b1;
+      refused <= 1'b0;
+    end else begin
+      if (commit) begin
+        committed_valid <= 1'b1;
+      end
+      if (commit || refuse) begin
+        refused <= refuse;
+      end
     end
   end
 
@@ -177,7 +189,7 @@ module srg_registers
     end else begin
       case (address)
         ADDRESS_ID: read_data = IDENTITY;
-        ADDRESS_STATUS: read_data[2:0] = {route_up, busy, committed_valid};
+        ADDRESS_STATUS: read_data[3:0] = {refused, route_up, busy, committed_valid};
         ADDRESS_OWN: read_data = {11'd0, own_router, 7'd0, own_group};
         ADDRESS_TICK: read_data[7:0] = tick_cycles;
         ADDRESS_DRAIN: read_data[8:0] = drain_ticks;

@@ -391,6 +391,8 @@ module srg_top
   logic [3:0]  snapshot_number;
   logic        snapshot_capture;
   logic [31:0] snapshot_data;
+  logic        refuse;
+  logic        planes_off;
 
   srg_sync u_route_up_sync (
     .clk      (clk_fabric),
@@ -413,7 +415,9 @@ module srg_top
     .register_address (register_address),
     .register_write   (register_write),
     .commit           (commit),
+    .refuse           (refuse),
     .busy             (busy),
+    .planes_off       (planes_off),
     .route_up         (route_up_sync),
     .snapshot_idle    (snapshot_idle),
     .snapshot_request (snapshot_request),
@@ -429,6 +433,8 @@ module srg_top
     .write           (register_write),
     .write_data      (ahb_hwdata),
     .commit          (commit),
+    .refuse          (refuse),
+    .planes_off      (planes_off),
     .read_data       (ahb_hrdata),
     .busy            (busy),
     .route_up        (route_up_sync),
