@@ -4,6 +4,7 @@ module srg_route_control (
   input  logic        reset_early,
 
   input  logic        settings_valid,
+  input  logic        settings_waiting,
   input  logic [7:0]  tick_cycles,
   input  logic [8:0]  drain_ticks,
   input  logic [15:0] age_period,
@@ -88,7 +89,8 @@ module srg_route_control (
   end
 
   // credits and request ready; the ready and state flags fall one cycle ahead of a reset edge, so no
-  // handshake completes at the edge that resets the registers behind them
+  // handshake completes at the edge that resets the registers behind them, and the intake stops while
+  // a set waits to be loaded
   assign route_taken = route_valid & route_ready;
   assign credits_next = credits - {4'd0, req_taken} + {4'd0, route_taken};
 
@@ -98,7 +100,7 @@ module srg_route_control (
       req_ready <= 1'b0;
     end else begin
       credits <= credits_next;
-      req_ready <= (state_next == RUN) && (credits_next != '0) && !reset_early;
+      req_ready <= (state_next == RUN) && (credits_next != '0) && !reset_early && !settings_waiting;
     end
   end
 

@@ -11,9 +11,17 @@ module srg_setting_transfer #(
   input  logic             clk_route,
   input  logic             route_reset,
   input  logic             scan_en,
+  input  logic             request_taken,
+  output logic             waiting,
   output logic [WIDTH-1:0] shadow_set,
   output logic             settings_valid
 );
+
+  // The last setting read by a request taken at edge 0 is the path unit's boundary copy of OWN
+  // before edge 10, and that copy loads one edge after the shadow, so a count of 8 would be enough.
+  // The load waits for 11, which leaves three edges in hand.
+  localparam logic [3:0] IDLE_LIMIT = 4'd15;
+  localparam logic [3:0] IDLE_NEEDED = 4'd11;
 
   logic transfer_request;
   logic transfer_request_sync;
@@ -74,7 +82,26 @@ module srg_setting_transfer #(
     .data_out (reload_acknowledge_sync)
   );
 
-  assign load = ~route_reset & (transfer_request_sync != transfer_acknowledge);
+  // idle edges since the last request taken
+  logic [3:0] idle_edges;
+  logic       drained;
+
+  always_ff @(posedge clk_route) begin
+    if (route_reset) begin
+      idle_edges <= IDLE_LIMIT;
+    end else if (request_taken) begin
+      idle_edges <= '0;
+    end else if (idle_edges != IDLE_LIMIT) begin
+      idle_edges <= idle_edges + 1'b1;
+    end
+  end
+
+  assign drained = (idle_edges >= IDLE_NEEDED);
+
+  // a waiting set is loaded once no request in flight still reads a setting, so every route is made
+  // with one set
+  assign waiting = ~route_reset & (transfer_request_sync != transfer_acknowledge);
+  assign load = waiting & drained;
 
   always_ff @(posedge clk_route) begin
     if (load) begin

@@ -88,6 +88,11 @@ module srg_top
   assign req_ready = control_req_ready & ~route_reset_raw;
   assign route_valid = queue_route_valid & ~route_reset_raw;
 
+  // request handshake
+  logic req_taken;
+
+  assign req_taken = req_valid & req_ready;
+
   // route-domain settings
   logic [SET_BITS-1:0]    committed_set;
   logic                   committed_valid;
@@ -95,6 +100,7 @@ module srg_top
   logic                   busy;
   logic [SET_BITS-1:0]    shadow_set;
   logic                   settings_valid;
+  logic                   settings_waiting;
   logic [GROUP_BITS-1:0]  cfg_own_group;
   logic [ROUTER_BITS-1:0] cfg_own_router;
   logic [7:0]             cfg_tick;
@@ -121,32 +127,32 @@ module srg_top
     .clk_route       (clk_route),
     .route_reset     (route_reset),
     .scan_en         (scan_en),
+    .request_taken   (req_taken),
+    .waiting         (settings_waiting),
     .shadow_set      (shadow_set),
     .settings_valid  (settings_valid)
   );
 
   // start-up states and credits
-  logic req_taken;
   logic route_hold;
   logic route_up;
 
-  assign req_taken = req_valid & req_ready;
-
   srg_route_control u_control (
-    .clk            (clk_route),
-    .reset          (route_reset),
-    .reset_early    (route_reset_first),
-    .settings_valid (settings_valid),
-    .tick_cycles    (cfg_tick),
-    .drain_ticks    (cfg_drain),
-    .age_period     (cfg_age_period_setting),
-    .req_taken      (req_taken),
-    .route_valid    (route_valid),
-    .route_ready    (route_ready),
-    .req_ready      (control_req_ready),
-    .route_hold     (route_hold),
-    .route_up       (route_up),
-    .cfg_age_period (cfg_age_period)
+    .clk              (clk_route),
+    .reset            (route_reset),
+    .reset_early      (route_reset_first),
+    .settings_valid   (settings_valid),
+    .settings_waiting (settings_waiting),
+    .tick_cycles      (cfg_tick),
+    .drain_ticks      (cfg_drain),
+    .age_period       (cfg_age_period_setting),
+    .req_taken        (req_taken),
+    .route_valid      (route_valid),
+    .route_ready      (route_ready),
+    .req_ready        (control_req_ready),
+    .route_hold       (route_hold),
+    .route_up         (route_up),
+    .cfg_age_period   (cfg_age_period)
   );
 
   // request intake and broadcast
