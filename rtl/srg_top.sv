@@ -44,7 +44,7 @@ module srg_top
   output logic [23:0]  scan_out
 );
 
-  localparam int SET_BITS = CLASSES * 16 + 16 + LOAD_BITS + 3 + 3 + 16 + 9 + 8 + ROUTER_BITS + GROUP_BITS;
+  localparam int SET_BITS = CLASSES * 16 + PLANES + 16 + LOAD_BITS + 3 + 3 + 16 + 9 + 8 + ROUTER_BITS + GROUP_BITS;
 
   // resets
   logic route_reset_sync;
@@ -88,6 +88,11 @@ module srg_top
   assign req_ready = control_req_ready & ~route_reset_raw;
   assign route_valid = queue_route_valid & ~route_reset_raw;
 
+  // request handshake
+  logic req_taken;
+
+  assign req_taken = req_valid & req_ready;
+
   // route-domain settings
   logic [SET_BITS-1:0]    committed_set;
   logic                   committed_valid;
@@ -95,6 +100,7 @@ module srg_top
   logic                   busy;
   logic [SET_BITS-1:0]    shadow_set;
   logic                   settings_valid;
+  logic                   settings_waiting;
   logic [GROUP_BITS-1:0]  cfg_own_group;
   logic [ROUTER_BITS-1:0] cfg_own_router;
   logic [7:0]             cfg_tick;
@@ -105,10 +111,11 @@ module srg_top
   logic [2:0]             cfg_alpha;
   logic [LOAD_BITS-1:0]   cfg_stale_load;
   logic [15:0]            cfg_margin;
+  logic [PLANES-1:0]      cfg_plane_enable;
   logic [CLASSES*16-1:0]  cfg_threshold;
 
-  assign {cfg_threshold, cfg_margin, cfg_stale_load, cfg_alpha, cfg_age_shift, cfg_age_period_setting,
-          cfg_drain, cfg_tick, cfg_own_router, cfg_own_group} = shadow_set;
+  assign {cfg_threshold, cfg_plane_enable, cfg_margin, cfg_stale_load, cfg_alpha, cfg_age_shift,
+          cfg_age_period_setting, cfg_drain, cfg_tick, cfg_own_router, cfg_own_group} = shadow_set;
 
   srg_setting_transfer #(.WIDTH(SET_BITS)) u_transfer (
     .clk_fabric      (clk_fabric),
@@ -120,32 +127,32 @@ module srg_top
     .clk_route       (clk_route),
     .route_reset     (route_reset),
     .scan_en         (scan_en),
+    .request_taken   (req_taken),
+    .waiting         (settings_waiting),
     .shadow_set      (shadow_set),
     .settings_valid  (settings_valid)
   );
 
   // start-up states and credits
-  logic req_taken;
   logic route_hold;
   logic route_up;
 
-  assign req_taken = req_valid & req_ready;
-
   srg_route_control u_control (
-    .clk            (clk_route),
-    .reset          (route_reset),
-    .reset_early    (route_reset_first),
-    .settings_valid (settings_valid),
-    .tick_cycles    (cfg_tick),
-    .drain_ticks    (cfg_drain),
-    .age_period     (cfg_age_period_setting),
-    .req_taken      (req_taken),
-    .route_valid    (route_valid),
-    .route_ready    (route_ready),
-    .req_ready      (control_req_ready),
-    .route_hold     (route_hold),
-    .route_up       (route_up),
-    .cfg_age_period (cfg_age_period)
+    .clk              (clk_route),
+    .reset            (route_reset),
+    .reset_early      (route_reset_first),
+    .settings_valid   (settings_valid),
+    .settings_waiting (settings_waiting),
+    .tick_cycles      (cfg_tick),
+    .drain_ticks      (cfg_drain),
+    .age_period       (cfg_age_period_setting),
+    .req_taken        (req_taken),
+    .route_valid      (route_valid),
+    .route_ready      (route_ready),
+    .req_ready        (control_req_ready),
+    .route_hold       (route_hold),
+    .route_up         (route_up),
+    .cfg_age_period   (cfg_age_period)
   );
 
   // request intake and broadcast
@@ -311,34 +318,37 @@ module srg_top
   logic                  stat_valiant;
   logic                  stat_pinned;
   logic                  stat_alias;
+  logic                  stat_moved;
 
   path_unit u_path (
-    .clk_route      (clk_route),
-    .rst_route_n    (route_reset_n),
-    .bcast_valid    (bcast_valid),
-    .bcast_index    (bcast_index),
-    .bcast_tag      (bcast_tag),
-    .bcast_ordered  (bcast_ordered),
-    .bcast_class    (bcast_class),
-    .bcast_dest     (bcast_dest),
-    .score_valid    (score_valid),
-    .score_data     (score_data),
-    .cfg_own_group  (cfg_own_group),
-    .cfg_own_router (cfg_own_router),
-    .cfg_tick       (cfg_tick),
-    .cfg_drain      (cfg_drain),
-    .cfg_margin     (cfg_margin),
-    .cfg_threshold  (cfg_threshold),
-    .route_valid    (path_route_valid),
-    .route_data     (path_route_data),
-    .route_hold     (route_hold),
-    .stat_minimal   (stat_minimal),
-    .stat_valiant   (stat_valiant),
-    .stat_pinned    (stat_pinned),
-    .stat_alias     (stat_alias),
-    .scan_en        (scan_en),
-    .scan_in        (scan_in[19:16]),
-    .scan_out       (path_scan_out)
+    .clk_route        (clk_route),
+    .rst_route_n      (route_reset_n),
+    .bcast_valid      (bcast_valid),
+    .bcast_index      (bcast_index),
+    .bcast_tag        (bcast_tag),
+    .bcast_ordered    (bcast_ordered),
+    .bcast_class      (bcast_class),
+    .bcast_dest       (bcast_dest),
+    .score_valid      (score_valid),
+    .score_data       (score_data),
+    .cfg_own_group    (cfg_own_group),
+    .cfg_own_router   (cfg_own_router),
+    .cfg_tick         (cfg_tick),
+    .cfg_drain        (cfg_drain),
+    .cfg_margin       (cfg_margin),
+    .cfg_plane_enable (cfg_plane_enable),
+    .cfg_threshold    (cfg_threshold),
+    .route_valid      (path_route_valid),
+    .route_data       (path_route_data),
+    .route_hold       (route_hold),
+    .stat_minimal     (stat_minimal),
+    .stat_valiant     (stat_valiant),
+    .stat_pinned      (stat_pinned),
+    .stat_alias       (stat_alias),
+    .stat_moved       (stat_moved),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in[19:16]),
+    .scan_out         (path_scan_out)
   );
 
   // route port and output queue
@@ -355,7 +365,7 @@ module srg_top
   );
 
   // counters
-  logic [13*32-1:0] counters;
+  logic [14*32-1:0] counters;
 
   srg_counters u_counters (
     .clk              (clk_route),
@@ -368,6 +378,7 @@ module srg_top
     .path_valiant     (stat_valiant),
     .path_pinned      (stat_pinned),
     .path_alias       (stat_alias),
+    .path_moved       (stat_moved),
     .hint_taken       (hint_taken),
     .hint_refused     (hint_refused),
     .slice_hint_drop  (stat_hint_drop),
@@ -386,6 +397,8 @@ module srg_top
   logic [3:0]  snapshot_number;
   logic        snapshot_capture;
   logic [31:0] snapshot_data;
+  logic        refuse;
+  logic        planes_off;
 
   srg_sync u_route_up_sync (
     .clk      (clk_fabric),
@@ -408,7 +421,9 @@ module srg_top
     .register_address (register_address),
     .register_write   (register_write),
     .commit           (commit),
+    .refuse           (refuse),
     .busy             (busy),
+    .planes_off       (planes_off),
     .route_up         (route_up_sync),
     .snapshot_idle    (snapshot_idle),
     .snapshot_request (snapshot_request),
@@ -424,6 +439,8 @@ module srg_top
     .write           (register_write),
     .write_data      (ahb_hwdata),
     .commit          (commit),
+    .refuse          (refuse),
+    .planes_off      (planes_off),
     .read_data       (ahb_hrdata),
     .busy            (busy),
     .route_up        (route_up_sync),
