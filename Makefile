@@ -69,6 +69,10 @@ $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan_%
 $(BUILD)/srg_top/floorplan.key: flow/pdn_top.tcl $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
   $(foreach view,slow typical fast,$(ROUTE)/$(block)/$(block)_$(view).lib))
 
+# outlines of release 1.0
+$(BUILD)/path_unit/floorplan.key: flow/released/path_unit.txt
+$(BUILD)/srg_top/floorplan.key: flow/released/srg_top.txt
+
 $(BUILD)/%/floorplan.odb: $(BUILD)/%/floorplan.key
 	$(call openroad,$*,floorplan)
 

@@ -1,6 +1,33 @@
+# die and core of release 1.0, which the NIC floorplan holds fixed
+proc released_boxes {} {
+  set path $::env(FLOW_DIR)/released/$::level.txt
+  set handle [open $path]
+  set boxes {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(die|core) (\S+) (\S+) (\S+) (\S+)$} $line -> name llx lly urx ury]} {
+      foreach value [list $llx $lly $urx $ury] {
+        if {![string is double -strict $value]} {
+          utl::error FLW 50 "$path: $line is not a box"
+        }
+      }
+      dict set boxes $name [list $llx $lly $urx $ury]
+    }
+  }
+  close $handle
+  if {![dict exists $boxes die] || ![dict exists $boxes core]} {
+    utl::error FLW 51 "$path has no die or no core"
+  }
+  if {[lindex [dict get $boxes die] 0] != 0 || [lindex [dict get $boxes die] 1] != 0} {
+    utl::error FLW 52 "$path: the die does not start at 0 0"
+  }
+  return $boxes
+}
+
 proc outline {} {
-  global cell_area scan_area macro_area
-  return [block_outline [expr {$cell_area + $scan_area + $macro_area}]]
+  set boxes [released_boxes]
+  lassign [dict get $boxes die] - - die_width die_height
+  lassign [dict get $boxes core] llx lly urx ury
+  return [list $die_width $die_height $llx $lly [expr {$urx - $llx}] [expr {$ury - $lly}]]
 }
 
 proc place_macros {} {

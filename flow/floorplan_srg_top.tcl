@@ -4,28 +4,49 @@ proc block_size {name} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# slices above and below a band that holds the path unit between the two arms
+# die and core of release 1.0, which the NIC floorplan holds fixed
+proc released_boxes {} {
+  set path $::env(FLOW_DIR)/released/$::level.txt
+  set handle [open $path]
+  set boxes {}
+  while {[gets $handle line] >= 0} {
+    if {[regexp {^(die|core) (\S+) (\S+) (\S+) (\S+)$} $line -> name llx lly urx ury]} {
+      foreach value [list $llx $lly $urx $ury] {
+        if {![string is double -strict $value]} {
+          utl::error FLW 50 "$path: $line is not a box"
+        }
+      }
+      dict set boxes $name [list $llx $lly $urx $ury]
+    }
+  }
+  close $handle
+  if {![dict exists $boxes die] || ![dict exists $boxes core]} {
+    utl::error FLW 51 "$path has no die or no core"
+  }
+  if {[lindex [dict get $boxes die] 0] != 0 || [lindex [dict get $boxes die] 1] != 0} {
+    utl::error FLW 52 "$path: the die does not start at 0 0"
+  }
+  return $boxes
+}
+
+# slices above and below a band that holds the path unit between the two arms.
+# the band is the height left by the slice rows and channels in whole steps of
+# 0.432 um, which gives back the band that the released outline was derived from.
 proc outline {} {
-  global cell_area scan_area
-  lassign [block_size plane_slice] slice_width slice_height
-  lassign [block_size path_unit] path_width path_height
+  lassign [block_size plane_slice] - slice_height
+  lassign [block_size path_unit] - path_height
   set channel [setting channel]
-  set margin [setting core_margin]
-  set halo [setting macro_halo]
+  set boxes [released_boxes]
+  lassign [dict get $boxes die] - - die_width die_height
+  lassign [dict get $boxes core] llx lly urx ury
+  set core_height [expr {$ury - $lly}]
 
-  set arm_area [expr {($cell_area + $scan_area) / [setting utilisation]}]
-  set core_width [expr {max(2 * $slice_width + $channel,
-    $path_width + 2 * $halo + $arm_area / $path_height)}]
-  set core_width [expr {0.432 * ceil($core_width / 0.432)}]
-  set band_height [expr {max($path_height, $arm_area / ($core_width - $path_width - 2 * $halo))}]
-  set band_height [expr {0.432 * ceil($band_height / 0.432)}]
-  set core_height [expr {2 * $slice_height + 2 * $channel + $band_height}]
-  set core_height [expr {0.27 * ceil($core_height / 0.27)}]
+  set band_height [expr {0.432 * floor(($core_height - 2 * $slice_height - 2 * $channel) / 0.432 + 1e-6)}]
+  if {$band_height < $path_height} {
+    utl::error FLW 53 "band of $band_height um is lower than the path unit ($path_height um)"
+  }
   dict set ::config band_height $band_height
-
-  set die_width [expr {$core_width + 2 * $margin}]
-  set die_height [expr {0.048 * ceil(($core_height + 2 * $margin) / 0.048)}]
-  return [list $die_width $die_height $margin $margin $core_width $core_height]
+  return [list $die_width $die_height $llx $lly [expr {$urx - $llx}] $core_height]
 }
 
 # slice 0 as drawn in the north-west, the others mirrored so that every port
