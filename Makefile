@@ -154,6 +154,7 @@ $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb
 	$(if $(filter $*,$(PARTITIONS)),@$(PYTHON) scripts/check_utilisation.py --start $*=$(BUILD)/$*/scan.def)
 	@$(PYTHON) scripts/check_floorplan.py --config flow/$*.cfg --def $(BUILD)/$*/place.def \
 	  $(if $(filter srg_top,$*),$(foreach block,$(PARTITIONS),--lef $(ROUTE)/$(block)/$(block).lef))
+	@$(PYTHON) scripts/released_layout.py --check $*=$(BUILD)/$*/place.def
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(BUILD)/%/abstract.done
 
 synth: $(addprefix synth-,$(LEVELS))
@@ -193,8 +194,11 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	exit $$status
 
 # floorplan checks for CI
-ci-floorplan: ci-place test-check-floorplan test-gate $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/scan.def)
+ci-floorplan: ci-place test-check-floorplan test-gate test-released-layout \
+  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/scan.def)
 	@$(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg --def $(BUILD)/plane_slice/global.def
+	@$(PYTHON) scripts/released_layout.py --check plane_slice=$(BUILD)/plane_slice/global.def \
+	  path_unit=$(BUILD)/path_unit/scan.def
 	@$(PYTHON) scripts/check_utilisation.py $(foreach block,$(PARTITIONS),--start $(block)=$(BUILD)/$(block)/scan.def)
 	@echo "ci-floorplan: passed"
 

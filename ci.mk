@@ -33,3 +33,35 @@ ci-flow: ci-place ci-floorplan ci-early
 
 vectors:
 	$(PYTHON) tests/cases/make_vectors.py
+
+# the released layout check must pass a sound layout, list a new pin, and fail
+# each broken layout, a broken record and a missing file
+RELEASED_CASES := $(basename $(notdir $(wildcard tests/cases/released/break_*.def)))
+RELEASED_TESTS := $(BUILD)/tests/released
+
+# released_failure CASE RECORDS DEF TEXT
+released_failure = if $(PYTHON) scripts/released_layout.py --check --records $(2) path_unit=$(3) \
+  > $(RELEASED_TESTS)/$(1).out 2>&1 || ! grep -qF "$(4)" $(RELEASED_TESTS)/$(1).out; then \
+  echo "test-released-layout: $(1) was not failed for: $(4)"; status=1; fi
+
+.PHONY: test-released-layout
+test-released-layout:
+	@rm -rf $(RELEASED_TESTS)
+	@mkdir -p $(RELEASED_TESTS)/broken
+	@$(PYTHON) scripts/released_layout.py --records $(RELEASED_TESTS) path_unit=tests/cases/released/sound.def \
+	  > $(RELEASED_TESTS)/record.out
+	@sed 's/^core .*/core 1.080 1.080 127.386/' $(RELEASED_TESTS)/path_unit.txt > $(RELEASED_TESTS)/broken/path_unit.txt
+	@status=0; \
+	$(PYTHON) scripts/released_layout.py --check --records $(RELEASED_TESTS) path_unit=tests/cases/released/sound.def \
+	  > $(RELEASED_TESTS)/sound.out 2>&1 || { echo "test-released-layout: the sound layout failed"; status=1; }; \
+	$(PYTHON) scripts/released_layout.py --check --records $(RELEASED_TESTS) path_unit=tests/cases/released/new_pin.def \
+	  > $(RELEASED_TESTS)/new_pin.out 2>&1 && grep -qF "new pin stat_moved on M4 at 128.376 74.844" $(RELEASED_TESTS)/new_pin.out \
+	  || { echo "test-released-layout: the new pin was failed or not listed"; status=1; }; \
+	for case in $(RELEASED_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' tests/cases/released/$$case.def); \
+	  $(call released_failure,$$case,$(RELEASED_TESTS),tests/cases/released/$$case.def,$$expect); \
+	done; \
+	$(call released_failure,broken_record,$(RELEASED_TESTS)/broken,tests/cases/released/sound.def,unparsed record line); \
+	$(call released_failure,missing_record,$(RELEASED_TESTS)/missing,tests/cases/released/sound.def,is missing); \
+	$(call released_failure,missing_def,$(RELEASED_TESTS),tests/cases/released/absent.def,is missing); \
+	[ $$status -eq 0 ] && echo "test-released-layout: passed"; exit $$status
