@@ -74,6 +74,42 @@ unit at aspect 0.75 would make the band taller and the die 44,538 um2,
 over the goal, so the path unit keeps 0.60. Rows and pitches round each
 side up by at most 0.5 um.
 
+Released outlines and pins
+--------------------------
+
+The NIC die's area budget and the integrator's floorplan are fixed, so every
+level keeps the die, the core and the pin places of release 1.0 through later
+changes. scripts/released_layout.py records them from the release's routed
+layouts in flow/released, one file per level, with the die, the core (the
+bounding box of the rows) and every pin's layer, place, orientation and shape.
+The path unit and the top take their die and core from that record instead of
+deriving them from the netlist. The top's band is the height that remains
+between the slice rows and their channels, 78.192 um as released. The slice
+still derives its outline, which equals the released one.
+
+The same script with ``--check`` compares a level's layout with its record in
+``place-LEVEL`` for every level and in CI for the slice and the path unit. It
+fails when the die or the core differs, when a released pin is missing or
+differs in layer, place or shape, or when a new pin touches a released one on
+its layer, and it lists the new pins. A pin group whose pattern would take in
+a new port names its released ports one by one, because the group would
+otherwise be spread over new tracks.
+
+New ports are placed on free tracks beside their interface's group, with one
+free track between pins as in the released groups. The path unit's are on M4
+at the east edge (x = 128.376 um), between the settings group, which ends at
+74.124 um, and the events group, which starts at 74.940 um.
+
+=====================  =======
+port                   y (um)
+=====================  =======
+cfg_plane_enable[0]    74.220
+cfg_plane_enable[1]    74.316
+cfg_plane_enable[2]    74.412
+cfg_plane_enable[3]    74.508
+stat_moved             74.844
+=====================  =======
+
 Layers and power grid
 ---------------------
 
