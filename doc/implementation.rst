@@ -37,4 +37,15 @@ ee20bad  the threshold and margin sums of every Valiant candidate are    report:
          nine low bits all set) in place of the shift term; shifts and   the prescaler compare and the shift
          the use bits' data are unchanged (bench and coverage at both    term to the 128 gate enables, and
          levels)                                                         slews up to 0.361 ns on that net
+baca0f5  planes out of service: PLANES.ENABLE in the committed set, a    change request for release 1.1,
+         disabled plane's scores forced to the maximum at the path       planes out of service without
+         unit's score boundary register, zero Valiant weights for it,    stopping traffic (bench run
+         the flowlet entry's plane flag at edge 8, path unit ports       ``planes`` at every level,
+         ``cfg_plane_enable`` and ``stat_moved``, COUNTER[13] MOVED      ``make valiant-counts``)
+d7592e2  every CTRL write takes one wait state that registers its        same change request, refused zero
+         data; a commit with PLANES.ENABLE zero ends with ERROR and      commit (bench runs ``planes``,
+         sets STATUS.REFUSED                                             ``registers``, ``route_reset``)
+12e71f0  a transferred set is loaded in the route domain only after      same change request, no route mixes
+         11 idle edges, with ``req_ready`` low while it waits, so        two committed sets (bench run
+         every route is made with one committed set                      ``planes``, commits in traffic)
 =======  ==============================================================  =====================================
