@@ -139,6 +139,7 @@ module path_select
   logic [GROUP_BITS-1:0] best_group7;
   logic [SCORE_BITS-1:0] scores7 [VALIANTS];
   logic [GROUP_BITS-1:0] groups7 [VALIANTS];
+  logic                  disabled7 [VALIANTS];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -196,19 +197,25 @@ module path_select
     for (genvar k = 0; k < VALIANT_COUNT; k++) begin : g_candidate
       logic [SCORE_BITS-1:0] score_q;
       logic [GROUP_BITS-1:0] group_q;
+      logic                  disabled_q;
 
+      // each candidate keeps its own copy of the plane's disable, because the one boundary
+      // register fanned out to every weight compare cost 40 ps of setup at global route
       always_ff @(posedge plane_clk) begin
         if (reset) begin
           score_q <= '0;
           group_q <= '0;
+          disabled_q <= 1'b0;
         end else if (score_valid[p]) begin
           score_q <= valiant_scores[(p*VALIANT_COUNT+k)*SCORE_BITS +: SCORE_BITS];
           group_q <= valiant_groups[p*VALIANT_COUNT+k];
+          disabled_q <= !plane_enable[p];
         end
       end
 
       assign scores7[p*VALIANT_COUNT+k] = score_q;
       assign groups7[p*VALIANT_COUNT+k] = group_q;
+      assign disabled7[p*VALIANT_COUNT+k] = disabled_q;
     end
   end
 
@@ -230,7 +237,7 @@ module path_select
   always_comb begin
     for (int i = 0; i < VALIANTS; i++) begin
       for (int j = 0; j < BOUNDS; j++) begin
-        near[i][j] = at_most({!plane_enable[i / VALIANT_COUNT], scores7[i]}, bound7[j]);
+        near[i][j] = at_most({disabled7[i], scores7[i]}, bound7[j]);
       end
       weight[i][2] = near[i][3];
       weight[i][1] = near[i][1] && !near[i][3];
