@@ -228,16 +228,16 @@ module path_select
   assign take_minimal = {1'b0, minimal_score7} <= {1'b0, valiant_best7} + {1'b0, threshold7};
 
   // weights; the bounds fall with j, so the four compares form a thermometer code
-  // A candidate of a plane out of service scores 16'hFFFF and gets bit 16 set as well, which puts it
-  // above every bound (at most 24447 + 65535), so its weight is zero. The bit is a leaf of the
-  // compare tree and adds no level to it.
+  // A candidate of a plane out of service is masked after the compare, which stays the 16-bit one
+  // with a zero top bit. As a real bit 16 of the compare it added a level to the longest path of the
+  // block (bound7 through the weights into sums8, -35 ps at SS after the ECO).
   logic [BOUNDS-1:0] near [VALIANTS];
   logic [2:0]        weight [VALIANTS];
 
   always_comb begin
     for (int i = 0; i < VALIANTS; i++) begin
       for (int j = 0; j < BOUNDS; j++) begin
-        near[i][j] = at_most({disabled7[i], scores7[i]}, bound7[j]);
+        near[i][j] = !disabled7[i] && at_most({1'b0, scores7[i]}, bound7[j]);
       end
       weight[i][2] = near[i][3];
       weight[i][1] = near[i][1] && !near[i][3];
