@@ -48,4 +48,10 @@ d7592e2  every CTRL write takes one wait state that registers its        same ch
 12e71f0  a transferred set is loaded in the route domain only after      same change request, no route mixes
          11 idle edges, with ``req_ready`` low while it waits, so        two committed sets (bench run
          every route is made with one committed set                      ``planes``, commits in traffic)
+03d489e  each Valiant candidate registers its plane's disable beside     report: setup -43.4 ps at SS at
+         its score at edge 6, in place of one boundary register for      global route, from ``plane_enable``
+         all weight compares; the selection is unchanged                 through two placement buffers
+eb4d324  the disable masks the weight compares after the 16-bit compare    report: setup -34.9 ps at SS
+         instead of entering it as bit 16; the selection is unchanged    routed, ``bound7`` through the
+                                                                         weights into ``sums8``
 =======  ==============================================================  =====================================
