@@ -23,8 +23,12 @@ MASK64 = (1 << 64) - 1
 
 COUNTER_NAMES = (
     "REQUESTS", "ROUTES", "MINIMAL", "VALIANT", "PINNED", "ALIAS", "HINTS",
-    "HINT_REFUSED", "HINT_DROPPED", "HINT_STALE", "STALE", "PARITY", "STALL",
+    "HINT_REFUSED", "HINT_DROPPED", "HINT_STALE", "STALE", "PARITY", "STALL", "MOVED",
 )
+
+IDLE_MAX = 15
+IDLE_TO_LOAD = 11
+PARITY_BIT = 1 << 27
 
 FREE, WAIT_READ, READING, WAIT_WRITE = range(4)
 
@@ -41,6 +45,10 @@ class Settings:
     stale_load: int = 0x2000
     margin: int = 0x0400
     threshold: list[int] = field(default_factory=lambda: [0x0100] * 16)
+    plane_enable: int = 0xF
+
+    def enabled(self, plane):
+        return bool(self.plane_enable >> plane & 1)
 
 
 def parity(value):
@@ -214,15 +222,16 @@ class Request:
 
 
 class Decision:
-    __slots__ = ("index", "write", "entry", "path", "pinned", "alias")
+    __slots__ = ("index", "write", "entry", "path", "pinned", "alias", "moved")
 
-    def __init__(self, index, write, entry, path, pinned, alias):
+    def __init__(self, index, write, entry, path, pinned, alias, moved=0):
         self.index = index
         self.write = write
         self.entry = entry
         self.path = path
         self.pinned = pinned
         self.alias = alias
+        self.moved = moved
 
 
 class PlaneSlice:
@@ -436,6 +445,8 @@ class RouteDomain:
     def __init__(self, settings: Settings, valiant_count: int = 3):
         if not 2 <= valiant_count <= 5:
             raise ValueError("VALIANT_COUNT must be 2 to 5")
+        if settings.plane_enable & 0xF == 0:
+            raise ValueError("a set with PLANES.ENABLE zero is never committed")
         self.settings = settings
         self.valiant_count = valiant_count
         self.counters = {name: 0 for name in COUNTER_NAMES}
@@ -452,6 +463,8 @@ class RouteDomain:
         self.port_data = 0
         self.queue = deque()
         self.hold = 1
+        self.transfer = None
+        self.idle = IDLE_MAX
 
         # slices
         self.slices = [PlaneSlice(plane, settings, valiant_count, self.counters) for plane in range(PLANES)]
@@ -476,12 +489,35 @@ class RouteDomain:
     def in_flight(self):
         return CREDITS - self.credits
 
+    def commit(self, settings: Settings):
+        """a transfer reaches the route domain in the current cycle; it loads at the
+        first edge with the idle count at 11 or more"""
+        if settings.plane_enable & 0xF == 0:
+            raise ValueError("a commit with PLANES.ENABLE zero is refused in the fabric domain")
+        self.transfer = settings
+
+    def waiting(self):
+        return self.transfer is not None
+
+    def flip_parity(self, row):
+        """inverts the parity bit of one row in every bank of every slice, between two edges"""
+        for plane_slice in self.slices:
+            for bank in plane_slice.banks:
+                bank[row] ^= PARITY_BIT
+
+    def _load(self, settings):
+        self.settings = settings
+        for plane_slice in self.slices:
+            plane_slice.settings = settings
+
     # path unit stages
 
     def _best(self, request):
         minimal = None
         valiant = None
         for plane in range(PLANES):
+            if not self.settings.enabled(plane):
+                continue
             for number, candidate in enumerate(request.scores[plane]):
                 key = (candidate[0], plane, number)
                 if number == 0:
@@ -507,7 +543,7 @@ class RouteDomain:
         for plane in range(PLANES):
             for candidate in request.scores[plane][1:]:
                 diff = candidate[0] - best_score
-                if diff > margin:
+                if not settings.enabled(plane) or diff > margin:
                     weight = 0
                 else:
                     weight = 1 + (diff <= margin // 2) + (diff <= margin // 4) + (diff <= margin // 8)
@@ -547,14 +583,18 @@ class RouteDomain:
         limit = min(settings.drain_ticks + 32, 511)
         live = used and (now - last_use) & TIME_MASK <= limit
 
-        if request.ordered and live:
+        # an entry from a decision in flight was taken under this set, so its
+        # plane counts as enabled without a check
+        enabled = bypassed or settings.enabled(plane)
+
+        if request.ordered and live and enabled:
             path = (plane, path_type, intermediate)
             written = make_flowlet(tag, plane, path_type, intermediate, now)
             return Decision(request.index, True, written, path, 1, int(tag != request.tag))
-        plane, path_type, intermediate = request.selected
         if request.ordered:
-            written = make_flowlet(request.tag, plane, path_type, intermediate, now)
-            return Decision(request.index, True, written, request.selected, 0, 0)
+            selected_plane, selected_type, selected_group = request.selected
+            written = make_flowlet(request.tag, selected_plane, selected_type, selected_group, now)
+            return Decision(request.index, True, written, request.selected, 0, 0, int(live))
         return Decision(request.index, False, 0, request.selected, 0, 0)
 
     def _build_route(self, request):
@@ -579,6 +619,7 @@ class RouteDomain:
         counters["VALIANT" if path_type else "MINIMAL"] += 1
         counters["PINNED"] += decision.pinned
         counters["ALIAS"] += decision.alias
+        counters["MOVED"] += decision.moved
 
     def step(self, req_valid, req_dest, req_flow_key, req_class, req_ordered, route_ready, hint_valid,
              hint_data) -> None:
@@ -695,10 +736,18 @@ class RouteDomain:
                 self.use_second[flowlet_write.index] = 1
         self.decisions.appendleft(decision)
 
-        # hold registers, credits and req_ready
+        # hold registers, credits and req_ready; a waiting transfer keeps the
+        # intake shut, also at the edge that loads it
         self.route_hold = self.hold
         self.hold = int(stall)
         self.credits += taken - accepted
         assert 0 <= self.credits <= CREDITS
-        self.req_ready = int(self.credits >= 1)
+        waiting = self.transfer is not None
+        self.req_ready = int(self.credits >= 1 and not waiting)
+
+        # setting load once no request in flight reads a setting
+        if waiting and self.idle >= IDLE_TO_LOAD:
+            self._load(self.transfer)
+            self.transfer = None
+        self.idle = 0 if accepted else min(self.idle + 1, IDLE_MAX)
         self.cycle += 1

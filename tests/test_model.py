@@ -7,7 +7,7 @@ import pytest
 sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
 
 from model.srg_model import (  # noqa: E402
-    RouteDomain, Settings, flow_hash, hop_list, make_entry, entry_fields, merge, route_word,
+    Request, RouteDomain, Settings, flow_hash, hop_list, make_entry, entry_fields, merge, route_word,
     valiant_draw,
 )
 
@@ -408,3 +408,237 @@ def test_aging_walker_steps_every_period_plus_one():
     assert walker.walker_group == (bench.model.cycle - 1) // (period + 1)
     ages = [entry_fields(walker.banks[group % 8][group // 8])[1] for group in range(4)]
     assert ages == [0, 1, 1, 1]
+
+
+# planes out of service
+
+def fixed_scores(minimal, valiant, valiant_count=3):
+    """scores per plane: minimal[p] and valiant[p][k], group 100 + 10 p + k"""
+    return [[(minimal[plane], 100 + 10 * plane, 0, 0)]
+            + [(valiant[plane][number], 101 + 10 * plane + number, 0, 0) for number in range(valiant_count)]
+            for plane in range(4)]
+
+
+def select_with(settings, scores, random, cls=0):
+    domain = RouteDomain(settings)
+    request = Request(0, 0, cls, 0)
+    request.scores = scores
+    domain._best(request)
+    domain.select = random
+    domain._select(request)
+    return request.selected
+
+
+def test_minimal_choice_skips_disabled_planes():
+    # plane 1 has the lowest minimal score but is out of service; ties among
+    # the rest go to the lower enabled plane
+    scores = fixed_scores([50, 10, 50, 50], [[900] * 3] * 4)
+    assert select_with(Settings(plane_enable=0xF), scores, 0) == (1, 0, 0)
+    assert select_with(Settings(plane_enable=0b1101), scores, 0) == (0, 0, 0)
+    assert select_with(Settings(plane_enable=0b1100), scores, 0) == (2, 0, 0)
+
+
+def test_threshold_test_uses_best_enabled_valiant():
+    # a disabled plane's Valiant score of 100 would make 500 > 100 + 256 and
+    # send the request Valiant
+    scores = fixed_scores([500] * 4, [[100] * 3] + [[400] * 3] * 3)
+    assert select_with(Settings(plane_enable=0xF), scores, 0)[1] == 1
+    assert select_with(Settings(plane_enable=0b1110), scores, 0) == (1, 0, 0)
+
+
+def test_valiant_weights_zero_on_disabled_planes():
+    # equal Valiant scores weigh 4 each; with plane 0 out, r = 5 lands on the
+    # second candidate of plane 1, and r = 40 beyond the sum of 36 on the best
+    # enabled candidate
+    scores = fixed_scores([0x3FFF] * 4, [[300] * 3] * 4)
+    settings = Settings(plane_enable=0b1110)
+    assert select_with(settings, scores, 5) == (1, 1, 112)
+    assert select_with(settings, scores, 40) == (1, 1, 111)
+    assert select_with(Settings(plane_enable=0xF), scores, 5) == (0, 1, 102)
+
+
+def test_no_route_names_a_disabled_plane_under_load():
+    settings = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, alpha=0, plane_enable=0b1011)
+    bench = Bench(settings)
+    target = 300
+    # plane 2 is the cheapest for the destination, the others are full
+    for plane in range(4):
+        bench.cycle(hint=hint_word(plane, target, 0 if plane == 2 else 0x3FFF, 1))
+    bench.idle(24)
+    for number in range(200):
+        bench.cycle((dest(target, number % 32, 1), number, number % 16, 0))
+    bench.idle(14)
+    planes = [route_fields(word)["plane"] for _, word in bench.taken]
+    assert len(planes) == 200
+    assert 2 not in planes
+    assert {0, 1, 3} <= set(planes)
+    assert bench.model.counters["VALIANT"] == 200
+
+
+def pinned_flow_bench(planes_after, second=None):
+    """an ordered flow pinned on plane 2, then a commit in a gap that leaves planes_after"""
+    settings = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, alpha=0)
+    bench = Bench(settings)
+    target = dest(300, 5, 2)
+    for plane in range(4):
+        bench.cycle(hint=hint_word(plane, 300, 0 if plane == 2 else 0x3FFF, 1))
+    bench.idle(24)
+    flow = (target, 0xF10, 3, 1)
+    for _ in range(3):
+        bench.cycle(flow)
+        bench.idle(2)
+    bench.idle(20)
+    bench.model.commit(Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, alpha=0, plane_enable=planes_after))
+    bench.idle(4)
+    bench.cycle(second or flow)
+    bench.cycle(flow)
+    bench.idle(3)
+    bench.cycle(flow)
+    bench.idle(14)
+    return bench
+
+
+def test_live_entry_on_disabled_plane_moves_once():
+    bench = pinned_flow_bench(0b1011)
+    routes = [route_fields(word) for _, word in bench.taken]
+    assert [route["plane"] for route in routes[:3]] == [2, 2, 2]
+    assert [route["pinned"] for route in routes] == [0, 1, 1, 0, 1, 1]
+    moved = routes[3]
+    assert moved["plane"] != 2
+    # the request after the move takes the new path through the bypass, and
+    # the last one from the rewritten entry
+    path = (moved["plane"], moved["type"], moved["intermediate"])
+    assert all((route["plane"], route["type"], route["intermediate"]) == path for route in routes[4:])
+    counters = bench.model.counters
+    assert (counters["MOVED"], counters["PINNED"], counters["ALIAS"]) == (1, 4, 0)
+
+
+def test_moved_entry_takes_its_own_tag():
+    # a second flow on the same index with another tag leaves the disabled
+    # plane with its own tag, is not an alias, and the first flow then aliases
+    target = dest(300, 5, 2)
+    hashed = flow_hash(target, 0xF10, 3)
+    other = next(key for key in range(1, 1 << 16)
+                 if flow_hash(target, key, 3) & 0x3FF == hashed & 0x3FF and flow_hash(target, key, 3) >> 10 != hashed >> 10)
+    bench = pinned_flow_bench(0b1011, second=(target, other, 3, 1))
+    routes = [route_fields(word) for _, word in bench.taken]
+    assert [route["pinned"] for route in routes] == [0, 1, 1, 0, 1, 1]
+    entry = bench.model.flowlet[hashed & 0x3FF]
+    assert entry & 0x3FF == flow_hash(target, other, 3) >> 10 & 0x3FF
+    counters = bench.model.counters
+    assert (counters["MOVED"], counters["ALIAS"]) == (1, 2)
+
+
+def test_expired_entry_on_disabled_plane_is_not_moved():
+    settings = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, alpha=0, tick_cycles=0, drain_ticks=0)
+    bench = Bench(settings)
+    flow = (dest(300, 5, 2), 0xF10, 3, 1)
+    for plane in range(4):
+        bench.cycle(hint=hint_word(plane, 300, 0 if plane == 2 else 0x3FFF, 1))
+    bench.idle(24)
+    bench.cycle(flow)
+    bench.model.commit(Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, alpha=0, plane_enable=0b1011))
+    bench.idle(60)
+    bench.cycle(flow)
+    bench.idle(14)
+    assert [route_fields(word)["pinned"] for _, word in bench.taken] == [0, 0]
+    assert bench.model.counters["MOVED"] == 0
+
+
+def stream_with_commit(commit_cycle, new_settings, count=80, gap=None):
+    settings = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER)
+    bench = Bench(settings)
+    ready = []
+    loaded = None
+    number = 0
+    while bench.model.cycle < count + 40:
+        if bench.model.cycle == commit_cycle:
+            bench.model.commit(new_settings)
+        request = numbered_request(number) if gap is None or not gap[0] <= bench.model.cycle < gap[1] else None
+        outputs = bench.cycle(request)
+        ready.append(outputs["req_ready"])
+        if bench.accepted and bench.accepted[-1][1] == request and bench.accepted[-1][0] == bench.model.cycle - 1:
+            number += 1
+        if loaded is None and bench.model.settings is new_settings:
+            loaded = bench.model.cycle
+    return bench, ready, loaded
+
+
+def test_commit_in_traffic_loads_12_edges_after_the_last_request():
+    new = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, plane_enable=0b0110)
+    bench, ready, loaded = stream_with_commit(30, new)
+    # the request of cycle 30 is the last one taken; the set loads at edge
+    # 31 + 12 and req_ready is low from cycle 31 to that edge's cycle
+    assert ready[25:45] == [1] * 6 + [0] * 13 + [1]
+    assert loaded == 43
+    assert max(cycle for cycle, _ in bench.accepted if cycle < 40) == 30
+
+
+def test_commit_after_11_idle_edges_loads_at_once():
+    new = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, plane_enable=0b0110)
+    bench, ready, loaded = stream_with_commit(41, new, gap=(30, 60))
+    # last request at cycle 29, taken at edge 30; the count stands at 11 in cycle 41
+    assert loaded == 42
+    assert ready[40:44] == [1, 1, 0, 1]
+    bench, ready, loaded = stream_with_commit(40, new, gap=(30, 60))
+    assert loaded == 42
+    assert ready[40:44] == [1, 0, 0, 1]
+
+
+def test_every_route_is_made_with_one_set():
+    # OWN changes with the commit, so a route that mixes the sets would
+    # differ from both hop lists
+    new = Settings(own_group=OWN_GROUP + 1, own_router=OWN_ROUTER + 2, plane_enable=0b0110)
+    bench, ready, loaded = stream_with_commit(30, new)
+    stop = ready.index(0, 25)
+    for (taken, request), (_, word) in zip(bench.accepted, bench.taken):
+        group, router = (OWN_GROUP, OWN_ROUTER) if taken < stop else (OWN_GROUP + 1, OWN_ROUTER + 2)
+        request_dest = request[0]
+        hops = hop_list(group, router, request_dest >> 10, request_dest >> 5 & 31, request_dest & 31, 0, 0)
+        plane = 0 if taken < stop else 1
+        assert word == route_word(plane, 0, hops, 0, request[2], 0, 0)
+
+
+def test_refused_set_is_never_loaded():
+    with pytest.raises(ValueError):
+        RouteDomain(Settings(plane_enable=0))
+    domain = RouteDomain(Settings())
+    with pytest.raises(ValueError):
+        domain.commit(Settings(plane_enable=0))
+    assert not domain.waiting()
+
+
+def test_disabled_plane_keeps_its_table():
+    settings = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, alpha=0, age_period=3, plane_enable=0b0001)
+    bench = Bench(settings)
+    bench.cycle(hint=hint_word(3, 300, 1234, 9))
+    bench.idle(40)
+    # the hint merged and two aging steps of group 0 went through on plane 3
+    assert entry_fields(bench.model.slices[3].banks[300 % 8][300 // 8]) == (1234, 0, 9)
+    assert entry_fields(bench.model.slices[3].banks[0][0])[1] == 63
+
+
+def test_flipped_parity_scores_stale_load_until_a_merge():
+    settings = Settings(own_group=OWN_GROUP, own_router=OWN_ROUTER, alpha=0)
+    bench = Bench(settings)
+    target = 300
+    for plane in range(4):
+        bench.cycle(hint=hint_word(plane, target, 5, 1))
+    bench.idle(24)
+    bench.cycle((dest(target, 1, 1), 1, 0, 0))
+    bench.idle(20)
+    bench.model.flip_parity(target // 8)
+    bench.idle(3)
+    bench.cycle((dest(target, 1, 1), 2, 0, 0))
+    bench.idle(20)
+    bench.cycle(hint=hint_word(1, target, 5, 2))
+    bench.idle(20)
+    bench.cycle((dest(target, 1, 1), 3, 0, 0))
+    bench.idle(14)
+    routes = [route_fields(word) for _, word in bench.taken]
+    # before the flip minimal on plane 0; after it every minimal candidate
+    # scores STALE.LOAD; the merge on plane 1 mends its entry
+    assert (routes[0]["type"], routes[0]["plane"]) == (0, 0)
+    assert routes[1]["type"] == 1
+    assert (routes[2]["type"], routes[2]["plane"]) == (0, 1)
+    assert bench.model.counters["PARITY"] == 4 + 3
