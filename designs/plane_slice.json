@@ -51,7 +51,7 @@
     "inc": [],
     "instance": "dut.u_slice0",
     "data": ["tests/cases/vectors"],
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=single_dest", "+test=ordered_gaps", "+test=route_reset_odd", "+test=route_reset_even", "+test=route_reset_hints", "+test=fabric_reset", "+test=first_cycle", "+test=reset_phases", "+test=flowlet_wrap", "+test=registers"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=single_dest", "+test=ordered_gaps", "+test=route_reset", "+test=fabric_reset", "+test=first_cycle", "+test=reset_phases", "+test=flowlet_wrap", "+test=registers", "+test=planes", "+test=parity +parity_flip_ns=627.25 +parity_flip_row=21"]
   },
   "spec": "doc/index.rst",
   "model": "model/srg_model.py",

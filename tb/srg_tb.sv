@@ -312,6 +312,9 @@ module srg_tb;
     logic [3:0] cls;
     logic ordered;
     int cycle;
+    logic [8:0] own_group;
+    logic [4:0] own_router;
+    logic [3:0] planes;
   } taken_t;
 
   word_t vectors [MAX_WORDS];
@@ -320,6 +323,7 @@ module srg_tb;
   settings_t vector_settings;
   int window_start = 0;
   int window_end = 0;
+  event_t events [EVENTS];
 
   port_mode_t port_mode = PORT_IDLE;
   port_mode_t after_replay = PORT_IDLE;
@@ -330,6 +334,7 @@ module srg_tb;
   int run_start_cycle = 0;
   logic [8:0] route_own_group = '0;
   logic [4:0] route_own_router = '0;
+  logic [3:0] route_planes = 4'hF;
   taken_t in_flight[$];
   int idle_hints = 0;
   int max_latency = 0;
@@ -339,6 +344,22 @@ module srg_tb;
   int free_hint_permille = 300;
   bit free_valid = 1'b0;
   logic [71:0] free_keys [16];
+
+  // commit windows of a replay
+  bit in_window = 1'b0;
+  bit window_stop_seen = 1'b0;
+  int window_low = 0;
+  int window_first = 0;
+
+  // a commit in traffic and the set it brings
+  bit traffic_commit = 1'b0;
+  bit traffic_stop_seen = 1'b0;
+  int traffic_low = 0;
+  int traffic_stop_cycle = 0;
+  logic [8:0] next_own_group;
+  logic [4:0] next_own_router;
+  logic [3:0] next_planes;
+  bit exact_latency = 1'b0;
 
   initial begin
     foreach (free_keys[n]) free_keys[n] = {$urandom(), $urandom(), 8'($urandom())};
@@ -351,6 +372,67 @@ module srg_tb;
     req_flow_key = free_keys[$urandom_range(0, 15)];
     req_class = 4'($urandom_range(0, 15));
     req_ordered = 1'($urandom_range(0, 1));
+  endtask
+
+  function automatic int window_event(int index);
+    foreach (events[n]) begin
+      if ((events[n].kind == EVENT_COMMIT || events[n].kind == EVENT_WINDOW) &&
+          index >= int'(events[n].start) && index < int'(events[n].stop)) return n;
+    end
+    return -1;
+  endfunction
+
+  // commit windows: req_ready is not compared, must fall at least once and
+  // for at most 13 cycles; no request is offered there, so the new planes
+  // apply to every request after the window
+  task automatic window_check(cycle_t entry, int index);
+    int event_number;
+    if (entry.exp_masked && !in_window) begin
+      event_number = window_event(index);
+      if (event_number < 0) fail($sformatf("%s cycle %0d: masked cycle outside every commit window", vector_name, index));
+      else route_planes = events[event_number].value[3:0];
+      in_window = 1'b1;
+      window_stop_seen = 1'b0;
+      window_low = 0;
+      window_first = index;
+    end
+    if (entry.exp_masked) begin
+      if (entry.req_valid) fail($sformatf("%s cycle %0d: request offered in a commit window", vector_name, index));
+      if (!req_ready) begin
+        window_stop_seen = 1'b1;
+        window_low++;
+        if (window_low == 14) fail($sformatf("%s cycle %0d: req_ready low for more than 13 cycles in a commit window", vector_name, index));
+      end else begin
+        window_low = 0;
+      end
+    end else if (in_window) begin
+      in_window = 1'b0;
+      if (!window_stop_seen) begin
+        fail($sformatf("%s: no stop of req_ready in the commit window from cycle %0d to %0d", vector_name, window_first, index));
+      end
+    end
+  endtask
+
+  // a commit in free traffic: the first low req_ready is the stop, and the
+  // requests from then on use the new set
+  task automatic traffic_check();
+    if (!traffic_commit) begin
+      if (exact_latency && !req_ready) fail("req_ready low in full traffic without a commit");
+      return;
+    end
+    if (!req_ready) begin
+      if (!traffic_stop_seen) begin
+        traffic_stop_seen = 1'b1;
+        traffic_stop_cycle = route_cycle;
+        route_own_group = next_own_group;
+        route_own_router = next_own_router;
+        route_planes = next_planes;
+      end
+      traffic_low++;
+      if (traffic_low == 14) fail("req_ready low for more than 13 cycles after a commit in traffic");
+    end else if (traffic_stop_seen) begin
+      traffic_commit = 1'b0;
+    end
   endtask
 
   always @(negedge clk_route) begin
@@ -391,9 +473,10 @@ module srg_tb;
       end
       PORT_REPLAY: begin
         entry = unpack_cycle(vectors[HEADER_WORDS + replay_index]);
-        if (req_ready !== entry.exp_req_ready) begin
+        if (req_ready !== entry.exp_req_ready && !entry.exp_masked) begin
           fail($sformatf("%s cycle %0d req_ready expected %b seen %b", vector_name, replay_index, entry.exp_req_ready, req_ready));
         end
+        window_check(entry, replay_index);
         if (route_valid !== entry.exp_route_valid) begin
           fail($sformatf("%s cycle %0d route_valid expected %b seen %b", vector_name, replay_index, entry.exp_route_valid, route_valid));
         end
@@ -416,6 +499,7 @@ module srg_tb;
         end
       end
       PORT_FREE: begin
+        traffic_check();
         if (!free_valid) begin
           free_next();
           free_valid = 1'b1;
@@ -436,6 +520,9 @@ module srg_tb;
       request.cls = req_class;
       request.ordered = req_ordered;
       request.cycle = route_cycle;
+      request.own_group = route_own_group;
+      request.own_router = route_own_router;
+      request.planes = route_planes;
       in_flight.push_back(request);
       if (port_mode == PORT_FREE) free_valid = 1'b0;
     end
@@ -444,9 +531,16 @@ module srg_tb;
         fail($sformatf("route %h taken with no request in flight", route_data));
       end else begin
         request = in_flight.pop_front();
-        problem = route_error(route_data, request.dest, request.cls, request.ordered, route_own_group, route_own_router);
+        problem = route_error(route_data, request.dest, request.cls, request.ordered, request.own_group, request.own_router);
         if (problem != "") begin
           fail($sformatf("route %h for destination %h: %s", route_data, request.dest, problem));
+        end
+        if (!request.planes[route_data[1:0]]) begin
+          fail($sformatf("route %h names plane %0d, which the set of its request (PLANES %h) keeps out of service",
+                         route_data, route_data[1:0], request.planes));
+        end
+        if (exact_latency && route_cycle - request.cycle != 12) begin
+          fail($sformatf("route %h taken %0d cycles after its request", route_data, route_cycle - request.cycle));
         end
         if (route_cycle - request.cycle > max_latency) max_latency = route_cycle - request.cycle;
       end
@@ -503,6 +597,7 @@ module srg_tb;
     window_start = int'(header[87:56]);
     window_end = int'(header[119:88]);
     vector_settings = unpack_settings(vectors[1]);
+    foreach (events[n]) events[n] = unpack_event(vectors[5 + n]);
   endtask
 
   function automatic logic [31:0] threshold_image(int cls);
@@ -515,8 +610,9 @@ module srg_tb;
     logic [31:0] rdata;
     logic error;
     int waits;
-    logic [11:0] addresses [7] = '{ADDR_OWN, ADDR_TICK, ADDR_DRAIN, ADDR_AGE, ADDR_HINT, ADDR_STALE, ADDR_MARGIN};
-    logic [31:0] images [7];
+    logic [11:0] addresses [8] = '{ADDR_OWN, ADDR_TICK, ADDR_DRAIN, ADDR_AGE, ADDR_HINT, ADDR_STALE, ADDR_MARGIN,
+                                   ADDR_PLANES};
+    logic [31:0] images [8];
     images[0] = own_image(vector_settings);
     images[1] = {24'd0, vector_settings.tick_cycles};
     images[2] = {23'd0, vector_settings.drain_ticks};
@@ -524,6 +620,7 @@ module srg_tb;
     images[4] = {29'd0, vector_settings.alpha};
     images[5] = {18'd0, vector_settings.stale_load};
     images[6] = {16'd0, vector_settings.margin};
+    images[7] = {28'd0, vector_settings.plane_enable};
     foreach (addresses[n]) begin
       ticket = ahb_queue(addresses[n], 1'b1, images[n]);
       tickets.push_back(ticket);
@@ -547,14 +644,78 @@ module srg_tb;
     reg_expect(ADDR_HINT, {29'd0, vector_settings.alpha});
     reg_expect(ADDR_STALE, {18'd0, vector_settings.stale_load});
     reg_expect(ADDR_MARGIN, {16'd0, vector_settings.margin});
+    reg_expect(ADDR_PLANES, {28'd0, vector_settings.plane_enable});
     for (int cls = 0; cls < 16; cls++) reg_expect(ADDR_THRESHOLD + 12'(4 * cls), threshold_image(cls));
   endtask
 
   int commits = 0;
+  int reloads = 0;
 
+  // every write to CTRL has its wait state, and a commit is taken unless PLANES.ENABLE is zero
   task automatic commit();
-    reg_write(ADDR_CTRL, 32'd1);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    ahb_wait(ahb_queue(ADDR_CTRL, 1'b1, 32'd1), rdata, error, waits);
+    if (error) fail("commit answered ERROR");
+    if (waits < 1) fail("write to CTRL without its wait state");
     commits++;
+  endtask
+
+  task automatic refused_commit(logic committed);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    reg_write(ADDR_PLANES, 32'd0);
+    ahb_wait(ahb_queue(ADDR_CTRL, 1'b1, 32'd1), rdata, error, waits);
+    if (error !== 1'b1) fail("commit with PLANES.ENABLE zero answered OKAY");
+    reg_read(ADDR_STATUS, rdata);
+    if (rdata[REFUSED] !== 1'b1 || rdata[BUSY] !== 1'b0 || rdata[COMMITTED] !== committed) begin
+      fail($sformatf("STATUS after a refused commit expected REFUSED, not BUSY, COMMITTED %b, seen %h", committed, rdata));
+    end
+  endtask
+
+  task automatic expect_taken_commit();
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status[REFUSED] !== 1'b0 || status[COMMITTED] !== 1'b1) begin
+      fail($sformatf("STATUS after a commit expected COMMITTED and not REFUSED seen %h", status));
+    end
+  endtask
+
+  // the actions that a vector file asks for at given cycles of its replay
+  task automatic run_events(string name);
+    logic [31:0] data;
+    foreach (events[n]) begin
+      if (events[n].kind == 4'd0) break;
+      while (replaying && vector_name == name && replay_index < int'(events[n].issue)) @(negedge clk_route);
+      if (!replaying || vector_name != name) break;
+      case (events[n].kind)
+        EVENT_COMMIT: begin
+          reg_write(ADDR_PLANES, events[n].value);
+          commit();
+          expect_taken_commit();
+          $display("%s: commit of PLANES %h at cycle %0d, taken by cycle %0d", name, events[n].value[3:0],
+                   events[n].issue, replay_index);
+        end
+        EVENT_REFUSED: begin
+          refused_commit(1'b1);
+          $display("%s: commit refused at cycle %0d", name, replay_index);
+        end
+        EVENT_COUNTER: begin
+          reg_read(ADDR_COUNTER + 12'(4 * events[n].number), data);
+          if (data !== events[n].value) begin
+            fail($sformatf("%s counter %0d read at cycle %0d expected %0d seen %0d", name, events[n].number,
+                           events[n].issue, events[n].value, data));
+          end
+          if (replay_index >= int'(events[n].stop)) begin
+            fail($sformatf("%s counter %0d read after its window, at cycle %0d", name, events[n].number, replay_index));
+          end
+        end
+        default: begin
+        end
+      endcase
+    end
   endtask
 
   task automatic wait_not_busy();
@@ -622,7 +783,11 @@ module srg_tb;
     end
     $display("segment %s starts at route cycle %0d, %0d cycles after the earliest start", name,
              run_start_cycle, run_start_cycle - route_quiet_until);
-    while (replaying) @(negedge clk_route);
+    route_planes = vector_settings.plane_enable;
+    fork
+      run_events(name);
+      while (replaying) @(negedge clk_route);
+    join
   endtask
 
   task automatic replay_and_check(string name, int refused_before_run = 0);
@@ -691,6 +856,7 @@ module srg_tb;
     reg_expect(ADDR_HINT, 32'd2);
     reg_expect(ADDR_STALE, 32'h2000);
     reg_expect(ADDR_MARGIN, margin);
+    reg_expect(ADDR_PLANES, 32'h0000_000F);
     for (int cls = 0; cls < 16; cls++) reg_expect(ADDR_THRESHOLD + 12'(4 * cls), 32'h0100);
   endtask
 
@@ -721,6 +887,10 @@ module srg_tb;
     power_up();
     program_settings("single_dest");
     replay_and_check("single_dest");
+    program_settings("hints_reset");
+    wait_not_busy();
+    route_reset(0.62, 12, drain_cycles(vector_settings));
+    replay_and_check("hints_reset");
     program_settings("buffer");
     wait_not_busy();
     route_reset(0.45, 8, drain_cycles(vector_settings));
@@ -735,16 +905,6 @@ module srg_tb;
     wait_not_busy();
     route_reset(0.37, 7, drain_cycles(vector_settings));
     replay_and_check("alias");
-  endtask
-
-  task automatic test_route_reset_hints();
-    power_up();
-    program_settings("single_dest");
-    replay_and_check("single_dest");
-    program_settings("hints_reset");
-    wait_not_busy();
-    route_reset(0.62, 12, drain_cycles(vector_settings));
-    replay_and_check("hints_reset");
   endtask
 
   task automatic test_flowlet_wrap();
@@ -762,7 +922,7 @@ module srg_tb;
     reg_read(ADDR_STATUS, status);
     if (status[2] !== 1'b0) fail("STATUS.ROUTE_UP high during a route reset");
     expect_error(ADDR_COUNTER, 1'b0, 3'd2);
-    expect_error(ADDR_COUNTER + 12'h030, 1'b0, 3'd2);
+    expect_error(ADDR_COUNTER + 12'h034, 1'b0, 3'd2);
   endtask
 
   task automatic free_traffic(int cycles);
@@ -775,11 +935,18 @@ module srg_tb;
     repeat (cycles) @(negedge clk_route);
   endtask
 
-  task automatic test_route_reset(int extra_commits);
+  // transfers so far: commits and the reloads that answer route resets
+  function automatic int transfers();
+    return commits + reloads;
+  endfunction
+
+  task automatic test_route_reset();
+    int after [$];
     power_up();
     program_settings("stream_a");
-    repeat (extra_commits) commit();
+    commit();
     replay("stream_a", 700, PORT_FREE);
+    after.push_back(transfers());
     fork
       route_reset(0.37, 40, drain_cycles(vector_settings));
       begin
@@ -787,14 +954,38 @@ module srg_tb;
         counter_error_during_route_reset();
       end
     join
+    reloads++;
     replay_and_check("stream_a");
 
+    // a refused commit leaves the committed set, which the next reload carries
+    reg_write(ADDR_MARGIN, 32'h0000_0123);
+    refused_commit(1'b1);
+    after.push_back(transfers());
+    route_reset(0.55, 6, drain_cycles(vector_settings));
+    reloads++;
+    fork
+      replay("stream_a");
+      begin
+        // staging back to the committed set before the commit in the replay's gap
+        @(negedge clk_route);
+        while (port_mode != PORT_REPLAY) @(negedge clk_route);
+        write_settings();
+        check_settings();
+      end
+    join
+    repeat (8) @(negedge clk_route);
+    check_counters(0);
+
     program_settings("stream_b");
+    expect_taken_commit();
     commit();
     free_traffic(300);
+    after.push_back(transfers());
     route_reset(0.62, 9, drain_cycles(vector_settings));
+    reloads++;
     replay_and_check("stream_b");
-    $display("route resets after %0d and %0d commits", 1 + extra_commits, commits);
+    after.push_back(transfers());
+    $display("route resets after %0d, %0d, %0d and %0d transfers", after[0], after[1], after[2], after[3]);
     hints_through_start();
   endtask
 
@@ -864,11 +1055,11 @@ module srg_tb;
     fork
       replay("stream_a");
       begin
-        while (replay_index < 200) @(negedge clk_route);
+        while (replay_index < 150) @(negedge clk_route);
+        refused_commit(1'b1);
         fabric_reset_with_write(0.29, 32'h0000_1234);
         write_settings();
-        commit();
-        wait_not_busy();
+        if (replay_index >= int'(events[0].issue) - 20) fail("settings written too late for the commit in the gap");
         while (replay_index < 900) @(negedge clk_route);
         fabric_reset_with_write(0.71, 32'h0000_00A5);
       end
@@ -981,10 +1172,11 @@ module srg_tb;
     logic error;
     int ticket;
     int waits;
-    logic [11:0] unused [8] = '{12'h00C, 12'h02C, 12'h03C, 12'h080, 12'h0FC, 12'h134, 12'h400, 12'hFFC};
-    logic [11:0] writable [7] = '{ADDR_OWN, ADDR_TICK, ADDR_DRAIN, ADDR_AGE, ADDR_HINT, ADDR_STALE, ADDR_MARGIN};
-    logic [31:0] masks [7] = '{32'h001F_01FF, 32'h0000_00FF, 32'h0000_01FF, 32'h0007_FFFF, 32'h0000_0007,
-                               32'h0000_3FFF, 32'h0000_FFFF};
+    logic [11:0] unused [8] = '{12'h00C, 12'h030, 12'h03C, 12'h080, 12'h0FC, 12'h138, 12'h400, 12'hFFC};
+    logic [11:0] writable [8] = '{ADDR_OWN, ADDR_TICK, ADDR_DRAIN, ADDR_AGE, ADDR_HINT, ADDR_STALE, ADDR_MARGIN,
+                                  ADDR_PLANES};
+    logic [31:0] masks [8] = '{32'h001F_01FF, 32'h0000_00FF, 32'h0000_01FF, 32'h0007_FFFF, 32'h0000_0007,
+                               32'h0000_3FFF, 32'h0000_FFFF, 32'h0000_000F};
     logic [31:0] patterns [4] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h5A5A_A5A5, 32'h0000_0000};
 
     power_up();
@@ -1024,8 +1216,15 @@ module srg_tb;
     ticket = ahb_queue(ADDR_MARGIN, 1'b1, 32'h0000_2468, 3'd2, 2'b01);
     ahb_wait(ticket, data, error, waits);
     if (error || waits != 0) fail("BUSY transfer not answered OKAY without wait states");
-    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    // CTRL without COMMIT, a refused commit with no set committed, and CTRL again
+    ticket = ahb_queue(ADDR_CTRL, 1'b1, 32'hFFFF_FFFE);
+    ahb_wait(ticket, data, error, waits);
+    if (error || waits != 1) fail($sformatf("write to CTRL with no transfer outstanding: error %b, %0d wait states", error, waits));
     reg_expect(ADDR_STATUS, 32'd0);
+    refused_commit(1'b0);
+    reg_expect(ADDR_PLANES, 32'd0);
+    reg_write(ADDR_CTRL, 32'hFFFF_FFFE);
+    reg_expect(ADDR_STATUS, 32'd8);
     expect_error(ADDR_MARGIN, 1'b1, 3'd0);
     expect_error(ADDR_MARGIN + 12'd1, 1'b1, 3'd0);
     expect_error(ADDR_MARGIN, 1'b1, 3'd1);
@@ -1054,24 +1253,38 @@ module srg_tb;
     fork
       replay("defaults");
       begin
+        // two commits, the second while the first transfer runs, then a refused one while the second runs
         void'(ahb_queue(ADDR_CTRL, 1'b1, 32'd1));
         void'(ahb_queue(ADDR_STATUS, 1'b0, 32'd0));
         void'(ahb_queue(ADDR_CTRL, 1'b1, 32'd1));
+        void'(ahb_queue(ADDR_PLANES, 1'b1, 32'd0));
+        void'(ahb_queue(ADDR_CTRL, 1'b1, 32'd1));
+        void'(ahb_queue(ADDR_STATUS, 1'b0, 32'd0));
         ticket = ahb_queue(ADDR_MARGIN, 1'b1, 32'h0000_0777);
         commits += 2;
-        ahb_wait(ticket - 2, data, error, waits);
-        if (data[1:0] !== 2'b11) fail($sformatf("STATUS during a transfer expected COMMITTED and BUSY seen %h", data));
-        ahb_wait(ticket - 1, data, error, waits);
+        ahb_wait(ticket - 6, data, error, waits);
+        if (error || waits < 1) fail("first commit answered ERROR or had no wait state");
+        ahb_wait(ticket - 5, data, error, waits);
+        if (data[1:0] !== 2'b11 || data[REFUSED] !== 1'b0) begin
+          fail($sformatf("STATUS during a transfer expected COMMITTED and BUSY, REFUSED cleared, seen %h", data));
+        end
+        ahb_wait(ticket - 4, data, error, waits);
         if (error) fail("commit answered ERROR");
-        if (waits < 1) fail("commit during a transfer did not wait");
+        if (waits < 2) fail("commit during a transfer did not wait");
+        ahb_wait(ticket - 2, data, error, waits);
+        if (!error) fail("commit with PLANES.ENABLE zero during a transfer answered OKAY");
+        if (waits < 2) fail("refused commit during a transfer did not wait");
+        ahb_wait(ticket - 1, data, error, waits);
+        if (data[3:0] !== 4'b1101) fail($sformatf("STATUS after the refused commit expected d seen %h", data));
         reg_expect(ADDR_MARGIN, 32'h0000_0777);
         reg_write(ADDR_MARGIN, {16'd0, vector_settings.margin});
+        reg_write(ADDR_PLANES, {28'd0, vector_settings.plane_enable});
         check_settings();
       end
     join
     repeat (8) @(negedge clk_route);
     check_counters(37);
-    reg_expect(ADDR_STATUS, 32'd5);
+    reg_expect(ADDR_STATUS, 32'hD);
 
     fork
       route_reset(0.5, 30, drain_cycles(vector_settings));
@@ -1081,8 +1294,97 @@ module srg_tb;
       end
     join
     wait_route_up(80);
-    reg_expect(ADDR_STATUS, 32'd5);
+    reg_expect(ADDR_STATUS, 32'hD);
     for (int n = 0; n < COUNTERS; n++) reg_expect(ADDR_COUNTER + 12'(4 * n), 32'd0);
+  endtask
+
+  // a commit in full traffic with another OWN and PLANES: the intake stops for
+  // 1 to 13 cycles, requests before the stop are routed with the old set and
+  // those after it with the new one, every route 12 cycles after its request
+  task automatic commit_in_traffic(logic [3:0] planes, logic [8:0] own_group, logic [4:0] own_router);
+    int issued;
+    reg_write(ADDR_OWN, {11'd0, own_router, 7'd0, own_group});
+    reg_write(ADDR_PLANES, {28'd0, planes});
+    next_own_group = own_group;
+    next_own_router = own_router;
+    next_planes = planes;
+    traffic_stop_seen = 1'b0;
+    traffic_low = 0;
+    issued = route_cycle;
+    traffic_commit = 1'b1;
+    commit();
+    expect_taken_commit();
+    while (traffic_commit && route_cycle < issued + 200) @(negedge clk_route);
+    if (traffic_commit) begin
+      fail($sformatf("no stop of req_ready after the commit of PLANES %h in traffic", planes));
+      traffic_commit = 1'b0;
+    end else begin
+      $display("commit of PLANES %h in traffic: stop at route cycle %0d for %0d cycles", planes, traffic_stop_cycle,
+               traffic_low);
+    end
+  endtask
+
+  task automatic test_planes();
+    power_up();
+    program_settings("planes");
+    replay_and_check("planes");
+
+    free_ready_permille = 1000;
+    exact_latency = 1'b1;
+    port_mode = PORT_FREE;
+    repeat (100) @(negedge clk_route);
+    commit_in_traffic(4'b0110, 9'd91, 5'd3);
+    repeat (150) @(negedge clk_route);
+    commit_in_traffic(4'b1001, 9'd400, 5'd31);
+    repeat (150) @(negedge clk_route);
+    commit_in_traffic(4'b0100, 9'd0, 5'd0);
+    repeat (150) @(negedge clk_route);
+    commit_in_traffic(4'b1111, 9'd90, 5'd14);
+    repeat (100) @(negedge clk_route);
+    port_mode = PORT_IDLE;
+    repeat (20) @(negedge clk_route);
+    exact_latency = 1'b0;
+    if (in_flight.size() != 0) fail($sformatf("%0d requests without a route after the traffic", in_flight.size()));
+  endtask
+
+  // the banks' model turns one row's parity bit at +parity_flip_ns; the time
+  // must fall in the replay's still window, where no update or read is in
+  // flight
+  real flip_ns = -1.0;
+  int flip_row = -1;
+
+  task automatic check_flip();
+    int still;
+    still = -1;
+    if (port_mode == PORT_REPLAY) begin
+      foreach (events[n]) if (events[n].kind == EVENT_STILL) still = n;
+    end
+    if (still < 0) begin
+      fail($sformatf("parity flip at %0.3f ns outside every replay with a still window", flip_ns));
+    end else if (replay_index <= int'(events[still].start) || replay_index >= int'(events[still].stop)) begin
+      fail($sformatf("parity flip at %0.3f ns in cycle %0d of %s, outside its still window from %0d to %0d",
+                     flip_ns, replay_index, vector_name, events[still].start, events[still].stop));
+    end else if (flip_row != int'(events[still].number)) begin
+      fail($sformatf("parity flip in row %0d, the vectors expect row %0d", flip_row, events[still].number));
+    end else begin
+      $display("parity flip of row %0d at %0.3f ns, cycle %0d of %s, still from %0d to %0d", flip_row, flip_ns,
+               replay_index, vector_name, events[still].start, events[still].stop);
+    end
+  endtask
+
+  initial begin
+    if ($value$plusargs("parity_flip_ns=%f", flip_ns)) begin
+      void'($value$plusargs("parity_flip_row=%d", flip_row));
+      #(flip_ns);
+      check_flip();
+    end
+  end
+
+  task automatic test_parity();
+    if (flip_ns < 0.0 || flip_row < 0) fail("the parity run needs +parity_flip_ns and +parity_flip_row");
+    power_up();
+    program_settings("parity");
+    replay_and_check("parity");
   endtask
 
   initial begin
@@ -1095,14 +1397,14 @@ module srg_tb;
       "backpressure": test_backpressure();
       "single_dest": test_single_dest();
       "ordered_gaps": test_ordered_gaps();
-      "route_reset_odd": test_route_reset(0);
-      "route_reset_even": test_route_reset(1);
-      "route_reset_hints": test_route_reset_hints();
+      "route_reset": test_route_reset();
       "fabric_reset": test_fabric_reset();
       "first_cycle": test_first_cycle();
       "reset_phases": test_reset_phases();
       "flowlet_wrap": test_flowlet_wrap();
       "registers": test_registers();
+      "planes": test_planes();
+      "parity": test_parity();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     repeat (20) @(negedge clk_route);

@@ -11,15 +11,31 @@ package srg_tb_pkg;
   localparam logic [11:0] ADDR_HINT = 12'h020;
   localparam logic [11:0] ADDR_STALE = 12'h024;
   localparam logic [11:0] ADDR_MARGIN = 12'h028;
+  localparam logic [11:0] ADDR_PLANES = 12'h02C;
   localparam logic [11:0] ADDR_THRESHOLD = 12'h040;
   localparam logic [11:0] ADDR_COUNTER = 12'h100;
 
   localparam logic [31:0] ID_VALUE = 32'h5352_4701;
-  localparam int COUNTERS = 13;
+  localparam int COUNTERS = 14;
   localparam int HINT_REFUSED = 7;
+  localparam int MOVED = 13;
 
-  localparam int HEADER_WORDS = 8;
+  // STATUS bits
+  localparam int COMMITTED = 0;
+  localparam int BUSY = 1;
+  localparam int ROUTE_UP = 2;
+  localparam int REFUSED = 3;
+
+  localparam int HEADER_WORDS = 24;
+  localparam int EVENTS = HEADER_WORDS - 5;
   localparam int MAX_WORDS = 8192;
+
+  // events in the vector header
+  localparam logic [3:0] EVENT_COMMIT = 4'd1;
+  localparam logic [3:0] EVENT_REFUSED = 4'd2;
+  localparam logic [3:0] EVENT_COUNTER = 4'd3;
+  localparam logic [3:0] EVENT_WINDOW = 4'd4;
+  localparam logic [3:0] EVENT_STILL = 4'd5;
 
   typedef logic [255:0] word_t;
 
@@ -33,7 +49,17 @@ package srg_tb_pkg;
     logic [2:0] alpha;
     logic [13:0] stale_load;
     logic [15:0] margin;
+    logic [3:0] plane_enable;
   } settings_t;
+
+  typedef struct packed {
+    logic [3:0] kind;
+    logic [7:0] number;
+    logic [31:0] value;
+    logic [31:0] stop;
+    logic [31:0] start;
+    logic [31:0] issue;
+  } event_t;
 
   typedef struct packed {
     logic req_valid;
@@ -46,6 +72,7 @@ package srg_tb_pkg;
     logic [31:0] hint_data;
     logic exp_req_ready;
     logic exp_route_valid;
+    logic exp_masked;
     logic [63:0] exp_route_data;
   } cycle_t;
 
@@ -61,7 +88,12 @@ package srg_tb_pkg;
     settings.alpha = word[34:32];
     settings.stale_load = word[29:16];
     settings.margin = word[15:0];
+    settings.plane_enable = word[99:96];
     return settings;
+  endfunction
+
+  function automatic event_t unpack_event(word_t word);
+    return word[139:0];
   endfunction
 
   function automatic cycle_t unpack_cycle(word_t word);
@@ -77,6 +109,7 @@ package srg_tb_pkg;
     entry.exp_route_data = word[199:136];
     entry.exp_req_ready = word[200];
     entry.exp_route_valid = word[201];
+    entry.exp_masked = word[202];
     return entry;
   endfunction
 

@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import random
 import re
 import sys
@@ -13,26 +14,38 @@ import srg_model
 
 COUNTER_NAMES = [
     "REQUESTS", "ROUTES", "MINIMAL", "VALIANT", "PINNED", "ALIAS", "HINTS",
-    "HINT_REFUSED", "HINT_DROPPED", "HINT_STALE", "STALE", "PARITY", "STALL",
+    "HINT_REFUSED", "HINT_DROPPED", "HINT_STALE", "STALE", "PARITY", "STALL", "MOVED",
 ]
 DRAIN_CYCLES = 64
-HEADER_WORDS = 8
+HEADER_WORDS = 24
 MAGIC = 0x5352
 
+# header events, one a word from word 5
+EVENT_COMMIT = 1
+EVENT_REFUSED = 2
+EVENT_COUNTER = 3
+EVENT_WINDOW = 4
+EVENT_STILL = 5
 
-def package_valiant_count():
-    text = (ROOT / "rtl" / "srg_pkg.sv").read_text()
+# a commit issued at the start of a gap reaches the route domain a few
+# fabric cycles later; the window covers that and the load
+COMMIT_ARRIVAL = 12
+COMMIT_WINDOW = 64
+
+
+def package_valiant_count(package):
+    text = package.read_text()
     return int(re.search(r"VALIANT_COUNT\s*=\s*(\d+)", text).group(1))
 
 
-VALIANT_COUNT = package_valiant_count()
+VALIANT_COUNT = package_valiant_count(ROOT / "rtl" / "srg_pkg.sv")
 
 
 def make_settings(**changes):
     settings = dict(
         own_group=0, own_router=0, tick_cycles=0, drain_ticks=0,
         age_period=0, age_shift=0, alpha=2, stale_load=0x2000,
-        margin=0x400, threshold=[0x100] * 16,
+        margin=0x400, threshold=[0x100] * 16, plane_enable=0xF,
     )
     settings.update(changes)
     return settings
@@ -103,6 +116,9 @@ class Scenario:
         self.window = (0, 0)
         self.idle_fields = (0, 0, 0, 0)
         self.garbage = False
+        self.held = False
+        self.events = []
+        self.masked = False
 
     def offer(self, request):
         self.backlog.append(request)
@@ -115,7 +131,7 @@ class Scenario:
         req_ready = int(outputs["req_ready"])
         route_valid = int(outputs["route_valid"])
         route_data = int(outputs["route_data"])
-        if self.offered is None and self.backlog:
+        if self.offered is None and self.backlog and not self.held:
             self.offered = self.backlog.popleft()
         request = self.offered
         if request is not None:
@@ -141,8 +157,85 @@ class Scenario:
         if route_valid and route_ready:
             taken, taken_cycle = self.in_flight.popleft()
             self.routes.append((taken, route_data, taken_cycle, cycle))
-        self.rows.append((fields, route_ready, hint_valid, hint_data, req_ready, route_valid, route_data))
+        assert not (self.masked and request is not None), "a request offered while req_ready is not compared"
+        self.rows.append((fields, route_ready, hint_valid, hint_data, req_ready, route_valid, route_data,
+                          int(self.masked)))
         return req_ready, route_valid, route_data
+
+    def hold_source(self, hint=None):
+        """stops taking requests from the backlog and runs until none is offered"""
+        self.held = True
+        while self.offered is not None:
+            self.cycle(hint=hint() if hint else None)
+
+    def drain_backlog(self, hint=None):
+        while self.backlog or self.offered is not None:
+            self.cycle(hint=hint() if hint else None)
+
+    def release_source(self):
+        self.held = False
+
+    def current_settings(self):
+        return dict(vars(self.domain.settings), threshold=list(self.domain.settings.threshold))
+
+    def commit_window(self, plane_enable, kind, arrival=COMMIT_ARRIVAL, cycles=COMMIT_WINDOW, hint=None):
+        """a commit in a gap without requests; req_ready is not compared in the
+        gap, where the two clocks make the load cycle uncertain"""
+        self.hold_source(hint)
+        issue = len(self.rows)
+        changed = srg_model.Settings(**dict(self.current_settings(), plane_enable=plane_enable))
+        self.masked = True
+        for number in range(cycles):
+            if number == arrival:
+                self.domain.commit(changed)
+            self.cycle(hint=hint() if hint else None)
+        self.masked = False
+        assert self.domain.settings is changed, "the gap commit did not load in its window"
+        self.events.append((kind, 0, plane_enable, issue, issue, issue + cycles))
+        self.release_source()
+
+    def gap_commit(self, plane_enable, hint=None):
+        self.commit_window(plane_enable, EVENT_COMMIT, hint=hint)
+
+    def refused_commit(self):
+        self.events.append((EVENT_REFUSED, 0, 0, len(self.rows), len(self.rows), len(self.rows)))
+
+    def counter_check(self, name, cycles=160, hint=None):
+        """a counter read while the counter holds still, from 16 cycles before the
+        read, which covers the stat pulses' registers"""
+        number = COUNTER_NAMES.index(name)
+        value = self.domain.counters[name]
+        for _ in range(16):
+            self.cycle(hint=hint() if hint else None)
+        issue = len(self.rows)
+        for _ in range(cycles):
+            self.cycle(hint=hint() if hint else None)
+            assert self.domain.counters[name] == value, f"counter {name} moved while it is read"
+        self.events.append((EVENT_COUNTER, number, value, issue, issue, issue + cycles))
+        return value
+
+    def still_window(self, row, cycles):
+        """tables that nothing reads or writes, with the parity flip in the middle"""
+        domain = self.domain
+        assert domain.settings.age_period == 0, "a still window needs AGE.PERIOD 0"
+        self.hold_source()
+
+        def still():
+            return (all(stage is None for stage in domain.stages) and domain.east_hint is None
+                    and all(hint is None for hint in domain.plane_hints)
+                    and all(plane_slice.hint is None and all(entry.state == srg_model.FREE for entry in plane_slice.buffer)
+                            for plane_slice in domain.slices))
+
+        while not still():
+            self.cycle()
+        start = len(self.rows)
+        for number in range(cycles):
+            if number == cycles // 2 and row is not None:
+                domain.flip_parity(row)
+            self.cycle()
+            assert still()
+        self.events.append((EVENT_STILL, row or 0, 0, start, start, start + cycles))
+        self.release_source()
 
     def run_until_idle(self, limit=400):
         for _ in range(limit):
@@ -157,17 +250,21 @@ class Scenario:
 
     def write(self):
         assert self.rows[0][0][0] == 1 and self.rows[0][4] == 1, "the first request must be taken in cycle 0"
+        assert len(self.events) <= HEADER_WORDS - 5, "too many events for the header"
         settings = self.settings
         counters = counter_list(self.domain.counters)
         lines = [
             "// generated by tests/cases/make_vectors.py from the reference model; rerun it after a model change",
             f"// scenario {self.name}, VALIANT_COUNT {VALIANT_COUNT}, {len(self.rows)} cycles",
-            "// word 0 format, word 1 settings, word 2 thresholds, words 3 and 4 counters, cycles from word 8",
+            f"// word 0 format, word 1 settings, word 2 thresholds, words 3 and 4 counters, events from word 5, "
+            f"cycles from word {HEADER_WORDS}",
+            "// event fields: kind, counter, value, end, start, issue cycle",
             "// cycle fields: expected flags, route_data, input flags, class, dest, flow key, hint_data",
         ]
         start, end = self.window
         lines.append(f"{end:08x}_{start:08x}_{len(self.rows):08x}_{VALIANT_COUNT:02x}_{MAGIC:04x}")
         lines.append(
+            f"{settings['plane_enable']:01x}_"
             f"{settings['own_group']:03x}_{settings['own_router']:02x}_{settings['tick_cycles']:02x}_"
             f"{settings['drain_ticks']:03x}_{settings['age_period']:04x}_{settings['age_shift']:01x}_"
             f"{settings['alpha']:01x}_{settings['stale_load']:04x}_{settings['margin']:04x}"
@@ -175,11 +272,13 @@ class Scenario:
         lines.append("_".join(f"{value:04x}" for value in reversed(settings["threshold"])))
         lines.append("_".join(f"{value & 0xFFFFFFFF:08x}" for value in reversed(counters[:8])))
         lines.append("_".join(f"{value & 0xFFFFFFFF:08x}" for value in reversed(counters[8:])))
-        for _ in range(HEADER_WORDS - 5):
+        for kind, number, value, issue, event_start, event_end in self.events:
+            lines.append(f"{kind:01x}_{number:02x}_{value & 0xFFFFFFFF:08x}_{event_end:08x}_{event_start:08x}_{issue:08x}")
+        for _ in range(HEADER_WORDS - 5 - len(self.events)):
             lines.append("0")
-        for fields, route_ready, hint_valid, hint_data, req_ready, route_valid, route_data in self.rows:
+        for fields, route_ready, hint_valid, hint_data, req_ready, route_valid, route_data, masked in self.rows:
             req_valid, dest, key, cls, ordered = fields
-            expected = req_ready | (route_valid << 1)
+            expected = req_ready | (route_valid << 1) | (masked << 2)
             flags = req_valid | (ordered << 1) | (hint_valid << 2) | (route_ready << 3)
             lines.append(
                 f"{expected:x}_{route_data:016x}_{flags:x}_{cls:x}_{dest:06x}_{key:018x}_{hint_data:08x}"
@@ -763,7 +862,7 @@ def buffer_corners():
     scenario.write()
 
 
-def stream(name, settings, seed, total, ready_rate=1.0):
+def stream(name, settings, seed, total, ready_rate=1.0, commits=(), second_commit=False):
     scenario = Scenario(name, settings, seed)
     rng = scenario.rng
     hints = HintSource(rng)
@@ -778,15 +877,234 @@ def stream(name, settings, seed, total, ready_rate=1.0):
         flow = rng.choice(flows)
         scenario.offer(Request(flow.dest, flow.key, flow.cls, flow.ordered, flow.label))
     hot = sorted({flow.dest >> 10 for flow in flows})
-    for _ in range(total):
-        hint = None
+
+    def stream_hint():
         if rng.random() < 0.5:
             if rng.random() < 0.6:
-                hint = hints.hint(group=rng.choice(hot), load=rng.randrange(0x400, 0x3000))
-            else:
-                hint = hints.hint(load=rng.randrange(0, 0x800))
+                return hints.hint(group=rng.choice(hot), load=rng.randrange(0x400, 0x3000))
+            return hints.hint(load=rng.randrange(0, 0x800))
+        return None
+
+    for number in range(total):
+        # the bench's second commit of the same set, just after the start of the run
+        if number == 1 and second_commit:
+            scenario.commit_window(settings["plane_enable"], EVENT_WINDOW, arrival=20, cycles=90, hint=stream_hint)
+        # a commit of the same set in a gap, for a fabric reset that needs one
+        if number in commits:
+            scenario.gap_commit(settings["plane_enable"], hint=stream_hint)
+        hint = stream_hint()
         scenario.cycle(route_ready=int(rng.random() < ready_rate), hint=hint)
     scenario.run_until_idle()
+    scenario.write()
+
+
+def route_plane(word):
+    return word & 3
+
+
+def taken_between(scenario, start, end):
+    return [route for route in scenario.routes if start <= route[2] < end]
+
+
+def planes_out_of_service():
+    settings = make_settings(
+        own_group=90, own_router=14, tick_cycles=3, drain_ticks=6,
+        age_period=63, age_shift=2, alpha=1, margin=0x400,
+        threshold=[0xC0 + 0x10 * c for c in range(16)], plane_enable=0b1011,
+    )
+    scenario = Scenario("planes", settings, 14)
+    rng = scenario.rng
+    hints = HintSource(rng)
+
+    # group 333 is full on every plane until plane 2 hears of a low load while it is out
+    back = 333
+    back_seq = {}
+
+    def back_hint(plane, load):
+        back_seq[plane] = back_seq.get(plane, 0) + 1
+        return hint_word(plane, back, load, back_seq[plane])
+
+    flows = [Request(random_dest(rng, 90), rng.getrandbits(72), rng.randrange(16), rng.random() < 0.5, label=n)
+             for n in range(80)]
+    flows = [flow for flow in flows if flow.dest >> 10 != back]
+    hot = sorted({flow.dest >> 10 for flow in flows})
+
+    def traffic_hint():
+        if rng.random() < 0.7:
+            group = rng.choice(hot) if rng.random() < 0.6 else rng.randrange(512)
+            if group != back:
+                return hints.hint(group=group, load=rng.randrange(0x200, 0x3000))
+        return None
+
+    def to_back(ordered=0, label="back"):
+        return Request(dest_word(back, rng.randrange(32), rng.randrange(32)), rng.getrandbits(72), rng.randrange(16),
+                       ordered, label=label)
+
+    moving = Request(dest_word(back, 9, 21), rng.getrandbits(72), 4, 1, label="moving")
+
+    def again(flow):
+        return Request(flow.dest, flow.key, flow.cls, flow.ordered, flow.label)
+
+    def unordered():
+        return Request(random_dest(rng, 90), rng.getrandbits(72), rng.randrange(16), 0)
+
+    # one plane out under load
+    start_a = len(scenario.rows)
+    for number in range(1500):
+        if number < 8:
+            hint = back_hint(number % 4, 0x3000)
+        elif 300 <= number < 330 and number % 3 == 0:
+            hint = back_hint(2, 0x20)
+        else:
+            hint = traffic_hint()
+        if number >= 400 and number % 50 == 0:
+            scenario.offer(to_back())
+        flow = rng.choice(flows)
+        scenario.offer(again(flow))
+        scenario.cycle(hint=hint)
+    scenario.drain_backlog(traffic_hint)
+    end_a = len(scenario.rows)
+
+    # plane 2 back in service
+    scenario.gap_commit(0xF, hint=traffic_hint)
+    start_b = len(scenario.rows)
+    for number in range(400):
+        if number % 40 == 0:
+            scenario.offer(again(moving))
+        elif number % 25 == 0:
+            scenario.offer(to_back())
+        else:
+            scenario.offer(unordered())
+        scenario.cycle(hint=traffic_hint())
+    scenario.offer(again(moving))
+    scenario.drain_backlog(traffic_hint)
+    end_b = len(scenario.rows)
+
+    # plane 2 out again under the pinned flow
+    scenario.gap_commit(0b1011, hint=traffic_hint)
+    start_c = len(scenario.rows)
+    scenario.offer(again(moving))
+    scenario.offer(again(moving))
+    for number in range(200):
+        if number == 4 or number % 30 == 29:
+            scenario.offer(again(moving))
+        scenario.offer(unordered())
+        scenario.cycle(hint=traffic_hint())
+    scenario.drain_backlog(traffic_hint)
+    end_c = len(scenario.rows)
+    moved = scenario.counter_check("MOVED", hint=traffic_hint)
+
+    # a refused commit in full traffic
+    for number in range(400):
+        if number == 200:
+            scenario.refused_commit()
+        scenario.offer(again(rng.choice(flows)))
+        scenario.cycle(hint=traffic_hint())
+    scenario.drain_backlog(traffic_hint)
+
+    # three planes out
+    scenario.gap_commit(0b1000, hint=traffic_hint)
+    start_e = len(scenario.rows)
+    for number in range(600):
+        scenario.offer(again(rng.choice(flows)) if number % 7 else to_back(ordered=1, label=None))
+        scenario.cycle(hint=traffic_hint())
+    scenario.run_until_idle()
+
+    # the rules that the replay shows
+    routes_a = taken_between(scenario, start_a, end_a)
+    shares = [sum(route_plane(route[1]) == plane for route in routes_a) / len(routes_a) for plane in range(4)]
+    assert shares[2] == 0 and min(shares[0], shares[1], shares[3]) > 0.05, shares
+    assert all(route_plane(word) != 2 for _, word, _, _ in scenario.routes_of("back") if start_a <= _ < end_a)
+    back_b = [word for request, word, taken, _ in taken_between(scenario, start_b, end_b) if request.label == "back"]
+    assert back_b and all(route_path(word) == (2, 0, 0) for word in back_b), "plane 2 did not keep its table"
+    back_a = [word for request, word, taken, _ in routes_a if request.label == "back"]
+    assert back_a and all(route_plane(word) != 2 for word in back_a)
+    pinned = scenario.routes_of("moving")
+    before = [route for route in pinned if route[2] < start_c]
+    after = [route for route in pinned if start_c <= route[2] < end_c]
+    assert all(route_path(word) == (2, 0, 0) for _, word, _, _ in before) and len(before) >= 10
+    assert route_pinned(after[0][1]) == 0 and route_plane(after[0][1]) != 2
+    assert all(route_pinned(word) and route_path(word) == route_path(after[0][1]) for _, word, _, _ in after[1:])
+    assert len(after) >= 6 and moved == 1, (len(after), moved)
+    routes_e = taken_between(scenario, start_e, len(scenario.rows))
+    assert all(route_plane(word) == 3 for _, word, _, _ in routes_e)
+    assert {route_type(word) for _, word, _, _ in routes_e} == {0, 1}
+    print(f"planes: shares with plane 2 out {' '.join(f'{share:.3f}' for share in shares)}")
+    scenario.write()
+
+
+PARITY_ROW = 21
+
+
+def parity_turn(flip=True):
+    settings = make_settings(
+        own_group=260, own_router=2, tick_cycles=1, drain_ticks=3,
+        age_period=0, age_shift=1, alpha=0, margin=0x300, threshold=[0x80] * 16,
+    )
+    scenario = Scenario("parity", settings, 15)
+    rng = scenario.rng
+    targets = [PARITY_ROW * 8 + bank for bank in range(8)]
+    seqs = {}
+
+    def target_hint(plane, group, load):
+        seqs[plane, group] = seqs.get((plane, group), 0) + 1
+        return hint_word(plane, group, load, seqs[plane, group])
+
+    def other_hint():
+        if rng.random() < 0.3:
+            group = rng.randrange(512)
+            if group not in targets:
+                return hint_word(rng.randrange(4), group, rng.randrange(0x400, 0x3000), rng.randrange(128))
+        return None
+
+    def to_target(label):
+        return Request(dest_word(rng.choice(targets), rng.randrange(32), rng.randrange(32)), rng.getrandbits(72),
+                       rng.randrange(16), rng.random() < 0.3, label=label)
+
+    def other():
+        return Request(random_dest(rng, 260), rng.getrandbits(72), rng.randrange(16), rng.random() < 0.3)
+
+    # the row's groups cheap on every plane
+    low = [target_hint(plane, group, 0x10) for group in targets for plane in range(4)]
+    for number in range(300):
+        if number % 6 == 0:
+            scenario.offer(to_target("before" if number > 100 else None))
+        else:
+            scenario.offer(other())
+        hint = low[number // 2] if number % 2 == 0 and number // 2 < len(low) else other_hint()
+        scenario.cycle(hint=hint)
+
+    scenario.still_window(PARITY_ROW if flip else None, 300)
+    start = len(scenario.rows)
+
+    # every plane's minimal candidate of the row scores STALE.LOAD until a hint mends it on plane 1
+    for number in range(500):
+        if number % 5 == 0:
+            scenario.offer(to_target("after" if number < 250 else "mended" if number > 300 else None))
+        else:
+            scenario.offer(other())
+        if 250 <= number < 250 + 2 * len(targets) and number % 2 == 0:
+            hint = target_hint(1, targets[(number - 250) // 2], 0x10)
+        else:
+            hint = other_hint()
+        scenario.cycle(hint=hint)
+    scenario.run_until_idle()
+    if flip:
+        assert all(route_type(word) == 1 for _, word, _, _ in scenario.routes_of("after"))
+        assert all(route_path(word) == (1, 0, 0) for _, word, _, _ in scenario.routes_of("mended"))
+    assert all(route_path(word)[1] == 0 for _, word, _, _ in scenario.routes_of("before"))
+    return scenario, start
+
+
+def parity_scenario():
+    scenario, start = parity_turn(flip=True)
+    unturned, _ = parity_turn(flip=False)
+    differ = sum(word != other for (_, word, _, _), (_, other, _, _) in zip(scenario.routes, unturned.routes))
+    parity = scenario.domain.counters["PARITY"]
+    assert unturned.domain.counters["PARITY"] == 0 and parity > 0
+    # a scorer that ignores parity routes as if the bit had not turned
+    assert differ >= 20, differ
+    print(f"parity: {differ} routes differ from the unturned tables, PARITY {parity}")
     scenario.write()
 
 
@@ -811,10 +1129,12 @@ def main():
     hints_after_reset(seqs)
     flowlet_ageing()
     use_sweep()
-    stream("stream_a", SETTINGS_A, 8, 1600, ready_rate=0.95)
+    stream("stream_a", SETTINGS_A, 8, 1600, ready_rate=0.95, commits=(560,))
     stream("stream_b", SETTINGS_B, 9, 700, ready_rate=0.8)
-    stream("defaults", make_settings(), 10, 500, ready_rate=0.9)
+    stream("defaults", make_settings(), 10, 500, ready_rate=0.9, second_commit=True)
     buffer_corners()
+    planes_out_of_service()
+    parity_scenario()
 
 
 if __name__ == "__main__":
