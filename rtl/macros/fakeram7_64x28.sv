@@ -11,7 +11,7 @@ module fakeram7_64x28 (
 
   logic [27:0] memory [64];
 
-  always @(posedge clk) begin
+  always_ff @(posedge clk) begin
     if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
     end
