@@ -1,7 +1,7 @@
 SIGNOFF_CHECKS := lock,design,bench,coverage,mutants
 SIGNOFF_THREADS ?= 6
 
-.PHONY: ci ci-test ci-signoff $(addprefix ci-signoff-,$(LEVELS)) ci-flow vectors
+.PHONY: ci ci-test ci-signoff $(addprefix ci-signoff-,$(LEVELS)) ci-flow vectors valiant-counts test-valiant-counts
 
 # CI gates
 # each run is its own target so that the runs share the two job slots, the
@@ -12,7 +12,7 @@ ci: ci-test test-own test-gatesim test-flat
 	@echo "ci: 12 passed, 0 failed"
 
 # model tests, and the committed vectors against the model
-ci-test:
+ci-test: test-valiant-counts
 	$(PYTHON) -m pytest -q tests
 	$(PYTHON) tests/cases/make_vectors.py > /dev/null
 	@git diff --quiet -- tests/cases/vectors || { echo "ci-test: tests/cases/vectors differ from the model's output"; exit 1; }
@@ -33,3 +33,21 @@ ci-flow: ci-place ci-floorplan ci-early
 
 vectors:
 	$(PYTHON) tests/cases/make_vectors.py
+
+# rate and latency of the bench at VALIANT_COUNT 2 to 5, each from a copy of the
+# RTL with its own vectors, built with Verilator (a few minutes a count)
+VALIANT_CPUS ?=
+
+valiant-counts:
+	$(if $(VALIANT_CPUS),taskset -c $(VALIANT_CPUS)) $(PYTHON) scripts/valiant_counts.py --out build/valiant
+
+# its judge must fail every bad log under tests/cases/valiant_counts and pass the good one
+test-valiant-counts:
+	@for log in tests/cases/valiant_counts/*.log; do \
+	  name=$$(basename $$log .log); \
+	  seen=$$($(PYTHON) scripts/valiant_counts.py --judge $${name%%_*} $$log); \
+	  case $$name in *_good) want="$$log: pass";; *) want="$$log: ";; esac; \
+	  case "$$seen" in "$$log: pass") ;; "$$log: "*) ;; *) echo "test-valiant-counts: $$log: $$seen"; exit 1;; esac; \
+	  case $$name in *_good) test "$$seen" = "$$want";; *) test "$$seen" != "$$log: pass";; esac || \
+	    { echo "test-valiant-counts: $$seen, which is wrong for $$name"; exit 1; }; \
+	done; echo "test-valiant-counts: every bad log fails and the good one passes"

@@ -11,7 +11,18 @@ state, every register stage that can be seen at the ports included, so that
 in every cycle. Its own tests (tests/test_model.py) check the hash against
 an independent bit-serial CRC, hop lists worked by hand from the fabric
 rules, the merge rules, the latency and rate of a stream, backpressure and
-credits, ordered flows across gaps and expiry.
+credits, ordered flows across gaps and expiry. For planes out of service
+they check the choice among enabled planes, the threshold test and the
+Valiant weights, a flow that leaves a disabled plane with its own tag and is
+counted once, an expired entry that is not counted, the load of a commit 12
+edges after the last request or at once after 11 idle edges, routes made
+with one set, and a parity error that lasts until a merge. Each of these
+tests was seen to fail against a model with the rule deliberately broken.
+
+The model loads a commit as a whole at its load edge. This is exact for the
+settings that only requests read. TICK.CYCLES, AGE.PERIOD and HINT.ALPHA
+also act between requests, so the vectors never change them in a commit
+during a run.
 
 Testbench
 ---------
@@ -26,8 +37,17 @@ run, replays the inputs and compares ``req_ready``, ``route_valid`` and
 compares them with the model's. Around resets and commits, where the two
 clocks make the cycle of an event uncertain, the bench checks the rules of
 the clocking chapter directly. Every route taken in any run is also walked
-hop by hop from the own router to the destination, and no route may use
-global port 15 of router 31.
+hop by hop from the own router to the destination with the set of its
+request, no route may use global port 15 of router 31, and no route may name
+a plane that its request's set keeps out of service.
+
+A vector file may ask for actions at given cycles of its replay: a commit of
+new PLANES.ENABLE, a refused commit, or a counter read with the value it
+must return. A commit during a run is placed in a gap of 64 cycles without
+requests. ``req_ready`` is not compared in the gap, must fall there for 1 to
+13 cycles, and is compared again after it. The gap is long enough for the
+commit to cross the clocks and load, and since no request is in flight the
+state after it does not depend on the cycle of the load.
 
 The AHB-Lite bus in the bench has a second slave with random wait states,
 so ``ahb_hready`` is driven by the slave that owns the data phase and not by
@@ -43,23 +63,25 @@ backpressure           long stalls, including an ordered flow whose first route
                        waits in the queue longer than the drain time while its second
                        packet is taken
 single_dest            one destination with full-rate hints to every bank, aging
-                       steps, full buffers; drop, stale and parity counters; then,
-                       after a route reset, one bank's buffer filled, merges into
-                       entries waiting to write, urgent entries under candidate
-                       reads, shared reads and aging steps with stale hints waiting,
-                       and a class 7 request whose minimal score lies 4 above the
-                       best Valiant score plus THRESHOLD[7]
+                       steps, full buffers; drop, stale and parity counters; after a
+                       route reset, hints whose sequence numbers would be stale
+                       without the reset; after a second route reset, one bank's
+                       buffer filled, merges into entries waiting to write, urgent
+                       entries under candidate reads, shared reads and aging steps
+                       with stale hints waiting, and a class 7 request whose minimal
+                       score lies 4 above the best Valiant score plus THRESHOLD[7]
 ordered_gaps           two ordered flows interleaved with gaps of 1 to 8 requests;
                        two ordered flows on one flowlet index, one flow's Valiant
                        group being the other's destination
-route_reset_odd        a route reset alone in mid-traffic after an odd number of
-                       commits, counter reads during the reset, settings read back
-route_reset_even       the same after an even number of commits
-route_reset_hints      hints whose sequence numbers would be stale without the
-                       reset, right after a route reset
-fabric_reset           fabric resets alone during an exact replay, reset values,
-                       COMMITTED cleared, a new commit; a route reset with no valid
-                       set waits for a commit
+route_reset            route resets alone in mid-traffic after odd and even numbers
+                       of transfers, counter reads during a reset, settings read
+                       back; a refused commit with another MARGIN staged, after
+                       which a route reset reloads the committed set; hints
+                       through the start
+fabric_reset           fabric resets alone during an exact replay, a refused commit
+                       before one of them, reset values, COMMITTED cleared, a new
+                       commit in a gap; a route reset with no valid set waits for
+                       a commit
 first_cycle            an AHB write in the first fabric cycle after each release
                        while the other slave drives ``ahb_hready``; a request taken
                        in cycle 0 of the run
@@ -69,21 +91,61 @@ flowlet_wrap           idle times beyond 1,024 ticks, entries never used since
                        reset, flows across both use-bit shifts, decisions at the
                        edge of a window written after its shift
 registers              reset values, masks, read-only and unused addresses, ERROR
-                       responses, bursts, commit while busy, counters
+                       responses, bursts, the wait state of CTRL, commit while busy,
+                       refused commits with and without a committed set and during
+                       a transfer, STATUS.REFUSED, counters
+planes                 one plane out of service under load, a plane put back in
+                       service, an ordered flow pinned on a plane that is then
+                       disabled, a refused commit in full traffic, three planes out;
+                       then four commits in full traffic with other OWN and PLANES,
+                       checked by rules
+parity                 a parity bit of one bank row turned on every plane in a
+                       still window, the routes and COUNTER PARITY that follow, and
+                       the entries mended by hints
 =====================  =============================================================
 
 Planes out of service are tested with exact replay where the commit falls
-in a gap without requests, and by rules where it falls in traffic. The
-bench covers one plane disabled under load (no route names it, and the
-enabled planes share the load by the rules of Path selection), three planes
-disabled, a plane put back in service, an ordered flow pinned on a plane
-that is then disabled (it moves once and MOVED counts it), a refused commit
-with PLANES.ENABLE zero, and a commit in the middle of traffic (the intake
-stops for at most 13 cycles, every route is made with one set, and no
-request taken after the stop names a disabled plane). A parity error is
-made by turning the parity bit of one row in the banks' behavioural model
-at a given time (a test-only plusarg of the model, which the RTL does not
-contain), and the bench checks the routes and COUNTER PARITY that follow.
+in a gap without requests, and by rules where it falls in traffic. In the
+planes run plane 2 is out for 1,500 requests, and the other planes take the
+load as Path selection gives it (about 67%, 19% and 13% for planes 0, 1 and
+3, since ties go to the lower plane). Hints keep reaching plane 2 meanwhile
+and make group 333 cheap there, so the routes to group 333 after plane 2
+returns take its minimal path, which they could not do if its table had
+stood still. An ordered flow is pinned on plane 2 when plane 2 is taken out
+again. Its next request moves, the one after it takes the new path through
+the bypass and the later ones from the rewritten entry, and COUNTER MOVED
+is read during the replay as 1. A refused commit in full traffic must leave
+``req_ready`` and every route as they were, and the next commit that is taken
+clears STATUS.REFUSED.
+
+After the replay the planes run commits four sets in full traffic, each with
+another OWN as well as PLANES, so that a route made with parts of two sets
+would fail the hop walk. For each commit the bench checks that ``req_ready``
+stops once, for 1 to 13 cycles, that the requests taken before the stop are
+routed with the old set and those after it with the new one, that no route
+names a disabled plane, that routes leave in order, and that every route
+leaves 12 cycles after its request.
+
+A parity error cannot be written through the ports, because every bank write
+carries its own parity. The banks' behavioural model (rtl/macros) therefore
+takes two test-only plusargs, ``+parity_flip_ns`` and ``+parity_flip_row``,
+and at that time inverts bit 27 of that row in every instance, whatever the
+instance's path. Without them it behaves as the macro. The parity run flips
+row 21 (groups 168 to 175) at 627.25 ns, in a still window of its vectors:
+AGE.PERIOD is 0, and no hint, request or buffered update is in flight for
+300 cycles. The bench fails when the flip time falls outside that window,
+when the row differs from the vectors' or when the plusargs are missing. The
+model predicts every route and COUNTER PARITY after the flip. A scorer that
+ignored parity would route 102 of the 800 requests differently.
+
+The script scripts/valiant_counts.py (``make valiant-counts``) checks rate
+and latency at every ``VALIANT_COUNT`` from 2 to 5. For each count it copies
+the RTL with the package constant changed, makes the workload and planes
+vectors for that count, builds the bench with Verilator and runs both. A
+count fails on any BENCH FAIL, a run that does not end with BENCH PASS, or a
+workload below the goals of the top (``routes_per_cycle`` at least 1.0,
+``route_latency_cycles`` at most 13). ``make test-valiant-counts`` shows its
+judge failing on the bad logs in tests/cases/valiant_counts.
 
 Partitions are tested where they stand, through the top's bench.
 

@@ -980,8 +980,9 @@ def planes_out_of_service():
     scenario.drain_backlog(traffic_hint)
     end_b = len(scenario.rows)
 
-    # plane 2 out again under the pinned flow
-    scenario.gap_commit(0b1011, hint=traffic_hint)
+    # the pinned flow's plane out, which is plane 2 unless the flow met a stale candidate first
+    pinned_plane = route_plane(scenario.routes_of("moving")[0][1])
+    scenario.gap_commit(0xF & ~(1 << pinned_plane), hint=traffic_hint)
     start_c = len(scenario.rows)
     scenario.offer(again(moving))
     scenario.offer(again(moving))
@@ -1016,14 +1017,15 @@ def planes_out_of_service():
     assert shares[2] == 0 and min(shares[0], shares[1], shares[3]) > 0.05, shares
     assert all(route_plane(word) != 2 for _, word, _, _ in scenario.routes_of("back") if start_a <= _ < end_a)
     back_b = [word for request, word, taken, _ in taken_between(scenario, start_b, end_b) if request.label == "back"]
-    assert back_b and all(route_path(word) == (2, 0, 0) for word in back_b), "plane 2 did not keep its table"
+    # with more candidates a bank conflict now and then leaves the minimal candidate stale
+    assert sum(route_path(word) == (2, 0, 0) for word in back_b) >= 3, "plane 2 did not keep its table"
     back_a = [word for request, word, taken, _ in routes_a if request.label == "back"]
     assert back_a and all(route_plane(word) != 2 for word in back_a)
     pinned = scenario.routes_of("moving")
     before = [route for route in pinned if route[2] < start_c]
     after = [route for route in pinned if start_c <= route[2] < end_c]
-    assert all(route_path(word) == (2, 0, 0) for _, word, _, _ in before) and len(before) >= 10
-    assert route_pinned(after[0][1]) == 0 and route_plane(after[0][1]) != 2
+    assert all(route_path(word) == route_path(before[0][1]) for _, word, _, _ in before) and len(before) >= 10
+    assert route_pinned(after[0][1]) == 0 and route_plane(after[0][1]) != pinned_plane
     assert all(route_pinned(word) and route_path(word) == route_path(after[0][1]) for _, word, _, _ in after[1:])
     assert len(after) >= 6 and moved == 1, (len(after), moved)
     routes_e = taken_between(scenario, start_e, len(scenario.rows))
@@ -1120,7 +1122,42 @@ SETTINGS_B = make_settings(
 )
 
 
+SCENARIOS = {
+    "workload": workload,
+    "backpressure": backpressure,
+    "ordered": ordered_interleave,
+    "alias": shared_index,
+    "single_dest": hint_storm,
+    "hints_reset": lambda: hints_after_reset(hint_storm()),
+    "flowlet": flowlet_ageing,
+    "use_sweep": use_sweep,
+    "stream_a": lambda: stream("stream_a", SETTINGS_A, 8, 1600, ready_rate=0.95, commits=(560,)),
+    "stream_b": lambda: stream("stream_b", SETTINGS_B, 9, 700, ready_rate=0.8),
+    "defaults": lambda: stream("defaults", make_settings(), 10, 500, ready_rate=0.9, second_commit=True),
+    "buffer": buffer_corners,
+    "planes": planes_out_of_service,
+    "parity": parity_scenario,
+}
+
+
 def main():
+    global VALIANT_COUNT, VECTORS
+    parser = argparse.ArgumentParser(description="vectors from the reference model")
+    parser.add_argument("--package", type=Path, help="package whose VALIANT_COUNT applies (default rtl/srg_pkg.sv)")
+    parser.add_argument("--out", type=Path, help=f"vector folder (default {VECTORS.relative_to(ROOT)})")
+    parser.add_argument("--only", nargs="+", choices=sorted(SCENARIOS), help="vector files to write")
+    args = parser.parse_args()
+    if args.package:
+        VALIANT_COUNT = package_valiant_count(args.package)
+    if args.out:
+        VECTORS = args.out
+
+    # single_dest hands its sequence numbers to hints_reset, so the two run together
+    if args.only:
+        for name in args.only:
+            if name != "single_dest" or "hints_reset" not in args.only:
+                SCENARIOS[name]()
+        return
     workload()
     backpressure()
     ordered_interleave()
@@ -1129,9 +1166,9 @@ def main():
     hints_after_reset(seqs)
     flowlet_ageing()
     use_sweep()
-    stream("stream_a", SETTINGS_A, 8, 1600, ready_rate=0.95, commits=(560,))
-    stream("stream_b", SETTINGS_B, 9, 700, ready_rate=0.8)
-    stream("defaults", make_settings(), 10, 500, ready_rate=0.9, second_commit=True)
+    SCENARIOS["stream_a"]()
+    SCENARIOS["stream_b"]()
+    SCENARIOS["defaults"]()
     buffer_corners()
     planes_out_of_service()
     parity_scenario()
