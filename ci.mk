@@ -7,9 +7,9 @@ SIGNOFF_THREADS ?= 6
 # each run is its own target so that the runs share the two job slots, the
 # top's (the longest) first. with -k every run goes on after one fails, and
 # make still exits nonzero.
-ci: ci-test test-own test-gatesim test-flat
+ci: ci-test test-own test-gatesim test-flat test-eco-detours
 	$(MAKE) -k -j2 ci-signoff-srg_top ci-flow ci-signoff-plane_slice ci-signoff-path_unit
-	@echo "ci: 12 passed, 0 failed"
+	@echo "ci: 13 passed, 0 failed"
 
 # model tests, and the committed vectors against the model
 ci-test:

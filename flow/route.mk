@@ -114,6 +114,33 @@ define eco_route
 	done; \
 	echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" > $(2)/eco_route.time; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error|ECO route" $(2)/eco_route$$attempt.out | tail -5; exit $$status; fi
+	$(if $(ECO_DETOURS_$(1)),$(call eco_detours,$(1),$(2),1))
+endef
+
+# changed nets routed far beyond their pins' half-perimeter, at the levels
+# whose RTL changes. they are routed again on new guides, and any left fails
+# the ECO. in the release databases a net of seven or more pins reaches 2.9
+# times its half-perimeter without a detour, and the nets over 3 times but
+# under 20 um beyond it are short ones whose pin jogs add at most 2.6 um.
+ECO_DETOURS_path_unit := 1
+ECO_DETOURS_srg_top := 1
+ECO_DETOURS_RATIO := 3
+ECO_DETOURS_FLOOR_UM := 20
+
+# eco_detours LEVEL FOLDER REROUTE
+# after a third attempt every signal net was routed again, so all are listed
+define eco_detours
+	@echo "openroad eco_detours $(1) $(2)"
+	@start=$$(date +%s); \
+	FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(2) \
+	  THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) ECO_DETOURS_REROUTE=$(3) \
+	  ECO_DETOURS_RATIO=$(ECO_DETOURS_RATIO) ECO_DETOURS_FLOOR_UM=$(ECO_DETOURS_FLOOR_UM) \
+	  ECO_REROUTE_ALL=$$(grep -qs "attempt 3" $(2)/eco_route.time && echo 1 || echo 0) $(route_pin) \
+	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(2)/eco_detours.log \
+	  flow/eco_detours.tcl > $(2)/eco_detours.out 2>&1; status=$$?; \
+	echo "eco_detours $$(( $$(date +%s) - start )) s" > $(2)/eco_detours.time; \
+	grep -E "FLW-00(5[3-9]|60)" $(2)/eco_detours.out; \
+	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(2)/eco_detours.out | grep -v FLW-0059 | tail -5; exit $$status; fi
 endef
 
 # a second ECO round repairs the first round's result on its own extracted
@@ -136,13 +163,58 @@ endef
 
 $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
-	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)")
+	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)") \
+	  $(if $(ECO_DETOURS_$*),--text "detours $(ECO_DETOURS_RATIO) $(ECO_DETOURS_FLOOR_UM)")
+
+$(foreach level,$(ROUTE_LEVELS),$(if $(ECO_DETOURS_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_detours.tcl
 
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 	$(call route_openroad,$*,eco,eco_extract,ECO_STEP=extract)
 	$(call route_openroad,$*,eco,eco_repair,ECO_STEP=repair)
 	$(call eco_route,$*,$(ROUTE)/$*)
 	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_second_round,$*))
+
+# detour listing of a level's last ECO round, read-only
+$(addprefix eco-detours-,$(ROUTE_LEVELS)): eco-detours-%:
+	$(call eco_detours,$*,$(ROUTE)/$*$(if $(filter 2,$(ECO_ROUNDS_$*)),/eco2),0)
+
+# detour listing self-test
+# a block of three inverter pairs, one routed round a wall that is taken away
+# afterwards, one round a wall that stays and one direct
+ECO_DETOURS_CASES := build/tests/eco_detours
+ECO_DETOURS_AROUND := detour around, congestion (guides 11.8 um outside the pins
+ECO_DETOURS_BLOCKED := detour blocked, blockage (obstructions on M1 M2 M3 M4 M5 M6 M7 across
+
+# eco_detours_case NAME PASS|FAIL NETS REROUTE TEXT
+define eco_detours_case
+	@rm -rf $(ECO_DETOURS_CASES)/$(1) && mkdir -p $(ECO_DETOURS_CASES)/$(1)
+	@cp $(ECO_DETOURS_CASES)/routed.odb $(ECO_DETOURS_CASES)/$(1)/eco.odb
+	@$(if $(3),printf "%s\n" $(3) > $(ECO_DETOURS_CASES)/$(1)/eco.nets.txt,true)
+	@FLOW_DIR=$(CURDIR)/flow LEVEL=detour_case CONFIG=tests/cases/eco_detours/detour_case.cfg \
+	  OUT_DIR=$(ECO_DETOURS_CASES)/$(1) THREADS=1 ECO_DETOURS_REROUTE=$(4) \
+	  ECO_DETOURS_RATIO=$(ECO_DETOURS_RATIO) ECO_DETOURS_FLOOR_UM=$(ECO_DETOURS_FLOOR_UM) $(route_pin) \
+	  openroad -no_init -no_splash -threads 1 -exit flow/eco_detours.tcl > $(ECO_DETOURS_CASES)/$(1).out 2>&1; status=$$?; \
+	if [ $(2) = PASS ]; then test $$status -eq 0; else test $$status -ne 0; fi && \
+	grep -qF -- '$(strip $(5))' $(ECO_DETOURS_CASES)/$(1).out && \
+	echo "test-eco-detours: $(1): $(2) as expected" || { \
+	  echo "test-eco-detours: $(1): expected $(2) with '$(strip $(5))', got exit $$status:"; \
+	  grep -E "FLW|ERROR|Error" $(ECO_DETOURS_CASES)/$(1).out | sed 's/^/    /'; echo $(1) >> $(ECO_DETOURS_CASES)/failed; }
+endef
+
+.PHONY: $(addprefix eco-detours-,$(ROUTE_LEVELS)) test-eco-detours
+test-eco-detours:
+	@rm -rf $(ECO_DETOURS_CASES) && mkdir -p $(ECO_DETOURS_CASES)
+	@OUT_DIR=$(ECO_DETOURS_CASES) $(route_pin) openroad -no_init -no_splash -threads 1 -exit \
+	  tests/cases/eco_detours/build.tcl > $(ECO_DETOURS_CASES)/build.log 2>&1 || { \
+	  echo "test-eco-detours: the case was not built:"; grep -E "ERROR|Error" $(ECO_DETOURS_CASES)/build.log | tail -5; exit 1; }
+	$(call eco_detours_case,direct,PASS,direct,0,0 routed over 3.0 times)
+	$(call eco_detours_case,around,FAIL,around direct,0,$(ECO_DETOURS_AROUND))
+	$(call eco_detours_case,around_rerouted,PASS,around direct,1,after the reroute: 0 routed)
+	$(call eco_detours_case,blocked,FAIL,blocked around direct,1,$(ECO_DETOURS_BLOCKED))
+	$(call eco_detours_case,unknown_net,FAIL,direct gone,0,changed net gone is not in)
+	$(call eco_detours_case,no_list,FAIL,,0,eco.nets.txt is missing)
+	@if [ -s $(ECO_DETOURS_CASES)/failed ]; then echo "test-eco-detours: failed: $$(tr '\n' ' ' < $(ECO_DETOURS_CASES)/failed)"; exit 1; fi
+	@echo "test-eco-detours: passed"
 
 # fill, final views and extracted timing
 $(ROUTE)/%/final.key: $(ROUTE)/%/eco.odb flow/final.tcl $(ROUTE_TCL) flow/%.cfg FORCE
