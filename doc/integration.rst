@@ -194,6 +194,31 @@ The kit has no layout for the bank RAMs and flowlet tables, so they are
 empty cells in the GDS, and the design rule and layout checks treat them as
 black boxes. Fill has no decap cells.
 
+Changes in release 1.1
+----------------------
+
+Release 1.1 adds planes out of service (Function, Path selection; Interface,
+Registers). For the integrator:
+
+- **Register.** PLANES at 0x02C, [3:0] ENABLE, reset 0xF, a staging
+  register committed with the others by CTRL.COMMIT. A commit whose staging
+  ENABLE is zero ends with an ERROR response and sets STATUS.REFUSED [3].
+  COUNTER 13 (MOVED, 0x134) counts ordered flows moved off a disabled
+  plane. A write to CTRL now takes one wait state (Interface, Access
+  times). Software that never writes PLANES keeps every plane in service.
+- **Top pins.** None are added, moved or removed: the change reaches the
+  block through the AHB-Lite port only. The top keeps the outline of
+  release 1.0 (181.440 x 235.440 um).
+- **Path unit pins.** ``cfg_plane_enable[3:0]`` (in) and ``stat_moved``
+  (out) are new, on M4 at the east edge between the settings and event
+  groups (Floorplan, path unit pins). Every pin of release 1.0 keeps its
+  place and the outline is unchanged; ``make place-path_unit`` compares
+  them with flow/released/path_unit.txt (scripts/released_layout.py
+  --check).
+- **Plane slice.** Its RTL is unchanged, and its GDS, LEF and Liberty
+  views are those of release 1.0, byte for byte (checksums in the release
+  1.1 run record).
+
 Open items
 ----------
 

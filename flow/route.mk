@@ -151,13 +151,22 @@ endef
 ECO_ROUNDS_srg_top := 2
 ECO_ROUNDS_path_unit := 2
 
+# long nets split for slew in the ECO repair (flow/eco_split.tcl), at the
+# levels whose RTL changed after release 1.0. the plane slice keeps eco.tcl
+# alone, and with it its stage keys and result of that release.
+ECO_SPLIT_path_unit := 1
+ECO_SPLIT_srg_top := 1
+eco_repair_script_path_unit = $(if $(ECO_SPLIT_path_unit),eco_split,eco)
+eco_repair_script_plane_slice = eco
+eco_repair_script_srg_top = $(if $(ECO_SPLIT_srg_top),eco_split,eco)
+
 # eco_second_round LEVEL, in the folder eco2 beside the first round's files
 define eco_second_round
 	@rm -rf $(ROUTE)/$(1)/eco2 && mkdir -p $(ROUTE)/$(1)/eco2
 	@cp $(ROUTE)/$(1)/eco.odb $(ROUTE)/$(1)/eco2/route.odb
 	@cp $(ROUTE)/$(1)/eco.drc.rpt $(ROUTE)/$(1)/eco2/route.drc.rpt
 	$(call route_openroad,$(1),eco,eco2_extract,ECO_STEP=extract OUT_DIR=$(ROUTE)/$(1)/eco2)
-	$(call route_openroad,$(1),eco,eco2_repair,ECO_STEP=repair OUT_DIR=$(ROUTE)/$(1)/eco2)
+	$(call route_openroad,$(1),$(eco_repair_script_$(1)),eco2_repair,ECO_STEP=repair OUT_DIR=$(ROUTE)/$(1)/eco2)
 	$(call eco_route,$(1),$(ROUTE)/$(1)/eco2)
 	@cp $(ROUTE)/$(1)/eco2/eco.odb $(ROUTE)/$(1)/eco.odb
 	@cp $(ROUTE)/$(1)/eco2/eco.drc.rpt $(ROUTE)/$(1)/eco.drc.rpt
@@ -166,13 +175,15 @@ endef
 $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
 	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)") \
-	  $(if $(ECO_DETOURS_$*),--text "detours $(ECO_DETOURS_RATIO) $(ECO_DETOURS_FLOOR_UM)")
+	  $(if $(ECO_DETOURS_$*),--text "detours $(ECO_DETOURS_RATIO) $(ECO_DETOURS_FLOOR_UM)") \
+	  $(if $(ECO_SPLIT_$*),--text "split")
 
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_DETOURS_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_detours.tcl
+$(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SPLIT_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_split.tcl
 
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 	$(call route_openroad,$*,eco,eco_extract,ECO_STEP=extract)
-	$(call route_openroad,$*,eco,eco_repair,ECO_STEP=repair)
+	$(call route_openroad,$*,$(eco_repair_script_$*),eco_repair,ECO_STEP=repair)
 	$(call eco_route,$*,$(ROUTE)/$*)
 	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_second_round,$*))
 
