@@ -86,6 +86,12 @@ $(BUILD)/%/floorplan.key: $(BUILD)/%/synth.v flow/floorplan.tcl flow/floorplan_%
 $(BUILD)/srg_top/floorplan.key: flow/pdn_top.tcl $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
   $(foreach view,slow typical fast,$(ROUTE)/$(block)/$(block)_$(view).lib))
 
+# the top's stages read the partitions' LEF and Liberty, so a change of
+# those views reruns them even where the floorplan comes out the same
+TOP_VIEWS := $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
+  $(foreach view,slow typical fast,$(ROUTE)/$(block)/$(block)_$(view).lib))
+$(BUILD)/srg_top/scan.key $(BUILD)/srg_top/place.key: $(TOP_VIEWS)
+
 # outlines of release 1.0
 $(BUILD)/path_unit/floorplan.key: flow/released/path_unit.txt
 $(BUILD)/srg_top/floorplan.key: flow/released/srg_top.txt

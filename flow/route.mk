@@ -51,9 +51,11 @@ $(ROUTE)/%/cts_tree.key: $(ROUTE)/%/place.odb flow/cts.tcl $(ROUTE_TCL) flow/%.c
 $(ROUTE)/%/cts_tree.odb: $(ROUTE)/%/cts_tree.key
 	$(call route_openroad,$*,$(if $(filter srg_top,$*),cts_top,cts),cts_tree,$(if $(filter srg_top,$*),INSERTION_DIR=$(ROUTE)))
 
-# the top times the partitions by their routed views
+# the top times the partitions by their routed views, which are in the keys
+# of all its stages (TOP_VIEWS in the Makefile)
 $(ROUTE)/srg_top/cts_tree.key: flow/cts_top.tcl flow/htree.tcl \
   $(foreach block,$(ROUTE_PARTITIONS),$(ROUTE)/$(block)/views.done)
+$(foreach stage,cts_tree cts_setup cts cts_shift grt route eco final,$(ROUTE)/srg_top/$(stage).key): $(TOP_VIEWS)
 
 $(ROUTE)/%/cts_setup.key: $(ROUTE)/%/cts_tree.odb flow/repair.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
