@@ -16,6 +16,10 @@
 # eco.tcl, which buffers it, and a net that cannot be split or still misses
 # is reported with FLW-0049 and left to sign-off's electrical check.
 #
+# the buffer and its net take different names (slew_split and
+# slew_split_net), since one name for both, as first written, stopped
+# sign-off's netlist reader on the path unit.
+#
 # eco.tcl itself is not changed, so that the stage keys and results of the
 # plane slice, whose RTL is unchanged since release 1.0, stay those of that
 # release: this file attaches the split to eco.tcl's procedure by a trace
@@ -59,7 +63,7 @@ proc split_net_loads {net target} {
   set near [lmap entry [lrange $ranked 0 [expr {$near_count - 1}]] {lindex $entry 0}]
 
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $far -location [list $x $y] \
-    -buffer_name slew_split -net_name slew_split
+    -buffer_name slew_split -net_name slew_split_net
   set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction==output"]]
   set worst 0.0
   foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
