@@ -10,8 +10,9 @@
 #
 # after upsize_slew_drivers of flow/eco.tcl, each net with a pin still over
 # its limit less the ECO's slew margin is split: the half of its loads
-# farthest from the driver moves to a new buffer at their centroid, sized up
-# until the worst slew of both nets meets the target. the ECO's later steps
+# farthest from the driver moves to a new buffer at their centroid, of the
+# size that gives the best setup slack through both nets among those that
+# meet the slew target. the ECO's later steps
 # place the buffer and route both nets again. a register's net is left to
 # eco.tcl, which buffers it, and a net that cannot be split or still misses
 # is reported with FLW-0049 and left to sign-off's electrical check.
@@ -24,6 +25,24 @@
 # plane slice, whose RTL is unchanged since release 1.0, stay those of that
 # release: this file attaches the split to eco.tcl's procedure by a trace
 # and then runs eco.tcl.
+
+# worst setup slack of paths through the given pins, in ps
+proc worst_setup_slack {pins} {
+  set worst ""
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || [string match -nocase *inf* $slack]} {
+      continue
+    }
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  if {$worst eq ""} {
+    return 1e30
+  }
+  return $worst
+}
 
 proc split_net_loads {net target} {
   set block [ord::get_db_block]
@@ -65,16 +84,29 @@ proc split_net_loads {net target} {
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $far -location [list $x $y] \
     -buffer_name slew_split -net_name slew_split_net
   set buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [lindex $far 0]] -filter "direction==output"]]
-  set worst 0.0
+  # the size with the best worst setup slack through the two nets, among
+  # those that meet the slew target; sized by slew alone, a BUFx2 at
+  # ea4b372 put 217 ps on a critical path (setup -31.1 ps at SS)
+  set input [get_pins [get_full_name $buffer]/A]
+  set best_size ""
+  set best_slack ""
   foreach size {BUFx2 BUFx3 BUFx4 BUFx6f BUFx8 BUFx12f BUFx16f} {
     replace_cell $buffer ${size}_ASAP7_75t_R
     set worst [expr {max([worst_slew $far], [worst_slew $near])}]
-    if {$worst <= $target} {
-      break
+    set slack [worst_setup_slack [concat $near [list $input]]]
+    if {$worst <= $target && ($best_slack eq "" || $slack > $best_slack + 0.5)} {
+      set best_size $size
+      set best_slack $slack
     }
   }
-  return [list $buffer [format "%d loads to %s (%s) at %.1f %.1f um, worst slew then %.1f ps" \
-    [llength $far] [get_full_name $buffer] [get_name [get_lib_cells -of_objects $buffer]] $x $y $worst] $worst]
+  if {$best_size eq ""} {
+    set best_size BUFx16f
+  }
+  replace_cell $buffer ${best_size}_ASAP7_75t_R
+  set worst [expr {max([worst_slew $far], [worst_slew $near])}]
+  return [list $buffer [format "%d loads to %s (%s) at %.1f %.1f um, worst slew then %.1f ps, worst setup slack through it %.1f ps" \
+    [llength $far] [get_full_name $buffer] [get_name [get_lib_cells -of_objects $buffer]] $x $y $worst \
+    [worst_setup_slack [concat $near [list $input]]]] $worst]
 }
 
 proc split_slew_nets {margin_pct} {
