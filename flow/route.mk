@@ -69,12 +69,14 @@ $(ROUTE)/%/cts.key: $(ROUTE)/%/cts_setup.odb flow/repair.tcl $(ROUTE_TCL) flow/%
 $(ROUTE)/%/cts.odb: $(ROUTE)/%/cts.key
 	$(call route_openroad,$*,repair,hold)
 
-# top hold in shift mode, after the func repairs
-$(ROUTE)/srg_top/cts_shift.key: $(ROUTE)/srg_top/cts.odb flow/repair.tcl $(ROUTE_TCL) flow/srg_top.cfg FORCE
+# top hold in shift mode, after the func repairs, at the slow and then the
+# fast corner (flow/repair_shift.tcl)
+$(ROUTE)/srg_top/cts_shift.key: $(ROUTE)/srg_top/cts.odb flow/repair_shift.tcl $(ROUTE_TCL) flow/srg_top.cfg FORCE
 	+@$(route_key) constraints/srg_top.shift.sdc --text "$(route_openroad_version)"
 
 $(ROUTE)/srg_top/cts_shift.odb: $(ROUTE)/srg_top/cts_shift.key
-	$(call route_openroad,srg_top,repair,shift,SDC=constraints/srg_top.shift.sdc)
+	$(call route_openroad,srg_top,repair_shift,shift_slow,SDC=constraints/srg_top.shift.sdc SHIFT_CORNER=slow)
+	$(call route_openroad,srg_top,repair_shift,shift_fast,SDC=constraints/srg_top.shift.sdc SHIFT_CORNER=fast)
 
 $(ROUTE)/srg_top/grt.key: $(ROUTE)/srg_top/cts_shift.odb
 
