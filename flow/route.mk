@@ -162,7 +162,13 @@ ECO_SPLIT_path_unit := 1
 ECO_SPLIT_srg_top := 1
 eco_repair_script_path_unit = $(if $(ECO_SPLIT_path_unit),eco_split,eco)
 eco_repair_script_plane_slice = eco
-eco_repair_script_srg_top = $(if $(ECO_SPLIT_srg_top),eco_split,eco)
+eco_repair_script_srg_top = $(if $(ECO_SLEW_LIST_srg_top),eco_slew_list,$(if $(ECO_SPLIT_srg_top),eco_split,eco))
+
+# at the top the flow's own slew steps act on pins over 90% of the cells'
+# 320 ps limit (flow/eco_slew_list.tcl, which runs flow/eco_split.tcl)
+ECO_SLEW_LIST_srg_top := 10
+ECO_SLEW_LIMIT_PS := 320
+eco_slew_env_srg_top = $(if $(ECO_SLEW_LIST_srg_top),ECO_SLEW_LIST_PCT=$(ECO_SLEW_LIST_srg_top) ECO_SLEW_LIMIT_PS=$(ECO_SLEW_LIMIT_PS))
 
 # eco_second_round LEVEL, in the folder eco2 beside the first round's files
 define eco_second_round
@@ -170,7 +176,7 @@ define eco_second_round
 	@cp $(ROUTE)/$(1)/eco.odb $(ROUTE)/$(1)/eco2/route.odb
 	@cp $(ROUTE)/$(1)/eco.drc.rpt $(ROUTE)/$(1)/eco2/route.drc.rpt
 	$(call route_openroad,$(1),eco,eco2_extract,ECO_STEP=extract OUT_DIR=$(ROUTE)/$(1)/eco2)
-	$(call route_openroad,$(1),$(eco_repair_script_$(1)),eco2_repair,ECO_STEP=repair OUT_DIR=$(ROUTE)/$(1)/eco2)
+	$(call route_openroad,$(1),$(eco_repair_script_$(1)),eco2_repair,ECO_STEP=repair OUT_DIR=$(ROUTE)/$(1)/eco2 $(eco_slew_env_$(1)))
 	$(call eco_route,$(1),$(ROUTE)/$(1)/eco2)
 	@cp $(ROUTE)/$(1)/eco2/eco.odb $(ROUTE)/$(1)/eco.odb
 	@cp $(ROUTE)/$(1)/eco2/eco.drc.rpt $(ROUTE)/$(1)/eco.drc.rpt
@@ -180,14 +186,16 @@ $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FO
 	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
 	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)") \
 	  $(if $(ECO_DETOURS_$*),--text "detours $(ECO_DETOURS_RATIO) $(ECO_DETOURS_FLOOR_UM)") \
-	  $(if $(ECO_SPLIT_$*),--text "split")
+	  $(if $(ECO_SPLIT_$*),--text "split") \
+	  $(if $(ECO_SLEW_LIST_$*),--text "slew list $(ECO_SLEW_LIST_$*) $(ECO_SLEW_LIMIT_PS)")
 
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_DETOURS_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_detours.tcl
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SPLIT_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_split.tcl
+$(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SLEW_LIST_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_slew_list.tcl
 
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 	$(call route_openroad,$*,eco,eco_extract,ECO_STEP=extract)
-	$(call route_openroad,$*,$(eco_repair_script_$*),eco_repair,ECO_STEP=repair)
+	$(call route_openroad,$*,$(eco_repair_script_$*),eco_repair,ECO_STEP=repair $(eco_slew_env_$*))
 	$(call eco_route,$*,$(ROUTE)/$*)
 	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_second_round,$*))
 
