@@ -2,18 +2,18 @@ name,figure,value
 path_unit,bench_cycles,3076
 path_unit,bench_route_latency_cycles,12
 path_unit,bench_routes_per_cycle,1
-path_unit,cell_area_um2,4774.24
+path_unit,cell_area_um2,4767.35
 path_unit,core_area_um2,9582.84
 path_unit,die_area_um2,10027
 path_unit,excepted_endpoints,0
 path_unit,exceptions,2
-path_unit,hold_slack_ns,0.004861
+path_unit,hold_slack_ns,0.003748
 path_unit,period_ns,1
-path_unit,power_mw,50.9295
-path_unit,setup_slack_ns,0.005427
-path_unit,synth_cells,29097
-path_unit,timed_endpoints,18608
-path_unit,wire_length_um,278527
+path_unit,power_mw,50.8043
+path_unit,setup_slack_ns,0.005705
+path_unit,synth_cells,29053
+path_unit,timed_endpoints,18718
+path_unit,wire_length_um,281297
 plane_slice,bench_cycles,3076
 plane_slice,bench_route_latency_cycles,12
 plane_slice,bench_routes_per_cycle,1
@@ -32,16 +32,16 @@ plane_slice,wire_length_um,137300
 srg_top,bench_cycles,3076
 srg_top,bench_route_latency_cycles,12
 srg_top,bench_routes_per_cycle,1
-srg_top,cell_area_um2,2056.74
+srg_top,cell_area_um2,2128.94
 srg_top,core_area_um2,40936
 srg_top,die_area_um2,42718.2
-srg_top,excepted_endpoints,1235
+srg_top,excepted_endpoints,1247
 srg_top,exceptions,20
-srg_top,hold_slack_ns,0.005037
+srg_top,hold_slack_ns,0.004693
 srg_top,max_delays_ns,1
 srg_top,period_ns,1
-srg_top,power_mw,211.521
-srg_top,setup_slack_ns,0.031141
-srg_top,synth_cells,9222
-srg_top,timed_endpoints,14774
-srg_top,wire_length_um,146415
+srg_top,power_mw,211.449
+srg_top,setup_slack_ns,0.051043
+srg_top,synth_cells,9600
+srg_top,timed_endpoints,14994
+srg_top,wire_length_um,150718
