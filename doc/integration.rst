@@ -188,7 +188,8 @@ rules hold a single model and the corners differ only in their Liberty. The SDC 
 source the sign-off command's sdc.tcl (``at_mean_arrival``), so a user
 without that command must replace those references by the clock arrivals
 they stand for. ``make handoff`` built every view of every level from a clean checkout of
-commit 7554694 (release 1.0).
+commit 7554694 (release 1.0), and again from a clean checkout of ba99d42
+(release 1.1) after its ``make signoff`` on an empty build folder.
 
 The kit has no layout for the bank RAMs and flowlet tables, so they are
 empty cells in the GDS, and the design rule and layout checks treat them as
@@ -215,9 +216,10 @@ Registers). For the integrator:
   place and the outline is unchanged; ``make place-path_unit`` compares
   them with flow/released/path_unit.txt (scripts/released_layout.py
   --check).
-- **Plane slice.** Its RTL is unchanged, and its GDS, LEF and Liberty
-  views are those of release 1.0, byte for byte (checksums in the release
-  1.1 run record).
+- **Plane slice.** Its RTL is unchanged. Rebuilt for release 1.1, its LEF,
+  Liberty views, DEF and netlist are those of release 1.0 byte for byte,
+  and its GDS differs only in the dates of its headers (checksums in the
+  release 1.1 run record). An integrator may keep the release 1.0 views.
 
 Open items
 ----------
@@ -234,14 +236,14 @@ The following rest on an estimate.
   it. The drop along a block's straps between those vias is in neither
   level's figure.
 
-The figures of release 1.0 are in the README and in the run record of the
-closure. Every check that does not pass is listed in signoff/pending. At
-commit 7554694 one row is left:
+The figures of release 1.1 are in the README and in its run record. Every
+check that does not pass is listed in signoff/pending. At commit ba99d42 one
+row is left:
 
 ========================  =====================================================
 key                       open point
 ========================  =====================================================
 srg_top:ir                tool row, each block's current on one M1 node, with
-                          check_ir_sum.py --grid standing in (2.135% against
+                          check_ir_sum.py --grid standing in (2.134% against
                           3% over both levels)
 ========================  =====================================================

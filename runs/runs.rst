@@ -71,6 +71,10 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-24  plane_slice  7554694  routed, ECO  +0.7      0         +2.0   0         0      2,583.5     2026-12-24-closure.rst
 2026-12-24  path_unit    7554694  routed, ECO  +5.4      0         +4.9   0         0      4,774.2     2026-12-24-closure.rst
 2026-12-24  srg_top      7554694  routed, ECO  +31.1     0         +5.0   0         0      2,056.7     2026-12-24-closure.rst
+2026-12-24  path_unit    eb4d324  glob. route  -10.2     -28       +6.3                                2026-12-24-release-1.1.rst
+2026-12-24  plane_slice  ba99d42  routed, ECO  +0.7      0         +2.0   0         0      2,583.5     2026-12-24-release-1.1.rst
+2026-12-24  path_unit    ba99d42  routed, ECO  +5.7      0         +3.7   0         0      4,767.4     2026-12-24-release-1.1.rst
+2026-12-24  srg_top      ba99d42  routed, ECO  +51.0     0         +4.7   0         0      2,128.9     2026-12-24-release-1.1.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a

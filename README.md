@@ -12,43 +12,56 @@ drain time. It is built in ASAP7 at 1.0 GHz as a hierarchy: four plane slices
 
 ![srg_top: partition outlines (blue), macros (grey), channels and the route clock's H-tree (red), without the power grid](runs/srg_top-release.png)
 
-**Release 1.0** is commit 7554694. One `make signoff` from a clean checkout
-of that commit, on a build folder that already held every stage built from
-its files (make reran only the scan-stage DEF writes and the pictures,
-which then followed file dates), gave `SIGNOFF PASS`
-for the plane slice and the path unit and `SIGNOFF OPEN` for the top, whose
-only open item is the ir tool row: the sign-off command puts each hardened
-block's current on one node at its centre, so its figure for the top is not
-a measurement of the grid (signoff/pending). The top is therefore **not
-signed off**. Flat timing, the clock report, the tap report, every own
-check (the IR sum over both levels among them), the scan flush and the
-four-state reset check pass. `signoff run --release` on the same build
-printed `SIGNOFF PASS` for the plane slice and the path unit and
-`SIGNOFF FAIL` for the top, since a release run allows no open item and
-fails the ir tool row (runs/2026-12-24-closure.rst). Release 1.0 is
-signed off at the plane slice and the path unit, and not at the top.
+## Releases
+
+| release | commit | what changed | plane_slice | path_unit | srg_top | run |
+| --- | --- | --- | --- | --- | --- | --- |
+| 1.0 | 7554694 | first release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF OPEN: ir tool row only; release run FAIL on it | runs/2026-12-24-closure.rst |
+| 1.1 | ba99d42 | planes out of service (PLANES.ENABLE, refused zero commit, COUNTER 13 MOVED) on the outlines and pin places of 1.0 | SIGNOFF PASS (RTL unchanged; LEF, Liberty, DEF and netlist byte-identical to 1.0, GDS apart from its header dates) | SIGNOFF PASS | SIGNOFF OPEN: ir tool row only; release run FAIL on it | runs/2026-12-24-release-1.1.rst |
+
+**Release 1.1** is commit ba99d42. One `make signoff` from a clean clone of
+that commit on an empty build folder (`make -j2 signoff CPUS=0-14`, thread counts pinned at 3, 12 and 12, 8,138 s on the machine's
+15 cores) gave `SIGNOFF PASS` for the plane slice and the path unit and `SIGNOFF OPEN` for the top. The top's only open item is the ir tool row:
+the sign-off command puts each hardened block's current on one node at its
+centre, so its figure for the top is not a measurement of the grid
+(signoff/pending); it was tried again at release 1.1 with the installed
+signoff 1.6d, with the same result. The top is therefore **not signed
+off**. Flat timing, the clock report, the tap report, every own check (the
+IR sum over both levels among them), the scan flush, the four-state reset
+check and the die-area goal pass. `signoff run --release` printed
+`SIGNOFF PASS` for the plane slice and the path unit and `SIGNOFF FAIL`
+for the top (failed: ir only), since a release run allows no open item and fails the
+ir tool row. Release 1.1 is signed off at the plane slice and the path
+unit, and not at the top. The change's cost against release 1.0 is in
+runs/2026-12-24-release-1.1.rst.
+
+Release 1.0 (commit 7554694) stays buildable from its commit. Its `make
+signoff` ran on a build folder that already held every stage
+(runs/2026-12-24-closure.rst).
 
 ## Targets and results
 
-Figures of the `make signoff` run at 7554694 (runs/2026-12-24-closure.rst)
-unless the run column says otherwise.
+Figures of the `make signoff` run of release 1.1 at ba99d42, from an empty
+build folder (runs/2026-12-24-release-1.1.rst), unless the run column says
+otherwise. The figures of release 1.0 and the change's cost are in that
+record.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| routes per cycle | 1.0 | 1.0 | bench `workload` in each level's whole run |
-| request to route | at most 13 cycles | 12 | same |
-| cells, all levels | about 114,000 | 112,211 synthesised (slice 18,473 four times, path unit 29,097, top 9,222) | `synth_cells` of the whole runs |
-| slack in every mode and corner, routed | not negative | slice: setup +0.7 ps at SS, hold +2.0 ps; path unit: setup +5.4 ps, hold +4.9 ps; top: setup +31.1 ps, hold +5.0 ps | whole runs (`setup_slack_ns`, `hold_slack_ns`) |
-| inter-partition paths, flat | not negative | setup +61.4 ps at SS, hold +73.4 ps at SS and +19.2 ps at FF | `make flat-timing` |
-| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 433.5 ps, 72.6 ps, 3.6 ps across the levels at SS | `make clock-report` |
-| die area | at most 43,400 um2 | 42,718 um2 (181.44 x 235.44 um) | top's whole run |
-| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8% | `make own-checks` |
+| routes per cycle | 1.0 | 1.0, at every `VALIANT_COUNT` from 2 to 5 | bench `workload` in each level's whole run; `make valiant-counts` |
+| request to route | at most 13 cycles | 12, at every `VALIANT_COUNT` from 2 to 5 | same |
+| cells, all levels | about 114,000 | 112,545 synthesised (slice 18,473 four times, path unit 29,053, top 9,600) | `synth_cells` of the whole runs |
+| slack in every mode and corner, routed | not negative | slice: setup +0.7 ps at SS, hold +2.0 ps; path unit: setup +5.7 ps, hold +3.7 ps; top: setup +51.0 ps, hold +4.7 ps | whole runs (`setup_slack_ns`, `hold_slack_ns`) |
+| inter-partition paths, flat | not negative | setup +95.7 ps at SS, hold +78.2 ps at SS and +24.7 ps at FF | `make flat-timing` |
+| clock insertion, skew, tap spread | 595 ps, 100 ps, 20 ps | 421.2 ps, 85.0 ps, 4.8 ps across the levels at SS (3.8 ps at FF) | `make clock-report` |
+| die area | at most 43,400 um2 | 42,718 um2 (181.44 x 235.44 um, the outline of release 1.0) | top's whole run |
+| starting utilisation per partition | 56% | slice 55.7%, path unit 55.8%, on the outlines of release 1.0 | `make own-checks` |
 | channels | at most 10 um | 8.664 to 8.736 um | `make own-checks` |
-| SLVT share, hold-cell area | 32% of cells, 10% of area | block 21.9%; hold cells 1.9% of the block's cell area | `make own-checks` |
-| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 0.43% VDD, 0.45% VSS; top 9.78%, 9.88% (tool row); sum over the levels with the top's grid 2.135% | whole runs; `check_ir_sum.py --grid` in `make own-checks` |
-| power at TT, workload | none given | slice 39.13 mW, path unit 50.93 mW, top with its blocks 211.5 mW | whole runs |
-| coverage | 90% of lines and branches | lines 100% at every level, branches 100% (slice), 95.5% (path unit), 98.2% (top) | whole runs |
-| mutants caught | 85% of 30, 70% of 20 control | slice 96.7%, 90.0%; path unit 100%, 100%; top 90%, 100% | whole runs |
+| SLVT share, hold-cell area | 32% of cells, 10% of area | block 22.2%; hold cells 1.8% of the block's cell area | `make own-checks` |
+| static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 0.52% VDD, 0.57% VSS; top 9.778%, 9.877% (tool row); sum over the levels with the top's grid 2.134% | whole runs; `check_ir_sum.py --grid` in `make own-checks` |
+| power at TT, workload | none given | slice 39.13 mW, path unit 50.80 mW, top with its blocks 211.4 mW | whole runs |
+| coverage | 90% of lines and branches | lines 100% at every level, branches 100% (slice), 95.5% (path unit), 98.3% (top) | whole runs |
+| mutants caught | 85% of 30, 70% of 20 control | slice 96.7%, 90.0%; path unit 100%, 100%; top 86.7%, 100% | whole runs |
 
 ## Layout of the repository
 
@@ -77,7 +90,8 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the model's tests and the vector check, the bad cases of the
-project's own checks (`test-own`, `test-gatesim`, `test-flat`),
+project's own checks (`test-own`, `test-gatesim`, `test-flat`,
+`test-released-layout`, `test-valiant-counts`, `test-eco-detours`),
 `signoff run --only lock,design,bench,coverage,mutants` at every level, the
 flow of the plane slice through global placement with its checks,
 `signoff run --early` at every level, and the floorplan check with its
@@ -87,10 +101,10 @@ CI places neither partition in full. These views carry no wire load, port
 buffers or placement repairs, which the early run does not need because it
 judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
-first. On a clean clone with an empty HOME, `.ci/run` took 369 s at
-commit e97705b on the otherwise idle machine (15 cores, no other run), and
-between 416 s and 914 s at earlier commits beside build and sign-off runs
-(runs/2026-12-24-closure.rst and earlier records).
+first. On a clean clone with an empty HOME, `.ci/run` passed at ba99d42 in 685 s on six
+cores beside the top's release run
+(runs/2026-12-24-release-1.1.rst); at release 1.0 it took 369 s at
+e97705b on the otherwise idle machine.
 Other targets:
 
 | target | what it does |
@@ -103,16 +117,19 @@ Other targets:
 | `make own-checks`, `make gatesim LEVEL=...`, `make flat-timing clock-report tap-report` | the own checks on given results |
 | `make vectors` | regenerates tests/cases/vectors/ from the model |
 | `make pictures`, `make layout-pictures` | placement and routed layout pictures into runs/ |
+| `make valiant-counts` | rate and latency of the bench at every `VALIANT_COUNT` from 2 to 5 (scripts/valiant_counts.py) |
+| `make eco-detours-LEVEL` | the detour listing of a level's last ECO route, read-only |
+| `scripts/release_cost.py --run A=BUILD --run B=BUILD` | a release's cost table against another's, from two build folders after `make signoff` |
 
 Build results go to build/, which may be a link to a cache folder. A stage
 reruns when the content of its inputs changes, not their dates; whole-line
-comments and blank lines of .tcl, .cfg and .sdc files do not count. The
-last `make signoff` from a clean clone was at commit 7554694
-(runs/2026-12-24-closure.rst). Its build folder was the one in which the
-partitions were built at 9ded512 and 4079d5c, and at 18cc13b to 53b039a
-make rebuilt the path unit from synthesis, the slice's ECO stage (with an
-identical result) and the whole top, with the path unit and the top at
-twelve threads and the slice at three.
+comments and blank lines of .tcl, .cfg and .sdc files do not count, and the
+top's stages have the partitions' LEF and Liberty views in their keys. Each
+level's thread count is pinned in the Makefile (plane slice 3, path unit
+12, top 12), since runs repeat exactly only at a fixed count; `THREADS` on
+the command line does not change them. The last `make signoff` was that of
+release 1.1, from a clean clone on an empty build folder
+(runs/2026-12-24-release-1.1.rst).
 
 ## Own checks
 
@@ -130,44 +147,74 @@ not, and each is seen to fail on the bad inputs under tests/cases/.
 | scripts/flat_timing.py | flat timing across both levels with SPEF, setup at SS, hold at SS and FF, 5% OCV, by level pair; the route clock's insertion, skew and tap spread; with `make tap-report`, each tap's arrival at SS and FF and the insertion to each level's registers | 0 ps; 595, 100, 20 ps |
 | scripts/derive_outline.py | the outline of every level at 56% starting utilisation, from the synthesised netlists as the floorplan sizes it | 43,400 um2 |
 | scripts/check_budgets.py | the Budgets tables against the partitions' SDC, flow configuration and sign-off files | no difference |
+| scripts/released_layout.py | with `--check`, the die, core and every pin of a placed level against the released records in flow/released/ | no move |
+| scripts/valiant_counts.py | bench rate and latency at every `VALIANT_COUNT` from 2 to 5 | 1.0 routes a cycle, 13 cycles |
+| flow/eco_detours.tcl | changed nets of each ECO route over 3 times their pins' half-perimeter and 20 um beyond it, routed again or failed with the cause | none left |
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit f0a3da4 (Implementation, RTL freeze), with the
-four changes listed there since. At 56% starting utilisation of each
-partition's synthesised cells, scan and macros, and the plan's 8.64 um
-channels, the netlists of 1754f43 give slices of 84.168 x 67.776 um, a
-path unit of 129.528 x 78.576 um and a top of 181.440 x 236.016 um
-(42,823 um2, within the outline goal of 43,400 um2; Floorplan, Derived
-sizes). The floorplan stage builds exactly these outlines, and
+changes listed there since, release 1.1's among them (baca0f5, d7592e2,
+12e71f0, 03d489e, eb4d324). The outlines were derived for release 1.0 at
+56% starting utilisation from the netlists of that time (Floorplan, Derived
+sizes). From release 1.1 on the floorplan reads the released outlines and
+pin places (flow/released/, written by scripts/released_layout.py from
+release 1.0's routed DEF) instead of deriving them, and
+`scripts/released_layout.py --check` fails a placed level whose die, core
+or any released pin has moved; new pins are listed. On them
 `scripts/check_utilisation.py --start` reads 55.7% (slice) and 55.8% (path
-unit) from their scan-stage databases.
+unit) from the scan-stage databases of release 1.1.
 
 ## Open items
 
 Every check that does not pass stands in signoff/pending with its figure.
-At 7554694 one row is left:
+At ba99d42 one row is left:
 
 - The top's ir figure is a tool row: signoff 1.6d still puts each block's
   current on one M1 node at the block's centre, where the block has no M1
-  pin, and reads 9.78% (VDD, at `u_slice1`) and 9.88% (VSS, at `u_slice3`)
-  there. `check_ir_sum.py --grid` stands in: it solves the top's grid with
-  each block's power at its vias from M5 to M6 and adds each block's own
-  worst drop, and passes at 2.135% against 3%.
+  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1).
+  `check_ir_sum.py --grid` stands in: it solves the top's grid with each
+  block's power at its vias from M5 to M6 and adds each block's own worst
+  drop, and passes at 2.134% against 3%.
 
 Known weaknesses, not checked by sign-off:
 
-- The ECO route can take a changed net far out of its way: the path unit's
-  first round at 18cc13b routed a 16 um net over 170 um. The ECO repairs
-  the slew that results, but it does not look for such detours.
+- The flow's final report of each level reads the SDC before the extracted
+  parasitics, so its hold figures at the ports are referred to a register
+  chosen on arrivals without wires (at 4df57eb the path unit's report reads
+  -1.9 ps at FF where sign-off's slack passes). The ECO of the path unit
+  and the top reads the SDC again after the parasitics; the plane slice's
+  ECO does not, since that would change its release 1.0 result
+  (runs/2026-12-24-release-1.1.rst). Sign-off's slack is the figure that
+  counts.
+- Long nets whose placement estimate meets the slew limit get no buffer
+  from repair_design. The path unit's and the top's ECO split them
+  (flow/eco_split.tcl), judged on estimates for the new nets; sign-off's
+  electrical check is what shows the result.
 - Why the ECO's unrouting step finds no wire on the nets of resized cells
   in some rounds is not known; the nets are routed, and drc, lvs and
   routing pass.
-- At the partitions the ECO still reads the SDC before the extracted
-  parasitics, so the reference register of their port delays is chosen on
-  arrivals without wires (only the top reads it again,
-  `eco_reference_after_spef`). Their whole runs pass.
-- The mutants that survive at the top (3 of 30: the scorer's parity check,
-  the flowlet macro clear, a flowlet read enable) and in the slice (1 of 30
-  and 2 of 20 control) are the ones that runs/2026-12-21-bench.rst explains:
-  no input at the ports can show them.
+- A rebuild from an empty folder does not give byte-identical GDS: KLayout
+  writes the date into the GDS headers. The plane slice rebuilt for release
+  1.1 equals release 1.0 in every record but those dates, and its DEF,
+  netlist, LEF and Liberty are byte-identical
+  (runs/2026-12-24-release-1.1.rst).
+- The keys of the stages after synthesis hash the OpenROAD databases, which
+  are not byte-reproducible, so a stage's key repeats only within one build
+  folder.
+- The thread count of each level is pinned in the Makefile outside the
+  stage keys, so changing a count reruns nothing by itself.
+- flow/released/LEVEL.txt names the build folder it was generated from in
+  its header.
+- The mutants that survive at the top (4 of 30) are two that no input at
+  the ports can show (the flowlet macro clear and a flowlet read enable,
+  runs/2026-12-21-bench.rst) and two that are equivalent to the design:
+  bit 1 of the idle-edge count inverted leaves the drained flag the same
+  in every state reachable after a route reset or a take, and the MOVED
+  counter's load held at 1 reloads its own value when it does not count
+  (runs/2026-12-24-release-1.1.rst). In the slice 1 of 30 and 2 of 20
+  control survive, as at release 1.0.
+- The model applies a committed set whole at its load, so no vector
+  changes the tick, aging or averaging settings in the middle of a run;
+  and no commit in traffic meets a load on the cycle of a take. Gate-level
+  runs of the new bench tests were not made outside sign-off's gatesim.
