@@ -334,8 +334,8 @@ CI
 --
 
 ``.ci/run`` on a clean clone of ba99d42 with an empty HOME passed in 685 s
-on six cores beside the top's release run (``ci: 13 passed, 0 failed``), and
-at 00227b5 in 1,196 s on three cores beside routing.
+on six cores beside the top's release run (``ci: 13 passed, 0 failed``), at
+d26dcb0 (this record) in 589 s on the otherwise idle machine, and at 00227b5 in 1,196 s on three cores beside routing.
 
 Open
 ----

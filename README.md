@@ -102,7 +102,8 @@ buffers or placement repairs, which the early run does not need because it
 judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
 first. On a clean clone with an empty HOME, `.ci/run` passed at ba99d42 in 685 s on six
-cores beside the top's release run
+cores beside the top's release run, and at d26dcb0 in 589 s on the
+otherwise idle machine
 (runs/2026-12-24-release-1.1.rst); at release 1.0 it took 369 s at
 e97705b on the otherwise idle machine.
 Other targets:
