@@ -90,7 +90,7 @@ $(BUILD)/srg_top/floorplan.key: flow/pdn_top.tcl $(foreach block,$(PARTITIONS),$
 # those views reruns them even where the floorplan comes out the same
 TOP_VIEWS := $(foreach block,$(PARTITIONS),$(ROUTE)/$(block)/$(block).lef \
   $(foreach view,slow typical fast,$(ROUTE)/$(block)/$(block)_$(view).lib))
-$(BUILD)/srg_top/scan.key $(BUILD)/srg_top/place.key: $(TOP_VIEWS)
+$(BUILD)/srg_top/scan.key $(BUILD)/srg_top/spares.key $(BUILD)/srg_top/place.key: $(TOP_VIEWS)
 
 # outlines of release 1.0
 $(BUILD)/path_unit/floorplan.key: flow/released/path_unit.txt
@@ -106,15 +106,22 @@ $(BUILD)/%/scan.key: $(BUILD)/%/floorplan.odb flow/scan.tcl $(COMMON_TCL) flow/%
 $(BUILD)/%/scan.odb: $(BUILD)/%/scan.key
 	$(call openroad,$*,scan)
 
-# starting utilisation from the scan stage
-$(BUILD)/%/scan_def.key: $(BUILD)/%/scan.odb flow/write_def.tcl $(COMMON_TCL) flow/%.cfg FORCE
+# spare clusters, on a pattern from the rows and macros
+$(BUILD)/%/spares.key: $(BUILD)/%/scan.odb flow/spares.tcl flow/spares.txt $(COMMON_TCL) flow/%.cfg FORCE
 	+@$(key) --text "$(openroad_version)"
 
-$(BUILD)/%/scan.def: $(BUILD)/%/scan_def.key
-	$(call openroad,$*,write_def,,STAGE=scan,scan_def)
+$(BUILD)/%/spares.odb: $(BUILD)/%/spares.key
+	$(call openroad,$*,spares)
+
+# starting utilisation from the spares stage
+$(BUILD)/%/spares_def.key: $(BUILD)/%/spares.odb flow/write_def.tcl $(COMMON_TCL) flow/%.cfg FORCE
+	+@$(key) --text "$(openroad_version)"
+
+$(BUILD)/%/spares.def: $(BUILD)/%/spares_def.key
+	$(call openroad,$*,write_def,,STAGE=spares,spares_def)
 
 # placement and its shift-mode timing
-$(BUILD)/%/place.key: $(BUILD)/%/scan.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(COMMON_TCL) \
+$(BUILD)/%/place.key: $(BUILD)/%/spares.odb flow/place.tcl flow/scan_stitch.tcl flow/timing.tcl $(COMMON_TCL) \
   flow/%.cfg FORCE
 	+@$(key) $(call sdc,$*,func) $(call sdc,$*,shift) --text "$(openroad_version)"
 
@@ -133,7 +140,7 @@ $(BUILD)/%/place.png: $(BUILD)/%/place_picture.key
 	  -r $(CURDIR)/flow/picture.py > picture.out 2>&1
 
 # global placement and the floorplan gate, for CI
-$(BUILD)/%/global.key: $(BUILD)/%/scan.odb flow/place.tcl flow/global.tcl flow/gate.tcl flow/scan_stitch.tcl \
+$(BUILD)/%/global.key: $(BUILD)/%/spares.odb flow/place.tcl flow/global.tcl flow/gate.tcl flow/scan_stitch.tcl \
   $(COMMON_TCL) flow/%.cfg FORCE
 	+@$(key) $(call sdc,$*,func) --text "$(openroad_version)"
 
@@ -179,9 +186,9 @@ $(foreach block,$(PARTITIONS),$(eval $(call early_views,$(block))))
 $(addprefix synth-,$(LEVELS)): synth-%: $(BUILD)/%/synth.v
 $(addprefix floorplan-,$(LEVELS)): floorplan-%: $(BUILD)/%/floorplan.odb
 $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/scan.odb
-$(addprefix place-,$(PARTITIONS)): place-%: $(BUILD)/%/scan.def
+$(addprefix place-,$(PARTITIONS)): place-%: $(BUILD)/%/spares.def
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb
-	$(if $(filter $*,$(PARTITIONS)),@$(PYTHON) scripts/check_utilisation.py --start $*=$(BUILD)/$*/scan.def)
+	$(if $(filter $*,$(PARTITIONS)),@$(PYTHON) scripts/check_utilisation.py --start $*=$(BUILD)/$*/spares.def)
 	@$(PYTHON) scripts/check_floorplan.py --config flow/$*.cfg --def $(BUILD)/$*/place.def \
 	  $(if $(filter srg_top,$*),$(foreach block,$(PARTITIONS),--lef $(ROUTE)/$(block)/$(block).lef))
 	@$(PYTHON) scripts/released_layout.py --check $*=$(BUILD)/$*/place.def
@@ -225,11 +232,11 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 
 # floorplan checks for CI
 ci-floorplan: ci-place test-check-floorplan test-gate test-released-layout \
-  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/scan.def)
+  $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/spares.def)
 	@$(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg --def $(BUILD)/plane_slice/global.def
 	@$(PYTHON) scripts/released_layout.py --check plane_slice=$(BUILD)/plane_slice/global.def \
-	  path_unit=$(BUILD)/path_unit/scan.def
-	@$(PYTHON) scripts/check_utilisation.py $(foreach block,$(PARTITIONS),--start $(block)=$(BUILD)/$(block)/scan.def)
+	  path_unit=$(BUILD)/path_unit/spares.def
+	@$(PYTHON) scripts/check_utilisation.py $(foreach block,$(PARTITIONS),--start $(block)=$(BUILD)/$(block)/spares.def)
 	@echo "ci-floorplan: passed"
 
 # the checker must reject a bank turned away from the logic
@@ -276,7 +283,7 @@ SIGNOFF_RUNS := build/signoff
 ROUTED_CHAINS = $(foreach block,$(PARTITIONS),--partition $(block)=$(ROUTE)/$(block)/final.v,$(BUILD)/$(block)/scan_chains.txt)
 
 .PHONY: signoff signoff-runs signoff-own
-signoff: $(foreach level,$(LEVELS),$(ROUTE)/$(level)/final.gds) $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/scan.def) \
+signoff: $(foreach level,$(LEVELS),$(ROUTE)/$(level)/final.gds) $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/spares.def) \
   layout-pictures
 	@status=0; \
 	$(MAKE) signoff-runs || status=1; \

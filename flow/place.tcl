@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/scan_stitch.tcl
 suppress_message STA 1212
 
 read_views
-read_db $out/scan.odb
+read_db $out/spares.odb
 timing_setup $::env(SDC)
 set block [ord::get_db_block]
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]

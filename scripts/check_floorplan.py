@@ -232,7 +232,8 @@ class Checker:
         plain = [name for name, (master, *_) in components.items() if master.startswith("DFFHQN")]
         if plain:
             self.fail(f"{len(plain)} flops were not swapped for scan flops, {plain[0]} among them")
-        scan_flops = {name for name, (master, *_) in components.items() if master.startswith("SDFH")}
+        scan_flops = {name for name, (master, *_) in components.items()
+                      if master.startswith("SDFH") and not name.startswith("spare_")}
         sinks, driver_net = {}, {}
         for net, pins in self.design.nets.items():
             for instance, pin in pins:

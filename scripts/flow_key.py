@@ -3,7 +3,32 @@
 import argparse
 import hashlib
 import os
+import re
 import sys
+
+# build products and the key of the stage that writes each. a product stands in
+# a key by that stage's key, because databases are not byte for byte the same
+# when rebuilt, while the keys of committed inputs are.
+PRODUCERS = [
+    (r"^(.*)/route/([^/]+)/place\.odb$", r"\1/flow/\2/place.key"),
+    (r"^(.*)/early/([^/]+)/[^/]+\.(lef|lib)$", r"\1/\2/early_views.key"),
+    (r"^(.*)/route/([^/]+)/[^/]+\.(lef|lib)$", r"\1/route/\2/views.key"),
+    (r"^(.*)/flow/([^/]+)/[^/]+\.(lef|lib)$", r"\1/flow/\2/abstract.key"),
+    (r"^(.*)/spares\.def$", r"\1/spares_def.key"),
+    (r"^(.*)/(views|abstract|early_views)\.done$", r"\1/\2.key"),
+    (r"^(.*)/final\.(gds|def|v|spef)$", r"\1/final.key"),
+    (r"^(.*)/(\w+)\.(odb|v|def)$", r"\1/\2.key"),
+]
+
+
+def producer_key(path, root):
+    """the stage key that stands for a build product, or None for a committed file"""
+    if os.path.normpath(path).split(os.sep)[0] != root:
+        return None
+    for pattern, key in PRODUCERS:
+        if re.match(pattern, path):
+            return re.sub(pattern, key, path)
+    sys.exit(f"flow_key: {path} is a build product with no stage key")
 
 
 def main():
@@ -12,11 +37,22 @@ def main():
     parser.add_argument("inputs", nargs="*", help="files, or text after --text")
     parser.add_argument("--text", action="append", default=[])
     parser.add_argument("--dry-run", action="store_true")
+    parser.add_argument("--build-root", default="build")
     arguments = parser.parse_intermixed_args()
 
     digest = hashlib.sha256()
     lines = []
     for path in arguments.inputs:
+        stage_key = producer_key(path, arguments.build_root)
+        if stage_key is not None:
+            if not os.path.isfile(stage_key) or not os.path.isfile(path):
+                if arguments.dry_run:
+                    print(f"flow_key: {arguments.key_file} waits for {path}")
+                    return
+                sys.exit(f"flow_key: missing input {path} or its stage key {stage_key}")
+            with open(stage_key) as handle:
+                lines.append(f"{handle.readline().strip()}  {path} by {stage_key}")
+            continue
         if not os.path.isfile(path):
             # under make -n an earlier stage that would write the input has
             # not run, so the key is left for the real run

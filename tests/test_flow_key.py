@@ -84,3 +84,70 @@ def test_dry_run_leaves_the_key_for_a_missing_input(tmp_path):
     key.write_text("old\n")
     assert "waits for" in run_key(key, "--dry-run", tmp_path / "absent.v")
     assert key.read_text() == "old\n"
+
+
+def run_in(folder, key, *inputs):
+    return subprocess.run([sys.executable, str(SCRIPT), key, *inputs], cwd=folder,
+                          capture_output=True, text=True)
+
+
+def stage_tree(folder, database_bytes):
+    stage = folder / "build" / "flow" / "unit"
+    stage.mkdir(parents=True)
+    (stage / "scan.key").write_text("0123abcd\n")
+    (stage / "scan.odb").write_bytes(database_bytes)
+    (folder / "place.tcl").write_text("global_placement\n")
+
+
+def test_database_stands_in_by_its_stage_key(tmp_path):
+    stage_tree(tmp_path / "one", b"odb written first")
+    stage_tree(tmp_path / "two", b"odb written again, other bytes")
+    for folder in ("one", "two"):
+        result = run_in(tmp_path / folder, "build/flow/unit/place.key", "build/flow/unit/scan.odb", "place.tcl")
+        assert result.returncode == 0, result.stderr
+    one = (tmp_path / "one" / "build/flow/unit/place.key").read_text()
+    assert one == (tmp_path / "two" / "build/flow/unit/place.key").read_text()
+    assert "0123abcd  build/flow/unit/scan.odb by build/flow/unit/scan.key" in one
+
+
+def test_new_stage_key_changes_the_next_key(tmp_path):
+    stage_tree(tmp_path, b"odb")
+    run_in(tmp_path, "build/flow/unit/place.key", "build/flow/unit/scan.odb")
+    (tmp_path / "build/flow/unit/scan.key").write_text("4567ef00\n")
+    result = run_in(tmp_path, "build/flow/unit/place.key", "build/flow/unit/scan.odb")
+    assert "changed by build/flow/unit/scan.odb" in result.stdout
+
+
+@pytest.mark.parametrize("product,key", [
+    ("build/route/unit/place.odb", "build/flow/unit/place.key"),
+    ("build/route/unit/unit_fast.lib", "build/route/unit/views.key"),
+    ("build/flow/unit/unit.lef", "build/flow/unit/abstract.key"),
+    ("build/flow/early/unit/unit_slow.lib", "build/flow/unit/early_views.key"),
+    ("build/flow/unit/spares.def", "build/flow/unit/spares_def.key"),
+    ("build/route/unit/views.done", "build/route/unit/views.key"),
+    ("build/route/unit/final.spef", "build/route/unit/final.key"),
+    ("build/route/unit/final.gds", "build/route/unit/final.key"),
+    ("build/flow/unit/synth.v", "build/flow/unit/synth.key"),
+])
+def test_products_map_to_their_stage(tmp_path, product, key):
+    (tmp_path / product).parent.mkdir(parents=True, exist_ok=True)
+    (tmp_path / product).write_text("product\n")
+    (tmp_path / key).parent.mkdir(parents=True, exist_ok=True)
+    (tmp_path / key).write_text("feedface\n")
+    result = run_in(tmp_path, "build/stage.key", product)
+    assert result.returncode == 0, result.stderr
+    assert f"feedface  {product} by {key}" in (tmp_path / "build/stage.key").read_text()
+
+
+def test_product_without_a_stage_fails(tmp_path):
+    (tmp_path / "build/flow/unit").mkdir(parents=True)
+    (tmp_path / "build/flow/unit/notes.txt").write_text("text\n")
+    result = run_in(tmp_path, "build/stage.key", "build/flow/unit/notes.txt")
+    assert result.returncode != 0 and "no stage key" in result.stderr
+
+
+def test_product_whose_stage_key_is_missing_fails(tmp_path):
+    (tmp_path / "build/flow/unit").mkdir(parents=True)
+    (tmp_path / "build/flow/unit/scan.odb").write_bytes(b"odb")
+    result = run_in(tmp_path, "build/stage.key", "build/flow/unit/scan.odb")
+    assert result.returncode != 0 and "its stage key" in result.stderr
