@@ -55,7 +55,8 @@ if {!$before_tree && $view eq "slow"} {
   $paths finish
   set arrivals {}
   foreach pin [get_pins -hierarchical */CLK] {
-    if {[string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set cell [get_cells -of_objects $pin]
+    if {[string match SDFH* [get_property $cell ref_name]] && ![string match spare_* [get_full_name $cell]]} {
       lappend arrivals [expr {[get_property $pin arrival_max_rise] - $port_arrival}]
     }
   }

@@ -192,13 +192,11 @@ if {$step eq "repair"} {
   foreach corner {slow fast} {
     read_spef -corner $corner $out/eco_before.spef
   }
-  # the tree SDC once more where eco_reference_after_spef is set (the top)
-  # at_mean_arrival picks the reference register of the port delays from the
-  # arrivals it sees, and without wires it took one 17 ps ahead of sign-off's,
-  # so the hint inputs' hold misses went unseen
-  if {[dict exists $::config eco_reference_after_spef] && [setting eco_reference_after_spef]} {
-    read_tree_sdc
-  }
+  # the tree SDC once more, because at_mean_arrival picks the reference
+  # register of the port delays from the arrivals it sees. without wires it
+  # took one 17 ps ahead of sign-off's at the top, so the hint inputs' hold
+  # misses went unseen.
+  read_tree_sdc
   stage_reports eco_before
   set block [ord::get_db_block]
 

@@ -39,5 +39,8 @@ write_spef $out/final.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $out/final.spef
 }
+# the tree SDC once more, because the port delays' reference register is
+# chosen from the arrivals, which change with the wires
+read_tree_sdc
 stage_reports final
 report_power -scene slow > $out/final.power.txt
