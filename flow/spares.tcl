@@ -176,10 +176,20 @@ proc occupy {x y} {
   }
 }
 
+proc kept_out {px py} {
+  foreach keepout $::keepouts {
+    lassign $keepout x0 y0 x1 y1
+    if {$px >= $x0 && $px <= $x1 && $py >= $y0 && $py <= $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # regular pattern
 # one cluster at the centre of each cell of a grid laid over the core at no more
-# than spare_pitch, moved to the nearest free rows where a macro or blockage
-# covers that centre
+# than spare_pitch, at the nearest free rows. centres over a macro or a hard
+# blockage are dropped, and the rows round it are covered below.
 set core [$block getCoreArea]
 set pitch [expr {[setting spare_pitch] * $dbu}]
 set columns [expr {int(ceil([$core dx] / $pitch))}]
@@ -189,6 +199,9 @@ for {set j 0} {$j < $grid_rows} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
     set target_x [expr {[$core xMin] + ($i + 0.5) * [$core dx] / double($columns)}]
     set target_y [expr {[$core yMin] + ($j + 0.5) * [$core dy] / double($grid_rows)}]
+    if {[kept_out $target_x $target_y]} {
+      continue
+    }
     set place [nearest_place $target_x $target_y]
     if {$place eq ""} {
       utl::error FLW 71 "no free rows for a spare cluster"
