@@ -185,3 +185,44 @@ and the top four of its own, 24 in all at the top's ports, and no chain ends
 on a synchroniser's first stage. Clock gates are ICGx1 cells with
 ``scan_en`` on their test enable. The shift mode runs both clocks at
 100 MHz with ``scan_en`` and ``test_mode`` high.
+
+Spare cells
+-----------
+
+Every level carries clusters of spare cells so that a later functional fix
+can be made in the metal layers alone. The cluster mix and its reason are
+given in Implementation. A cluster takes three adjacent rows and is 3.67 um
+wide and 0.81 um tall.
+
+The clusters stand on a regular grid derived from each level's core. The
+core is divided into equal cells no larger than 24.3 um on a side (90 rows
+by 450 sites), and a cluster is placed at the free rows nearest to each
+cell's centre, clear of taps, macros with their halos and every blockage.
+A centre that lies over a macro or a hard blockage is dropped. The stage
+then samples every row at 1 um, leaving out taps, macros and hard
+blockages, and adds a cluster at the row point farthest from all clusters
+until none is farther than 18 um from a cluster's outline. A grid cell's
+half diagonal is at most 17.2 um, so the regular pattern alone meets 18 um
+wherever its centre is free. The 2 um between the 18 um of the pattern and
+the 20 um of the rule covers the 1 um sampling with room to spare.
+
+=============  ===========  ========  ==========  ===============
+level          grid         clusters  added       spare cells
+=============  ===========  ========  ==========  ===============
+plane_slice    4 x 3        9         0           180
+path_unit      6 x 4        24        0           480
+srg_top        8 x 10       28        20          560
+=============  ===========  ========  ==========  ===============
+
+In the slice the three grid centres over the bank column are dropped, and
+the logic beside the column is within reach of the next column of
+clusters. At the top only eight grid centres fall outside the partitions
+and their halos, in the arms and the band, so 20 clusters are added along
+the channels and the spine, beside the H-tree buffers that stand there.
+
+The rule that every standard cell of a level lies within 20 um of a
+cluster counts logic cells only. Taps, end caps and fill serve no
+function and are left out. The floorplan check holds each placed design
+to it, together with the cluster mix, the tie cells and the spares'
+isolation from the scan chains and the clock nets.
+

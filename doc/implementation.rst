@@ -7,6 +7,51 @@ Partition budgets
 The port delays, clock insertion, IR share, macro power and layers that the
 top leaves each partition, with their derivation, are given in Budgets.
 
+Spare cells
+-----------
+
+The next change after release 1.2 is expected to be a metal-only ECO,
+which can use only cells already in the base layers. Every level therefore
+holds spare clusters, placed as described in Floorplan, power and clock.
+Each cluster contains the same 20 cells in three rows:
+
+=====  ========================================  =======================
+row    cells                                     tied by
+=====  ========================================  =======================
+0      SDFHx1, 2 INVx2, BUFx2, XOR2x1, XNOR2x1,  ``spare_K_tielo_0``
+       TIEHIx1 (output open)
+1      2 NAND2x1, 2 NOR2x1, NAND3x1, NOR3x1      ``spare_K_tielo_1``
+2      AOI21x1, OAI21x1, AOI22x1, OAI22x1        ``spare_K_tielo_2``
+=====  ========================================  =======================
+
+All are LVT (``_ASAP7_75t_L``), like the registers and most of the logic.
+The mix follows the fixes that a functional ECO usually needs. Inverters
+and a buffer fix polarity and drive. Two- and three-input NAND and NOR
+gates add or remove a term of an enable or a decode. AOI and OAI gates
+build a small mux or a gated term in one stage, and XOR and XNOR gates fix
+a parity, a compare or an inverted sense. The scan flop is the kind that
+every register of the design uses, so a fix that needs a new state bit or
+a retimed signal finds one nearby, and can put it on a chain. The TIEHI
+cell gives a logic one to a fix that needs it.
+
+Every input of a row is tied low by that row's own TIELO cell (at most 14
+inputs on one tie), never directly to a rail, so that an ECO can take any
+input over in metal. Outputs are left open. A spare is named
+``spare_K_CELL`` (cluster K, cell name as in flow/spares.txt), and its tie
+nets ``spare_K_low_ROW``, so that ``spare_*`` finds them all. The flop's
+clock pin is tied low as well, so the flop is a sink of neither clock and
+takes no part in the tree. Spares are FIXED, so no placement step moves
+them. The gates and ties, and their tie nets, are dont_touch, so repair
+and resizing leave them alone. The flop is not dont_touch, because the
+tree builder stops on a dont_touch flop (ODB-0370); having no clock and
+no load, it is never resized or buffered. The scan stitcher and the
+floorplan check's chain count leave ``spare_*`` out.
+
+Spares count in each partition's starting utilisation, but not in the
+synthesised cell count of the size target, which is read from the
+synthesis netlist. Their figures are reported on their own row in the
+README.
+
 RTL freeze
 ----------
 

@@ -27,11 +27,16 @@ sta::worst_slack -max
 
 # register and macro clock pins
 set unclocked 0
+set spares 0
 set sinks [dict create]
 foreach pin [all_registers -clock_pins] {
   set arrivals [clock_arrivals $pin]
   if {![dict size $arrivals]} {
-    incr unclocked
+    if {[string match spare_* [lindex [split [get_full_name $pin] /] end-1]]} {
+      incr spares
+    } else {
+      incr unclocked
+    }
     continue
   }
   dict for {clock times} $arrivals {
@@ -73,6 +78,7 @@ foreach clock [lsort [dict keys $sinks]] {
   }
 }
 puts $report "\nunclocked sinks $unclocked"
+puts $report "spare flops, clock pin tied $spares"
 
 # taps, timed at the first cells inside each partition
 puts $report "\nclock taps"

@@ -3,8 +3,10 @@
 
 Each --run LABEL=BUILD names a build folder after `make signoff`, from which
 the table reads signoff/LEVEL/report.json (the whole runs' figures),
-own/srg_top-utilisation.txt (starting utilisation of the partitions) and
-flat/clock_report.txt (the route clock's insertion, skew and tap spread).
+own/srg_top-utilisation.txt (starting utilisation of the partitions),
+flat/clock_report.txt (the route clock's insertion, skew and tap spread)
+and route/LEVEL/final.def (the spare cells, spare_* components, against
+the LEF sizes of the kit's cells).
 A missing file, level or figure stops the script with an error: nothing is
 left blank or taken as zero.
 
@@ -66,6 +68,30 @@ def clock_report(build):
     return float(insertion.group(1)), float(skew.group(1)), float(spread.group(1))
 
 
+def lef_areas():
+    folder = os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7", "lef")
+    areas = {}
+    for vt in ("L", "R", "SL"):
+        text = read(os.path.join(folder, f"asap7sc7p5t_28_{vt}_1x_220121a.lef"))
+        for name, width, height in re.findall(r"^MACRO (\S+).*?^\s*SIZE ([0-9.]+) BY ([0-9.]+)", text, re.M | re.S):
+            areas[name] = float(width) * float(height)
+    return areas
+
+
+def spares(build, level, areas):
+    """clusters, cells and area of the spare_* components in the final DEF"""
+    path = os.path.join(build, "route", level, "final.def")
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", read(path), re.M | re.S)
+    if not components:
+        fail(f"{path} has no COMPONENTS section")
+    cells = re.findall(r"^\s*- (spare_(\d+)_\S+) (\S+)", components.group(1), re.M)
+    for name, _, master in cells:
+        if master not in areas:
+            fail(f"{path}: spare {name} is a {master}, which the kit's LEFs do not size")
+    return (len({cluster for _, cluster, _ in cells}), len(cells),
+            sum(areas[master] for _, _, master in cells))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--run", action="append", required=True, metavar="LABEL=BUILD")
@@ -78,6 +104,7 @@ def main():
         runs.append((label, build))
 
     rows = []
+    areas = lef_areas()
     for level in LEVELS:
         per_run = []
         for label, build in runs:
@@ -93,9 +120,13 @@ def main():
                 setup = figure(values, f"setup_slack_func_{corner}_ns", where) * 1000
                 hold = figure(values, f"hold_slack_func_{corner}_ns", where) * 1000
                 entry[corner] = f"{setup:+.1f} / {hold:+.1f}"
+            clusters, count, spare_area = spares(build, level, areas)
+            entry["spares"] = (f"{clusters} / {count} / {spare_area:.1f} / "
+                               f"{100 * spare_area / figure(values, 'cell_area_um2', where):.2f}%")
             per_run.append(entry)
         for key, title in (("verdict", "verdict"), ("cells", "cells (synthesis)"),
-                           ("area", "cell area, um2"), ("SS", "setup / hold, SS, ps"),
+                           ("area", "cell area, um2"),
+                           ("spares", "spares: clusters / cells / um2 / share of cell area"), ("SS", "setup / hold, SS, ps"),
                            ("TT", "setup / hold, TT, ps"), ("FF", "setup / hold, FF, ps"),
                            ("power", "power at TT, mW")):
             rows.append([level, title] + [entry[key] for entry in per_run])
