@@ -280,6 +280,9 @@ ROUTE_CELL_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.
 
 $(ROUTE)/srg_top/final.gds: $(foreach block,$(ROUTE_PARTITIONS),$(ROUTE)/$(block)/final.gds)
 
+# klayout stamps the time on the library and every structure, so those dates
+# are cleared after streaming. a stream whose dates could not be cleared is
+# removed, so that it is never taken as built.
 $(ROUTE)/%/final.gds: $(ROUTE)/%/final.def
 	@echo "klayout stream $*"
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7)/KLayout/asap7.lyt \
@@ -293,6 +296,7 @@ $(ROUTE)/%/final.gds: $(ROUTE)/%/final.def
 	  -r $(FLOW_HOME)/util/def2stream.py > $(ROUTE)/$*/gds.out 2>&1; status=$$?; \
 	echo "gds $$(( $$(date +%s) - start )) s" > $(ROUTE)/$*/gds.time; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR" $(ROUTE)/$*/gds.out | tail -5; exit $$status; fi
+	@$(PYTHON) scripts/gds_dates.py $@ >> $(ROUTE)/$*/gds.out || { rm -f $@; exit 1; }
 
 # levels
 $(addprefix cts-,$(ROUTE_LEVELS)): cts-%: $(ROUTE)/%/cts.odb
