@@ -282,7 +282,7 @@ include ci.mk
 SIGNOFF_RUNS := build/signoff
 ROUTED_CHAINS = $(foreach block,$(PARTITIONS),--partition $(block)=$(ROUTE)/$(block)/final.v,$(BUILD)/$(block)/scan_chains.txt)
 
-.PHONY: signoff signoff-runs signoff-own
+.PHONY: signoff signoff-runs signoff-own build-digest
 signoff: $(foreach level,$(LEVELS),$(ROUTE)/$(level)/final.gds) $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/spares.def) \
   layout-pictures
 	@status=0; \
@@ -323,3 +323,9 @@ signoff-own:
 	  tail -1 build/gatesim/$$level-reset.txt; \
 	done; \
 	exit $$status
+
+# sha256 of each level's layout, views, netlist and stage keys, for
+# scripts/build_digest.py --compare against a rebuild
+build-digest:
+	@$(PYTHON) scripts/build_digest.py build > build/digest.txt; status=$$?; \
+	echo "build-digest: $$(wc -l < build/digest.txt) files in build/digest.txt"; exit $$status
