@@ -33,6 +33,12 @@ def expected(folder):
 def sha256(path):
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
+        if path.endswith(".spef"):
+            # the writer's date line changes with every extraction
+            for line in handle:
+                if not line.startswith(b"*DATE"):
+                    digest.update(line)
+            return digest.hexdigest()
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
     return digest.hexdigest()

@@ -66,7 +66,7 @@ def main():
             # the writer's date line changes with every extraction
             data = b"".join(line for line in data.splitlines(keepends=True)
                             if not line.startswith(b"*DATE"))
-        elif path.endswith((".tcl", ".cfg", ".sdc")):
+        elif path.endswith((".tcl", ".cfg", ".sdc")) or re.search(r"(^|/)flow/released/[^/]+\.txt$", path):
             # whole-line comments and blank lines leave the result alone
             data = b"".join(line for line in data.splitlines(keepends=True)
                             if line.strip() and not line.lstrip().startswith(b"#"))

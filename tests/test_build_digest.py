@@ -110,3 +110,12 @@ def test_absent_folder(tmp_path):
     result = run(folder, "--compare", tmp_path / "absent")
     assert result.returncode == 2
     assert "is not a folder" in result.stderr
+
+
+def test_spef_date_is_left_out(tmp_path):
+    first, second = two_builds(tmp_path)
+    (first / "route" / "path_unit" / "final.spef").write_text("*SPEF\n*DATE \"one day\"\n*D_NET a 1\n")
+    (second / "route" / "path_unit" / "final.spef").write_text("*SPEF\n*DATE \"another day\"\n*D_NET a 1\n")
+    assert run(first, "--compare", second).returncode == 0
+    (second / "route" / "path_unit" / "final.spef").write_text("*SPEF\n*DATE \"another day\"\n*D_NET a 2\n")
+    assert run(first, "--compare", second).returncode == 1

@@ -151,3 +151,15 @@ def test_product_whose_stage_key_is_missing_fails(tmp_path):
     (tmp_path / "build/flow/unit/scan.odb").write_bytes(b"odb")
     result = run_in(tmp_path, "build/stage.key", "build/flow/unit/scan.odb")
     assert result.returncode != 0 and "its stage key" in result.stderr
+
+
+def test_released_record_header_keeps_the_key(tmp_path):
+    record = tmp_path / "flow" / "released" / "unit.txt"
+    record.parent.mkdir(parents=True)
+    key = tmp_path / "floorplan.key"
+    record.write_text("# generated from one folder\ndie 0 0 10 10\n")
+    run_key(key, record)
+    record.write_text("# generated from release 1.0\ndie 0 0 10 10\n")
+    assert run_key(key, record) == ""
+    record.write_text("# generated from release 1.0\ndie 0 0 10 12\n")
+    assert "changed by" in run_key(key, record)
