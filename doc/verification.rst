@@ -153,9 +153,43 @@ Sign-off functional checks
 --------------------------
 
 The sign-off command runs the bench on the RTL of every level and draws its
-mutants. The figures of the latest run are recorded in runs/ with the run
-that made them. Mutants that no test at the ports can show are listed with
-their reasons in the bench's run record.
+mutants: 30 over all modules and 20 more in control logic, of which the
+bench must catch 85% and 70%. The bench sees only the top's ports. A
+partition's mutants are placed in one instance of it (``u_slice0`` or
+``u_path``), so a change that reaches only the partition's own outputs in
+cycles that the top does not read survives at that level, although it is
+not equivalent there.
+
+No survivor of the current draw can be shown at the top's ports, and none
+needs a new test:
+
+===========  ==========================================  ==========================================
+level        change                                      why no port shows it
+===========  ==========================================  ==========================================
+srg_top      bit 1 of the idle-edge count of the         equivalent: the count as read still first
+             setting transfer inverted                   reaches 11 at the eleventh idle edge and
+                                                         stays there, and ``drained`` is its only
+                                                         reader
+srg_top      the flowlet macros not cleared after a      equivalent at the outputs: an entry is
+             route reset                                 used only with a use bit, which the reset
+                                                         clears and only a whole-entry write sets
+srg_top      read enable of flowlet macro 3 held high    equivalent at the outputs: only the word
+                                                         of a cycle without a valid request changes
+srg_top      clock enable of COUNTER 13 (MOVED) held     equivalent: the counter reloads its own
+             high                                        value when it does not count
+plane_slice  forwarding select of candidate 2 also       changes ``score_data`` only while
+             loading during reset                        ``score_valid`` is low, after a one-edge
+                                                         reset (``test_mode``)
+plane_slice  wait-read term held high in the urgency     equivalent: the wait count reaches 8 only
+             of entry 3                                  in the two waiting states
+plane_slice  ``score_valid`` reset to 1                  the path unit's candidate registers load
+                                                         the reset bundle, which every request
+                                                         replaces before it is read
+===========  ==========================================  ==========================================
+
+The path unit catches every mutant of the draw. The figures and mutant
+numbers of each run are recorded in runs/ with the run that made them,
+together with the reasoning for each survivor.
 
 Checks of the project's own
 ---------------------------

@@ -61,7 +61,7 @@ record.
 | static IR drop | 0.75% a partition, 2.25% at the top, 3% over both levels | slice 0.62% VDD, 0.62% VSS; path unit 0.52% VDD, 0.57% VSS; top 9.778%, 9.877% (tool row); sum over the levels with the top's grid 2.134% | whole runs; `check_ir_sum.py --grid` in `make own-checks` |
 | power at TT, workload | none given | slice 39.13 mW, path unit 50.80 mW, top with its blocks 211.4 mW | whole runs |
 | coverage | 90% of lines and branches | lines 100% at every level, branches 100% (slice), 95.5% (path unit), 98.3% (top) | whole runs |
-| mutants caught | 85% of 30, 70% of 20 control | slice 96.7%, 90.0%; path unit 100%, 100%; top 86.7%, 100% | whole runs |
+| mutants caught | 85% of 30, 70% of 20 control | slice 96.7%, 90.0%; path unit 100%, 100%; top 86.7%, 100% | whole runs; again with `--only mutants` at 83e66bb (runs/2026-12-25-mutants.rst) |
 
 ## Layout of the repository
 
@@ -207,14 +207,15 @@ Known weaknesses, not checked by sign-off:
   stage keys, so changing a count reruns nothing by itself.
 - flow/released/LEVEL.txt names the build folder it was generated from in
   its header.
-- The mutants that survive at the top (4 of 30) are two that no input at
-  the ports can show (the flowlet macro clear and a flowlet read enable,
-  runs/2026-12-21-bench.rst) and two that are equivalent to the design:
-  bit 1 of the idle-edge count inverted leaves the drained flag the same
-  in every state reachable after a route reset or a take, and the MOVED
-  counter's load held at 1 reloads its own value when it does not count
-  (runs/2026-12-24-release-1.1.rst). In the slice 1 of 30 and 2 of 20
-  control survive, as at release 1.0.
+- The mutants that survive (top 4 of 30; slice 1 of 30 and 2 of 20
+  control) cannot be shown at the top's ports, so the bench has no test
+  for them. Five are equivalent to the design: at the top the idle-edge
+  count's bit 1 inverted, the MOVED counter's clock enable held high, the
+  flowlet macros left uncleared and an idle flowlet read; in the slice a
+  wait-read term in the urgency of entry 3. The other two change only the
+  slice's own outputs in cycles that the path unit does not read (a
+  forwarding select loading during a one-edge test-mode reset, and
+  `score_valid` reset to 1). Reasons in runs/2026-12-25-mutants.rst.
 - The model applies a committed set whole at its load, so no vector
   changes the tick, aging or averaging settings in the middle of a run;
   and no commit in traffic meets a load on the cycle of a take. Gate-level
