@@ -26,8 +26,9 @@ bars of 85% and 70%.
 Of the seven survivors, five are equivalent to the design and two change
 only a plane slice's own outputs, in cycles that the path unit does not
 read. None of them can be shown at the top's ports, which are all that the
-bench sees, because the partitions are tested where they stand (the slice's
-mutants sit in ``u_slice0``, the path unit's in ``u_path``). A bench force
+bench sees. The partitions are tested where they stand (the slice's mutants
+sit in ``u_slice0``, the path unit's in ``u_path``), so a slice output that
+the path unit ignores is out of the bench's reach. A bench force
 would have to reach inside the design, which the sign-off's bench rules do
 not allow, and it would meet the same masking. The banks' parity flip is the
 only test-only backdoor, and it reaches none of the changed logic. The bench
@@ -36,9 +37,9 @@ this work.
 
 Two of the top's survivors, the flowlet macro clear and a flowlet read
 enable, are listed in the bench record of 21 December (then numbered 11 and
-19). The two equivalent ones, the idle-edge count and the MOVED counter's
-clock enable, came with release 1.1. The README cited the release 1.1
-record for them, but that record does not list them.
+19). The other two, the idle-edge count and the MOVED counter's clock
+enable, came with release 1.1 and are equivalent. The README cited the
+release 1.1 record for them, but that record does not list them.
 
 srg_top
 -------
