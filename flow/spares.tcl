@@ -275,10 +275,12 @@ while 1 {
 utl::info FLW 73 "[llength $places] spare clusters, $added of them beyond the regular pattern"
 
 # clusters
-# inputs are tied to their row's tie cell, outputs stay open. gates and ties
-# are dont_touch, and the flop is left free because the tree builder stops on a
-# dont_touch flop. all are FIRM, which DEF writes as FIXED.
+# inputs are tied to their row's tie cell, outputs stay open. gates, ties and
+# tie nets are made dont_touch once connected, and the flop is left free
+# because the tree builder stops on a dont_touch flop. all are FIRM, which DEF
+# writes as FIXED.
 set report [open $out/spares.txt w]
+set untouched {}
 set index 0
 foreach place $places {
   lassign $place x y
@@ -304,18 +306,23 @@ foreach place $places {
         }
       }
       if {![string match SDFH* [$master getName]]} {
-        $inst setDoNotTouch 1
+        lappend untouched $inst
       }
       puts $report [format "spare_%d_%s %s %.3f %.3f" $index $name [$master getName] \
         [expr {$cell_x / double($dbu)}] [expr {$row_y / double($dbu)}]]
       incr cell_x [$master getWidth]
     }
-    $tie_net setDoNotTouch 1
+    lappend untouched $tie_net
     incr row
   }
   incr index
 }
 close $report
+
+# supplies first, because global_connect skips dont_touch cells
 global_connect
+foreach object $untouched {
+  $object setDoNotTouch 1
+}
 
 write_db $out/spares.odb
