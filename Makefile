@@ -189,7 +189,7 @@ $(addprefix scan-,$(LEVELS)): scan-%: $(BUILD)/%/scan.odb
 $(addprefix place-,$(PARTITIONS)): place-%: $(BUILD)/%/spares.def
 $(addprefix place-,$(LEVELS)): place-%: $(BUILD)/%/place.odb
 	$(if $(filter $*,$(PARTITIONS)),@$(PYTHON) scripts/check_utilisation.py --start $*=$(BUILD)/$*/spares.def)
-	@$(PYTHON) scripts/check_floorplan.py --config flow/$*.cfg --def $(BUILD)/$*/place.def \
+	@$(PYTHON) scripts/check_floorplan.py --config flow/$*.cfg --def $(BUILD)/$*/place.def --spares flow/spares.txt \
 	  $(if $(filter srg_top,$*),$(foreach block,$(PARTITIONS),--lef $(ROUTE)/$(block)/$(block).lef))
 	@$(PYTHON) scripts/released_layout.py --check $*=$(BUILD)/$*/place.def
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: $(BUILD)/%/abstract.done
@@ -233,7 +233,8 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 # floorplan checks for CI
 ci-floorplan: ci-place test-check-floorplan test-gate test-released-layout \
   $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/spares.def)
-	@$(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg --def $(BUILD)/plane_slice/global.def
+	@$(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg --def $(BUILD)/plane_slice/global.def \
+	  --spares flow/spares.txt
 	@$(PYTHON) scripts/released_layout.py --check plane_slice=$(BUILD)/plane_slice/global.def \
 	  path_unit=$(BUILD)/path_unit/spares.def
 	@$(PYTHON) scripts/check_utilisation.py $(foreach block,$(PARTITIONS),--start $(block)=$(BUILD)/$(block)/spares.def)

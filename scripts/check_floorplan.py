@@ -15,6 +15,10 @@ ROW_HEIGHT = 0.27
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 UTILISATION_BELOW = 0.03
 UTILISATION_ABOVE = 0.10
+SPARE_REACH = 20.0
+SPARE_NAME = re.compile(r"^spare_(\d+)_(\S+)$")
+BUFFER_NAME = re.compile(r"^(BUF|HB)\w*_ASAP7")
+CLOCK_CELL_NAME = re.compile(r"^(BUF|HB|INV|CKINV|ICG)\w*_ASAP7")
 
 
 def read_config(path):
@@ -29,9 +33,9 @@ def read_config(path):
 
 
 def read_lef_sizes(paths):
-    sizes, classes = {}, {}
+    sizes, classes, pins = {}, {}, {}
     for path in paths:
-        macro = None
+        macro = pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
@@ -39,13 +43,37 @@ def read_lef_sizes(paths):
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                    pins[macro] = {}
+                elif macro and words[0] == "PIN":
+                    pin = words[1]
+                    pins[macro][pin] = ["INPUT", "SIGNAL"]
+                elif pin and words[0] in ("DIRECTION", "USE"):
+                    pins[macro][pin][words[0] == "USE"] = words[1].rstrip(";")
                 elif macro and words[0] == "SIZE":
                     sizes[macro] = (float(words[1]), float(words[3]))
                 elif macro and words[0] == "CLASS":
                     classes[macro] = " ".join(words[1:]).rstrip(" ;")
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
                 elif words[0] == "END" and len(words) > 1 and words[1] == macro:
-                    macro = None
-    return sizes, classes
+                    macro = pin = None
+    return sizes, classes, pins
+
+
+def read_spare_mix(path):
+    mix = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.split("#")[0].strip()
+            if not line:
+                continue
+            words = line.split()
+            if len(words) != 3 or not words[0].isdigit():
+                sys.exit(f"check_floorplan: FAIL unparsed line {number} in {path}: {line}")
+            mix[words[1]] = (int(words[0]), words[2])
+    if not mix:
+        sys.exit(f"check_floorplan: FAIL {path} lists no spare cells")
+    return mix
 
 
 class Design:
@@ -66,12 +94,15 @@ class Design:
                 r"^\s*- (\S+) (\S+)(?: \+ SOURCE \w+)? \+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)",
                 self.section(text, "COMPONENTS"), re.M):
             self.components[name.replace("\\", "")] = (master, status, int(x) / self.units, int(y) / self.units, orient)
-        self.pins = {}
+        self.masters = {name.replace("\\", ""): master for name, master in re.findall(
+            r"^\s*- (\S+) (\S+)", self.section(text, "COMPONENTS"), re.M)}
+        self.pins, self.port_uses = {}, {}
         for entry in re.split(r"\n\s*- ", self.section(text, "PINS")):
             name = re.match(r"\s*(\S+)", entry)
             if not name:
                 continue
             use = re.search(r"\+ USE (\w+)", entry)
+            self.port_uses[name[1].replace("\\", "")] = use[1] if use else "SIGNAL"
             layer = re.search(r"\+ LAYER (\w+)", entry)
             place = re.search(r"\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", entry)
             if layer and place:
@@ -79,12 +110,23 @@ class Design:
                     use[1] if use else "SIGNAL", layer[1],
                     int(place[1]) / self.units, int(place[2]) / self.units)
         self.special_layers = set(re.findall(r"(?:NEW|ROUTED) (M\d)", self.section(text, "SPECIALNETS")))
-        self.nets = {}
-        nets = self.section(text, "NETS")
-        for entry in re.split(r";\s*\n", nets):
+        self.nets, self.net_uses = self.connections(text, "NETS")
+        self.special_nets, _ = self.connections(text, "SPECIALNETS")
+
+    # pins come before the first option, so routing points are left out
+    @classmethod
+    def connections(cls, text, section):
+        nets, uses = {}, {}
+        for entry in re.split(r";\s*\n", cls.section(text, section)):
             name = re.match(r"\s*- (\S+)", entry)
-            if name:
-                self.nets[name[1]] = re.findall(r"\( (\S+) (\S+) \)", entry)
+            if not name:
+                continue
+            pins = re.split(r"\s\+\s", entry, maxsplit=1)[0]
+            nets[name[1]] = [(instance.replace("\\", ""), pin)
+                             for instance, pin in re.findall(r"\( (\S+) (\S+) \)", pins)]
+            use = re.search(r"\+ USE (\w+)", entry)
+            uses[name[1]] = use[1] if use else "SIGNAL"
+        return nets, uses
 
     @staticmethod
     def section(text, name):
@@ -93,8 +135,9 @@ class Design:
 
 
 class Checker:
-    def __init__(self, config, design, sizes, classes):
+    def __init__(self, config, design, sizes, classes, lef_pins=None, spare_mix=None):
         self.config, self.design, self.sizes, self.classes = config, design, sizes, classes
+        self.lef_pins, self.spare_mix = lef_pins or {}, spare_mix
         self.failures = []
         self.notes = []
 
@@ -277,6 +320,187 @@ class Checker:
         if stitched != len(scan_flops):
             self.fail(f"{len(scan_flops) - stitched} of {len(scan_flops)} scan flops are on no chain")
 
+    def check_spares(self):
+        design = self.design
+        clusters, members = {}, {}
+        for name, master in design.masters.items():
+            match = SPARE_NAME.match(name)
+            if match:
+                clusters.setdefault(int(match[1]), {})[match[2]] = name
+                members[name] = int(match[1])
+            elif name.startswith("spare_"):
+                self.fail(f"instance {name} is named as a spare but carries no cluster number")
+        if not clusters:
+            self.fail("no spare clusters in the design")
+            return
+        for index in sorted(set(range(max(clusters) + 1)) - set(clusters)):
+            self.fail(f"spare cluster {index} is missing")
+        unknown = sorted({master for master in design.masters.values() if master not in self.sizes})
+        if unknown:
+            self.fail(f"{len(unknown)} masters are in no LEF, {unknown[0]} among them")
+            return
+
+        # mix of every cluster
+        for index, cells in sorted(clusters.items()):
+            for cell, (_, master) in self.spare_mix.items():
+                name = f"spare_{index}_{cell}"
+                if cell not in cells:
+                    self.fail(f"spare {name} ({master}) is missing from cluster {index}")
+                elif design.masters[name] != master:
+                    self.fail(f"spare {name} is {design.masters[name]}, the mix gives {master}")
+            for cell in sorted(set(cells) - set(self.spare_mix)):
+                self.fail(f"spare {cells[cell]} is not in the mix")
+            for name in sorted(cells.values()):
+                status = design.components[name][1] if name in design.components else "UNPLACED"
+                if status != "FIXED":
+                    self.fail(f"spare {name} is {status}, not FIXED")
+
+        # reach of the clusters
+        boxes = {}
+        for name, index in members.items():
+            if name in design.components:
+                x0, y0, x1, y1 = self.box(name)
+                old = boxes.get(index, (x0, y0, x1, y1))
+                boxes[index] = (min(old[0], x0), min(old[1], y0), max(old[2], x1), max(old[3], y1))
+        if not boxes:
+            self.fail("no spare cluster is placed")
+            return
+        bins = {}
+        for box in boxes.values():
+            for i in range(int(box[0] // SPARE_REACH), int(box[2] // SPARE_REACH) + 1):
+                for j in range(int(box[1] // SPARE_REACH), int(box[3] // SPARE_REACH) + 1):
+                    bins.setdefault((i, j), []).append(box)
+
+        def distance(box, x, y):
+            return math.hypot(max(box[0] - x, 0, x - box[2]), max(box[1] - y, 0, y - box[3]))
+
+        far, worst, worst_name, cells = 0, 0.0, None, 0
+        for name, (master, *_) in design.components.items():
+            kind = self.classes.get(master, "")
+            if name in members or not kind.startswith("CORE") or kind in ("CORE SPACER", "CORE WELLTAP") \
+                    or re.match(r"^(TAPCELL|FILLER|DECAP)", master):
+                continue
+            x0, y0, x1, y1 = self.box(name)
+            x, y = (x0 + x1) / 2, (y0 + y1) / 2
+            i, j = int(x // SPARE_REACH), int(y // SPARE_REACH)
+            near = [box for di in (-1, 0, 1) for dj in (-1, 0, 1) for box in bins.get((i + di, j + dj), [])]
+            nearest = min(distance(box, x, y) for box in near) if near else SPARE_REACH
+            # a bin's neighbours hold every cluster within the reach
+            if nearest >= SPARE_REACH:
+                nearest = min(distance(box, x, y) for box in boxes.values())
+            cells += 1
+            if nearest > SPARE_REACH:
+                far += 1
+            if nearest > worst or worst_name is None:
+                worst, worst_name = nearest, name
+        if far:
+            self.fail(f"{far} of {cells} cells lie farther than {SPARE_REACH} um from every spare cluster, "
+                      f"worst {worst_name} at {worst:.2f} um")
+        elif worst_name:
+            self.notes.append(f"{len(clusters)} spare clusters, the farthest of {cells} cells lies {worst:.2f} um "
+                              f"from one ({worst_name})")
+        else:
+            self.notes.append(f"{len(clusters)} spare clusters and no other cells")
+
+        # ties, outputs, chains and clocks
+        pin_nets, special_pins = {}, {}
+        for net, pins in design.nets.items():
+            for pin in pins:
+                pin_nets[pin] = net
+        for net, pins in design.special_nets.items():
+            for pin in pins:
+                special_pins[pin] = net
+        masters = design.masters
+
+        def directions(instance):
+            return {pin: value for pin, value in self.lef_pins.get(masters.get(instance), {}).items()
+                    if value[1] not in ("POWER", "GROUND")}
+
+        ties = {}
+        for name, index in members.items():
+            if self.classes.get(masters[name], "") in ("CORE TIELOW", "CORE TIEHIGH"):
+                for pin, (direction, _) in directions(name).items():
+                    if direction == "OUTPUT" and (name, pin) in pin_nets:
+                        ties.setdefault(index, set()).add(pin_nets[(name, pin)])
+
+        # nets joined through other cells than spares, forwards from inputs to
+        # outputs, and backwards too where asked
+        def reach(net, through, backwards):
+            seen, todo = {net}, [net]
+            while todo:
+                for instance, pin in design.nets.get(todo.pop(), []):
+                    if instance in members or not through.match(masters.get(instance, "")):
+                        continue
+                    pins = directions(instance)
+                    entry = pins.get(pin, ("", ""))[0]
+                    for other, (direction, _) in pins.items():
+                        forwards = entry == "INPUT" and direction == "OUTPUT"
+                        if forwards or backwards and entry == "OUTPUT" and direction == "INPUT":
+                            follow = pin_nets.get((instance, other))
+                            if follow and follow not in seen:
+                                seen.add(follow)
+                                todo.append(follow)
+            return seen
+
+        clock_ports = {name for name, use in design.port_uses.items()
+                       if use == "CLOCK" or fnmatch.fnmatchcase(name, "clk_*")}
+        clock_nets = set()
+        for net, pins in design.nets.items():
+            if design.net_uses.get(net) == "CLOCK" or any(
+                    instance == "PIN" and pin in clock_ports or instance not in members and
+                    directions(instance).get(pin, ("", ""))[1] == "CLOCK" for instance, pin in pins):
+                clock_nets.add(net)
+        for net in list(clock_nets):
+            clock_nets |= reach(net, CLOCK_CELL_NAME, False)
+
+        scan_flops = {name for name, master in masters.items()
+                      if name not in members and "SI" in self.lef_pins.get(master, {})}
+
+        def chain_pin(instance, pin):
+            if instance == "PIN":
+                return fnmatch.fnmatchcase(pin, "scan_*")
+            return instance in scan_flops and pin in ("SI", "QN")
+
+        for name, index in sorted(members.items()):
+            tie_low = self.classes.get(masters[name], "") == "CORE TIELOW"
+            in_chain = on_clock = None
+            for pin, (direction, use) in sorted(directions(name).items()):
+                net = pin_nets.get((name, pin))
+                if (name, pin) in special_pins:
+                    self.fail(f"spare {name} pin {pin} is on the special net {special_pins[(name, pin)]}")
+                    continue
+                if net and design.net_uses.get(net) in ("POWER", "GROUND"):
+                    self.fail(f"spare {name} pin {pin} is on the rail {net}")
+                    continue
+                if direction == "INPUT":
+                    if net is None:
+                        self.fail(f"spare {name} pin {pin} is unconnected")
+                    elif net not in ties.get(index, set()):
+                        self.fail(f"spare {name} pin {pin} is on {net}, which no tie cell of cluster {index} drives")
+                elif net is not None:
+                    others = [other for other in design.nets[net] if other != (name, pin)]
+                    outside = [other for other in others if members.get(other[0]) != index]
+                    if tie_low and outside:
+                        self.fail(f"spare tie {name} drives {net}, which reaches {' '.join(outside[0])} "
+                                  f"outside cluster {index}")
+                    elif not tie_low and others:
+                        self.fail(f"spare {name} output {pin} is on {net}, which has other pins")
+                if net is None:
+                    continue
+                if in_chain is None:
+                    for reached in reach(net, BUFFER_NAME, True):
+                        found = [other for other in design.nets[reached] if chain_pin(*other)]
+                        if found:
+                            in_chain = f"{pin} on {net} reaches {' '.join(found[0])}"
+                            break
+                if on_clock is None and (net in clock_nets or
+                                         use == "CLOCK" and net not in ties.get(index, set())):
+                    on_clock = f"{pin} on {net}"
+            if in_chain:
+                self.fail(f"spare {name} is in a scan chain, {in_chain}")
+            if on_clock:
+                self.fail(f"spare {name} is on a clock net, {on_clock}")
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -284,16 +508,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", action="append", default=[])
     parser.add_argument("--skip", default="", help="checks to leave out, comma separated")
+    parser.add_argument("--spares", help="spare cluster mix, which turns on the spares check")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lefs = sorted(glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef")))
     lefs += [os.path.join(platform, name) for name in ("fakeram7_64x28.lef", "fakeregfile_128x64.lef")]
-    sizes, classes = read_lef_sizes(lefs + arguments.lef)
+    sizes, classes, pins = read_lef_sizes(lefs + arguments.lef)
+    mix = read_spare_mix(arguments.spares) if arguments.spares else None
 
-    checker = Checker(read_config(arguments.config), Design(arguments.def_file), sizes, classes)
+    checker = Checker(read_config(arguments.config), Design(arguments.def_file), sizes, classes, pins, mix)
     skipped = set(filter(None, arguments.skip.split(",")))
-    for name in ("utilisation", "macros", "pins", "scan"):
+    for name in ("utilisation", "macros", "pins", "scan") + (("spares",) if mix else ()):
         if name not in skipped:
             getattr(checker, f"check_{name}")()
 
