@@ -56,7 +56,8 @@ endef
 # SDC commands in a log that matched no object
 sdc_unmatched = grep -E "\[WARNING STA-[0-9]+\] .*(not found|no valid objects)" $(1)
 
-.PHONY: FORCE synth place pictures ci-place ci-early ci-floorplan test-check-floorplan test-gate clean-flow \
+.PHONY: FORCE synth place pictures ci-place ci-early ci-floorplan test-check-floorplan test-check-spares test-gate \
+  clean-flow \
   $(addprefix ci-early-,$(LEVELS)) \
   $(addprefix synth-,$(LEVELS)) $(addprefix floorplan-,$(LEVELS)) \
   $(addprefix scan-,$(LEVELS)) $(addprefix place-,$(LEVELS)) $(addprefix abstract-,$(PARTITIONS))
@@ -231,7 +232,7 @@ $(addprefix ci-early-,$(LEVELS)): ci-early-%:
 	exit $$status
 
 # floorplan checks for CI
-ci-floorplan: ci-place test-check-floorplan test-gate test-released-layout \
+ci-floorplan: ci-place test-check-floorplan test-check-spares test-gate test-released-layout \
   $(foreach block,$(PARTITIONS),$(BUILD)/$(block)/spares.def)
 	@$(PYTHON) scripts/check_floorplan.py --config flow/plane_slice.cfg --def $(BUILD)/plane_slice/global.def \
 	  --spares flow/spares.txt
@@ -246,6 +247,37 @@ test-check-floorplan:
 	  --def tests/cases/plane_slice_bank_turned.def --skip utilisation,scan \
 	  || { echo "check_floorplan.py accepted a turned bank"; exit 1; }
 	@echo "test-check-floorplan: passed"
+
+# the spare check must pass the sound case and fail each broken one with its
+# own message, a broken mix too. the committed cases must be the generator's
+# output.
+SPARE_CASES := $(basename $(notdir $(wildcard tests/cases/spares/break_*.def)))
+SPARE_TESTS := $(BUILD)/tests/spares
+check_spares = $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares/case.cfg \
+  --skip utilisation,macros,pins,scan
+
+test-check-spares:
+	@rm -rf $(SPARE_TESTS)
+	@mkdir -p $(SPARE_TESTS)/cases
+	@$(PYTHON) tests/cases/spares/make_cases.py --out $(SPARE_TESTS)/cases > /dev/null
+	@diff -r -x make_cases.py -x case.cfg tests/cases/spares $(SPARE_TESTS)/cases > $(SPARE_TESTS)/cases.diff \
+	  || { echo "test-check-spares: tests/cases/spares differ from make_cases.py's output"; exit 1; }
+	@printf '0 tielo_0\n' > $(SPARE_TESTS)/broken_mix.txt
+	@status=0; \
+	$(check_spares) --spares flow/spares.txt --def tests/cases/spares/sound.def > $(SPARE_TESTS)/sound.out 2>&1 \
+	  || { echo "test-check-spares: the sound case failed"; status=1; }; \
+	for case in $(SPARE_CASES); do \
+	  expect=$$(sed -n 's/^# expect: //p' tests/cases/spares/$$case.def); \
+	  if [ -z "$$expect" ] || $(check_spares) --spares flow/spares.txt --def tests/cases/spares/$$case.def \
+	    > $(SPARE_TESTS)/$$case.out 2>&1 || ! grep -qF "FAIL $$expect" $(SPARE_TESTS)/$$case.out; then \
+	    echo "test-check-spares: $$case was not failed for: $$expect"; status=1; \
+	  fi; \
+	done; \
+	if $(check_spares) --spares $(SPARE_TESTS)/broken_mix.txt --def tests/cases/spares/sound.def \
+	  > $(SPARE_TESTS)/broken_mix.out 2>&1 || ! grep -qF "unparsed line 1" $(SPARE_TESTS)/broken_mix.out; then \
+	  echo "test-check-spares: a broken mix was not failed"; status=1; \
+	fi; \
+	[ $$status -eq 0 ] && echo "test-check-spares: passed"; exit $$status
 
 # the gate must pass a sound block and fail each broken one with its own message
 GATE_CASES := $(basename $(notdir $(wildcard tests/cases/gate/break_*.tcl)))
