@@ -249,8 +249,8 @@ test-check-floorplan:
 	@echo "test-check-floorplan: passed"
 
 # the spare check must pass the sound case and fail each broken one with its
-# own message, a broken mix too. the committed cases must be the generator's
-# output.
+# own message, a broken mix too. the spare map must pass the sound case and fail
+# one without spares. the committed cases must be the generator's output.
 SPARE_CASES := $(basename $(notdir $(wildcard tests/cases/spares/break_*.def)))
 SPARE_TESTS := $(BUILD)/tests/spares
 check_spares = $(PYTHON) scripts/check_floorplan.py --config tests/cases/spares/case.cfg \
@@ -276,6 +276,14 @@ test-check-spares:
 	if $(check_spares) --spares $(SPARE_TESTS)/broken_mix.txt --def tests/cases/spares/sound.def \
 	  > $(SPARE_TESTS)/broken_mix.out 2>&1 || ! grep -qF "unparsed line 1" $(SPARE_TESTS)/broken_mix.out; then \
 	  echo "test-check-spares: a broken mix was not failed"; status=1; \
+	fi; \
+	$(PYTHON) scripts/spare_map.py spare_case --def tests/cases/spares/sound.def --out $(SPARE_TESTS)/sound_map.txt \
+	  > $(SPARE_TESTS)/sound_map.out 2>&1 && grep -qF "spare_case: 2 clusters, 40 cells" $(SPARE_TESTS)/sound_map.out \
+	  || { echo "test-check-spares: the spare map of the sound case failed"; status=1; }; \
+	if $(PYTHON) scripts/spare_map.py spare_case --def tests/cases/spares/break_no_spares.def \
+	  --out $(SPARE_TESTS)/no_spares_map.txt > $(SPARE_TESTS)/no_spares_map.out 2>&1 \
+	  || ! grep -qF "holds no spare cells" $(SPARE_TESTS)/no_spares_map.out; then \
+	  echo "test-check-spares: the spare map accepted a design without spares"; status=1; \
 	fi; \
 	[ $$status -eq 0 ] && echo "test-check-spares: passed"; exit $$status
 

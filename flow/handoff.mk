@@ -38,6 +38,15 @@ $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
 
-handoff: $(HANDOFF_FILES)
+# spare map of each level, with its summary as the first line
+HANDOFF_SPARE_MAPS := $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/$(level).spares.txt)
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(HANDOFF)/$(level)/$(level).spares.txt: $(ROUTE)/$(level)/final.def))
+
+$(HANDOFF_SPARE_MAPS): scripts/spare_map.py scripts/check_floorplan.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_map.py $(notdir $(@D)) --def $(ROUTE)/$(notdir $(@D))/final.def --out $@
+
+handoff: $(HANDOFF_FILES) $(HANDOFF_SPARE_MAPS)
 	@echo "handoff: $(HANDOFF)"
-	@stat -c '%s %n' $(HANDOFF_FILES) | numfmt --to=iec --suffix=B --padding=8 | sed 's|$(HANDOFF)/||'
+	@stat -c '%s %n' $(HANDOFF_FILES) $(HANDOFF_SPARE_MAPS) | numfmt --to=iec --suffix=B --padding=8 | sed 's|$(HANDOFF)/||'
+	@sed -s -n '1s/^# /handoff: spares of /p' $(HANDOFF_SPARE_MAPS)
