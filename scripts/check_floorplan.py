@@ -461,6 +461,17 @@ class Checker:
                 return fnmatch.fnmatchcase(pin, "scan_*")
             return instance in scan_flops and pin in ("SI", "QN")
 
+        # a DEF lists every supply pin unless a wildcard covers them all
+        unpowered = []
+        for name in sorted(members):
+            for pin, (_, use) in sorted(self.lef_pins.get(masters[name], {}).items()):
+                net = pin_nets.get((name, pin))
+                if use in ("POWER", "GROUND") and (name, pin) not in special_pins and \
+                        ("*", pin) not in special_pins and design.net_uses.get(net) not in ("POWER", "GROUND"):
+                    unpowered.append(f"{name} {pin}")
+        if unpowered:
+            self.fail(f"{len(unpowered)} spare supply pins are on no supply net, {unpowered[0]} among them")
+
         for name, index in sorted(members.items()):
             tie_low = self.classes.get(masters[name], "") == "CORE TIELOW"
             in_chain = on_clock = None

@@ -180,6 +180,9 @@ def broken_cases(sound):
     case.disconnect("count_reg_1", "D")
     case.connect("eco_fix", ("spare_0_inv_0", "Y"), ("count_reg_1", "D"))
 
+    case = variant("break_unpowered_spare", "2 spare supply pins are on no supply net, spare_1_aoi21 VDD among them")
+    for net in ("VDD", "VSS"):
+        case.specials[net] = [f"( {name} {net} )" for name in case.components if name != "spare_1_aoi21"]
     case = variant("break_scan_chain", "spare spare_1_flop is in a scan chain")
     case.disconnect("spare_1_flop", "SI")
     case.disconnect("count_reg_0", "SI")
