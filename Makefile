@@ -344,7 +344,7 @@ signoff-runs:
 	exit $$status
 
 signoff-own:
-	@mkdir -p build/gatesim
+	@mkdir -p build/gatesim build/own
 	@status=0; \
 	$(MAKE) own-checks $(foreach level,$(LEVELS),OWN_RUN_$(level)=$(SIGNOFF_RUNS)/$(level)) \
 	  $(foreach block,$(PARTITIONS),OWN_LEF_$(block)=$(ROUTE)/$(block)/$(block).lef) || status=1; \
@@ -362,6 +362,13 @@ signoff-own:
 	for level in $(LEVELS); do \
 	  $(PYTHON) scripts/reset_xcheck.py $$level --flow $(BUILD) > build/gatesim/$$level-reset.txt 2>&1 || status=1; \
 	  tail -1 build/gatesim/$$level-reset.txt; \
+	done; \
+	for level in $(LEVELS); do \
+	  $(PYTHON) scripts/check_floorplan.py --config flow/$$level.cfg --def $(ROUTE)/$$level/final.def \
+	    --spares flow/spares.txt --skip utilisation,macros,pins,scan \
+	    $$([ $$level = srg_top ] && echo $(foreach block,$(PARTITIONS),--lef $(ROUTE)/$(block)/$(block).lef)) \
+	    > build/own/$$level-spares.txt 2>&1 || status=1; \
+	  echo "spares $$level: $$(tail -1 build/own/$$level-spares.txt)"; \
 	done; \
 	exit $$status
 
