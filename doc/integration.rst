@@ -180,6 +180,7 @@ Liberty       timing model at SS, TT and FF
 netlist       the routed Verilog
 SPEF          extracted parasitics, one file for every corner
 SDC           constraints of the func and shift modes
+spare map     every spare cell: cluster, instance, cell, place
 ============  ==================================================
 
 The SPEF files of SS, TT and FF (LEVEL_slow.spef, LEVEL_typical.spef,
@@ -194,6 +195,21 @@ commit 7554694 (release 1.0), and again from a clean checkout of ba99d42
 The kit has no layout for the bank RAMs and flowlet tables, so they are
 empty cells in the GDS, and the design rule and layout checks treat them as
 black boxes. Fill has no decap cells.
+
+Spare cells
+-----------
+
+Every level holds clusters of spare cells (Implementation, Spare cells;
+Floorplan, power and clock, Spare cells), so that a functional fix can be
+made in the metal layers alone. The next change after release 1.2 will be
+such a fix: it will connect spares on M1 and above, keep the base layers
+of this release, and be signed off against them. Each level's spare map
+(LEVEL.spares.txt in the hand-off) begins with the level's clusters, cells
+and area, and lists every spare with its cluster, instance name, cell,
+place in um and orientation. A spare's inputs are tied low through a tie
+cell of its own row, its output is open and its flop has no clock, so the
+spares take no part in timing, scan or the clock trees. They are part of
+the hard macro and must be kept as delivered.
 
 Changes in release 1.1
 ----------------------
