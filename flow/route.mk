@@ -92,6 +92,9 @@ $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 # at the flowlet pin columns run on one thread for a long time. the ECO stage
 # routes those nets again.
 DROUTE_END_ITER_path_unit := 40
+# the slice with spares kept three or four shorts from iteration 21 on, with
+# each late iteration slower than the one before (over ten minutes past 40)
+DROUTE_END_ITER_plane_slice := 24
 route_end = $(or $(DROUTE_END_ITER),$(DROUTE_END_ITER_$(1)))
 
 $(ROUTE)/%/route.key: $(ROUTE)/%/grt.odb flow/detail.tcl $(ROUTE_TCL) flow/%.cfg FORCE
