@@ -202,6 +202,7 @@ tests/cases/ in the make target named in the last column, which CI runs.
 check                        script                          limit                   bad cases in
 ===========================  ==============================  ======================  ====================
 floorplan and scan settings  check_floorplan.py              the level's settings    test-check-floorplan
+spare plan                   check_floorplan.py --spares     20 um, tied, isolated   test-check-spares
 utilisation, channels        check_utilisation.py            56% at the start,       test-own
                                                              70% routed, 10 um
 SLVT share                   check_vt_share.py               32% of the cells        test-own

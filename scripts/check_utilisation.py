@@ -23,7 +23,7 @@ def utilisation(level, design, target, limit, failures):
         failures.append(f"utilisation of {level} is {share:.3f}, above {limit:.2f}")
 
 
-# the scan-stage database, with synthesised cells at their scan size, taps and macros and no buffers
+# the spares-stage database, with synthesised cells at their scan size, spares, taps and macros and no buffers
 def start(level, design, target, tolerance, failures):
     width, height, core_area, cells, macros, left_out, share = share_of_core(design)
     if any(item.x is None for item in design.components if item.master.kind in ("tap", "macro")):
@@ -81,7 +81,7 @@ def main():
     parser.add_argument("--def", dest="levels", action="append", type=level_argument, default=[],
                         metavar="LEVEL=DEF", help="a partition's DEF")
     parser.add_argument("--start", action="append", type=level_argument, default=[], metavar="LEVEL=DEF",
-                        help="a partition's DEF after the scan swap, for its starting utilisation")
+                        help="a partition's DEF after the spares stage, for its starting utilisation")
     parser.add_argument("--top", metavar="DEF", help="the top's DEF, for the channels")
     parser.add_argument("--lef", action="append", default=[], help="partition abstracts and other LEFs")
     parser.add_argument("--limit", type=float, default=0.70)

@@ -91,11 +91,12 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the model's tests and the vector check, the bad cases of the
 project's own checks (`test-own`, `test-gatesim`, `test-flat`,
-`test-released-layout`, `test-valiant-counts`, `test-eco-detours`),
+`test-released-layout`, `test-valiant-counts`, `test-eco-detours`,
+`test-check-spares`),
 `signoff run --only lock,design,bench,coverage,mutants` at every level, the
 flow of the plane slice through global placement with its checks,
 `signoff run --early` at every level, and the floorplan check with its
-failing cases. The top's early run reads views of the partitions written
+failing cases, the spare plan among them. The top's early run reads views of the partitions written
 from their scan-stage databases, with the scan chains stitched in memory, so
 CI places neither partition in full. These views carry no wire load, port
 buffers or placement repairs, which the early run does not need because it
@@ -113,7 +114,7 @@ Other targets:
 | `make place` | synthesis, floorplan, scan and placement of every level, partitions first |
 | `make gds-LEVEL` | tree, repairs, routing, ECO, fill, extraction and GDS of one level (flow/route.mk) |
 | `make views-LEVEL` | a partition's LEF and Liberty at each corner from its routed database, one corner a session |
-| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of every routed level into build/handoff/ |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and the spare map of every routed level into build/handoff/ |
 | `make signoff` | every level from a clean checkout to GDS, then each level's whole `signoff run` and the own checks; outside CI |
 | `make own-checks`, `make gatesim LEVEL=...`, `make flat-timing clock-report tap-report` | the own checks on given results |
 | `make vectors` | regenerates tests/cases/vectors/ from the model |
@@ -121,11 +122,18 @@ Other targets:
 | `make valiant-counts` | rate and latency of the bench at every `VALIANT_COUNT` from 2 to 5 (scripts/valiant_counts.py) |
 | `make eco-detours-LEVEL` | the detour listing of a level's last ECO route, read-only |
 | `scripts/release_cost.py --run A=BUILD --run B=BUILD` | a release's cost table against another's, from two build folders after `make signoff` |
+| `make build-digest`, `scripts/build_digest.py BUILD --compare OTHER` | SHA-256 of every level's GDS, DEF, netlist, SPEF (without its date line), the partitions' LEF and Liberty and every stage key; with `--compare`, what differs between two build folders |
 
 Build results go to build/, which may be a link to a cache folder. A stage
-reruns when the content of its inputs changes, not their dates; whole-line
-comments and blank lines of .tcl, .cfg and .sdc files do not count, and the
-top's stages have the partitions' LEF and Liberty views in their keys. Each
+reruns when the content of its inputs changes, not their dates. A stage's
+key hashes its committed inputs and, for each input that an earlier stage
+built, that stage's key instead of the file (scripts/flow_key.py), because
+OpenROAD databases differ in their bytes from one run to the next. Keys
+therefore repeat across build folders. Whole-line comments and blank lines
+of .tcl, .cfg and .sdc files and of the released layout records do not
+count, and the top's stages have the partitions' views in their keys. The
+GDS is written without dates (scripts/gds_dates.py), so that unchanged
+inputs give the same bytes. Each
 level's thread count is pinned in the Makefile (plane slice 3, path unit
 12, top 12), since runs repeat exactly only at a fixed count; `THREADS` on
 the command line does not change them. The last `make signoff` was that of
@@ -139,7 +147,7 @@ not, and each is seen to fail on the bad inputs under tests/cases/.
 
 | script | measures | limit |
 | --- | --- | --- |
-| scripts/check_utilisation.py | starting utilisation of each partition from its scan-stage DEF (`--start`), routed utilisation, width of every channel at the top | 56% within one point, 70%, 10 um |
+| scripts/check_utilisation.py | starting utilisation of each partition from its spares-stage DEF, spares included (`--start`), routed utilisation, width of every channel at the top | 56% within one point, 70%, 10 um |
 | scripts/check_vt_share.py | SLVT share of the cells, per level and over the block | 32% |
 | scripts/check_hold_area.py | area of the hold cells against the cell area | 10% |
 | scripts/check_ir_sum.py | worst static drop of each partition plus the top's, per rail; with `--grid`, the top's share is the drop of the top's grid at its vias from M5 to M6 over each block, solved by OpenROAD with each block's power from its own run, which stands in for the top's ir figure (see Open items) | 3% |
@@ -149,6 +157,7 @@ not, and each is seen to fail on the bad inputs under tests/cases/.
 | scripts/derive_outline.py | the outline of every level at 56% starting utilisation, from the synthesised netlists as the floorplan sizes it | 43,400 um2 |
 | scripts/check_budgets.py | the Budgets tables against the partitions' SDC, flow configuration and sign-off files | no difference |
 | scripts/released_layout.py | with `--check`, the die, core and every pin of a placed level against the released records in flow/released/ | no move |
+| scripts/check_floorplan.py `--spares` | the spare plan on a placed or routed level: every logic cell within 20 um of a cluster, each cluster's cells as in flow/spares.txt and fixed, every spare input tied by a tie cell of its cluster, outputs open, supplies on the grid, no spare in a scan chain or on a clock net; at placement, in CI and on every final DEF in `make signoff` | 20 um, no miss |
 | scripts/valiant_counts.py | bench rate and latency at every `VALIANT_COUNT` from 2 to 5 | 1.0 routes a cycle, 13 cycles |
 | flow/eco_detours.tcl | changed nets of each ECO route over 3 times their pins' half-perimeter and 20 um beyond it, routed again or failed with the cause | none left |
 
