@@ -314,6 +314,26 @@ if {$reroute && $detours ne {}} {
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $out/eco.detours.congestion.rpt -verbose
 
+  # the nets of the pins that had no access point in the ECO route are
+  # unrouted again, because the router stops on those pins (DRT-1231) unless
+  # it takes their nets up once more, as the ECO route's retry did
+  set unrouted 0
+  if {[file exists $out/eco.retry.txt]} {
+    set handle [open $out/eco.retry.txt]
+    foreach name [split [string trim [read $handle]] "\n"] {
+      set net [net_named $name]
+      if {$net eq "NULL" && [$block findITerm $name] ne "NULL"} {
+        set net [[$block findITerm $name] getNet]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unrouted
+      }
+    }
+    close $handle
+  }
+  utl::info FLW 61 "$unrouted nets of the ECO route's retry list unrouted again"
+
   if {[catch {detailed_route -output_drc $out/eco.drc.rpt -verbose 1} message]} {
     utl::error FLW 55 "detailed route of the detours stopped: $message"
   }
