@@ -434,6 +434,15 @@ if {$step eq "route"} {
   utl::info FLW 38 "[llength $violating] nets in the detailed route's violations"
   lappend retry_nets {*}$violating
 
+  # spare tie nets are routed again in every round, because with their wires
+  # in place the router found no access point on spare flops' SE pins
+  # (DRT-1231) and stopped
+  foreach net [$block getNets] {
+    if {[string match spare_*_low_* [$net getName]]} {
+      lappend retry_nets $net
+    }
+  }
+
   # ECO_REROUTE_ALL=1 unroutes every signal net, which keeps its guides
   if {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"} {
     set retry_nets {}

@@ -314,9 +314,9 @@ if {$reroute && $detours ne {}} {
   }
   global_route -end_incremental -allow_congestion -congestion_report_file $out/eco.detours.congestion.rpt -verbose
 
-  # the nets of the pins that had no access point in the ECO route are
-  # unrouted again, because the router stops on those pins (DRT-1231) unless
-  # it takes their nets up once more, as the ECO route's retry did
+  # the nets of the pins that had no access point in the ECO route, and the
+  # spare tie nets, are unrouted again, because the router stops on those
+  # pins (DRT-1231) unless it takes their nets up once more
   set unrouted 0
   if {[file exists $out/eco.retry.txt]} {
     set handle [open $out/eco.retry.txt]
@@ -332,7 +332,13 @@ if {$reroute && $detours ne {}} {
     }
     close $handle
   }
-  utl::info FLW 61 "$unrouted nets of the ECO route's retry list unrouted again"
+  foreach net [$block getNets] {
+    if {[string match spare_*_low_* [$net getName]] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr unrouted
+    }
+  }
+  utl::info FLW 61 "$unrouted nets of the ECO route's retry list and spare tie nets unrouted again"
 
   if {[catch {detailed_route -output_drc $out/eco.drc.rpt -verbose 1} message]} {
     utl::error FLW 55 "detailed route of the detours stopped: $message"
