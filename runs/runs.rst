@@ -75,6 +75,11 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-24  plane_slice  ba99d42  routed, ECO  +0.7      0         +2.0   0         0      2,583.5     2026-12-24-release-1.1.rst
 2026-12-24  path_unit    ba99d42  routed, ECO  +5.7      0         +3.7   0         0      4,767.4     2026-12-24-release-1.1.rst
 2026-12-24  srg_top      ba99d42  routed, ECO  +51.0     0         +4.7   0         0      2,128.9     2026-12-24-release-1.1.rst
+2026-12-25  plane_slice  a2ce89d  placement    +0.1      0                                 2,541.3     2026-12-25-spares.rst
+2026-12-25  plane_slice  a2ce89d  glob. route  -14.3     -72       +4.0   0                            2026-12-25-spares.rst
+2026-12-25  plane_slice  9003170  routed, ECO  -3.4      -3        +5.1   0         0                  2026-12-25-spares.rst
+2026-12-25  path_unit    a2ce89d  placement    +0.1      0                                             2026-12-25-spares.rst
+2026-12-25  path_unit    a2ce89d  glob. route  -24.9     -145      +5.1   0                            2026-12-25-spares.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a
@@ -84,4 +89,8 @@ at global route before its repair.
 
 Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst
 (cell counts and ``VALIANT_COUNT``), 2026-12-22-path-unit-mutants.rst (the path
-unit's mutants after ee20bad, and again at ac6d937).
+unit's mutants after ee20bad, and again at ac6d937), 2026-12-25-mutants.rst (the survivors of the current draw at
+every level, with their reasons).
+
+Other records: 2026-12-25-eco-detour.rst (the cause of the path unit's long
+ECO net in release 1.1).

@@ -177,6 +177,19 @@ unit) from the scan-stage databases of release 1.1.
 
 ## Open items
 
+Release 1.2 (spare cells in every level, rebuilds that repeat byte for
+byte) is in progress and not signed off. Its working build stands as
+runs/2026-12-25-spares.rst describes: the partitions were rebuilt with
+spares, the plane slice's routed ECO and the path unit's ECO still fail
+there, the top is not rebuilt, and `make signoff` from an empty build
+folder has not been run. The flow now reads the SDC again after the
+parasitics in every final report and ECO, writes GDS without dates, keys
+each stage on its committed inputs and the key of the stage before, and
+names the released records' source by release and commit. Whether a rebuild
+repeats byte for byte, and whether the final reports agree with sign-off,
+is still to be shown by the release's run. The results in the tables above
+are those of release 1.1.
+
 Every check that does not pass stands in signoff/pending with its figure.
 At ba99d42 one row is left:
 
@@ -189,14 +202,6 @@ At ba99d42 one row is left:
 
 Known weaknesses, not checked by sign-off:
 
-- The flow's final report of each level reads the SDC before the extracted
-  parasitics, so its hold figures at the ports are referred to a register
-  chosen on arrivals without wires (at 4df57eb the path unit's report reads
-  -1.9 ps at FF where sign-off's slack passes). The ECO of the path unit
-  and the top reads the SDC again after the parasitics; the plane slice's
-  ECO does not, since that would change its release 1.0 result
-  (runs/2026-12-24-release-1.1.rst). Sign-off's slack is the figure that
-  counts.
 - Long nets whose placement estimate meets the slew limit get no buffer
   from repair_design. The path unit's and the top's ECO split them
   (flow/eco_split.tcl), judged on estimates for the new nets; sign-off's
@@ -204,18 +209,8 @@ Known weaknesses, not checked by sign-off:
 - Why the ECO's unrouting step finds no wire on the nets of resized cells
   in some rounds is not known; the nets are routed, and drc, lvs and
   routing pass.
-- A rebuild from an empty folder does not give byte-identical GDS: KLayout
-  writes the date into the GDS headers. The plane slice rebuilt for release
-  1.1 equals release 1.0 in every record but those dates, and its DEF,
-  netlist, LEF and Liberty are byte-identical
-  (runs/2026-12-24-release-1.1.rst).
-- The keys of the stages after synthesis hash the OpenROAD databases, which
-  are not byte-reproducible, so a stage's key repeats only within one build
-  folder.
 - The thread count of each level is pinned in the Makefile outside the
   stage keys, so changing a count reruns nothing by itself.
-- flow/released/LEVEL.txt names the build folder it was generated from in
-  its header.
 - The mutants that survive (top 4 of 30; slice 1 of 30 and 2 of 20
   control) cannot be shown at the top's ports, so the bench has no test
   for them. Five are equivalent to the design: at the top the idle-edge
