@@ -89,7 +89,19 @@ The path unit's ECO changed 265 cells and 627 nets, against 84 cells and
 198 nets in release 1.1. Most are hold buffers (171 against 49), for
 input-port paths from ``score_data`` that read -13.4 ps at FF on the
 extracted parasitics (-2.7 ps in release 1.1). Why the routed port hold is
-worse than at the tree stage was not found in this build.
+worse than at the tree stage was not found in this build. The reference
+register of the port delays, chosen on the extracted arrivals, is a flop
+behind a clock gate (``u_table.u_use_bits.g_group[51].second_q[14]``, 148.8
+ps at FF), while the ``score_data6`` flops hang on the register tree.
+
+With the spare tie nets unrouted up front, the path unit's ECO route again
+needed the retry on the same pin (1,488 s for the second attempt), and the
+detour reroute then took 355 s at 12 threads and left one detour:
+
+::
+
+    [INFO FLW-0056] rerouted in 355 s: net10949 54.8 to 42.4 um, net7472 107.7 to 60.3 um, net5601 115.4 to 69.7 um, net11053 36.7 to 12.6 um
+    [WARNING FLW-0058] detour net10949, congestion (guides 15.2 um outside the pins' box, no macro or obstruction across it): 42.4 um for a half-perimeter of 10.0 um (4.2 times)
 
 Plane slice ECO
 ---------------
@@ -108,7 +120,21 @@ final report read setup -3.4 ps at SS (hold +5.1 ps at FF), where the
 repair had planned +92.8 ps on its estimate and release 1.1 signed off at
 +0.7 ps. The ECO route and the detour reroute now unroute every spare tie
 net up front (three a cluster), since these short nets cost little to route
-again.
+again (b2a6ef6). With that change the slice's ECO route passed in its
+first attempt (2,593 s at three threads, 4 shorts down to none) and the
+final report, which now reads the SDC after the SPEF, gives:
+
+===========================  ===========  ==================  =================
+figure                       release 1.1  first ECO, 9003170  tie nets up front
+===========================  ===========  ==================  =================
+setup at SS, ps              +0.7         -3.4                +4.5
+hold at FF, ps               +2.0         +5.1                +5.3
+ECO route attempts           1            3 (all nets)        1
+===========================  ===========  ==================  =================
+
+Release 1.1's figures are sign-off's. The others are the flow's final
+report. The spare check passes on the slice's final DEF (9 clusters, the
+farthest of 21,711 cells 16.74 um from one, ``hold7160``).
 
 The four shorts left after the capped route are all on M4 against VSS, at
 x 55.33 to 55.43 um and y 37.25 to 38.35 um, where the grid's via stacks
@@ -123,3 +149,32 @@ drop from an M5 strap to the rails of four rows:
 The nearest spare cluster lies about 3 um below and to the left of that
 spot (cluster 4 at 51.1 to 54.8 um, 33.5 to 34.3 um). Why the router cannot clear these four
 nets, which it did in release 1.1 without spares, was not found.
+
+Sign-off of the plane slice
+---------------------------
+
+``signoff run signoff/plane_slice.toml`` on that working build, at 12
+threads instead of the Makefile's 3 (289 s):
+
+::
+
+    figures: ... cell_area_um2=2596.1 ... power_mw=39.109 period_ns=1 setup_slack_ns=0.004461 hold_slack_ns=0.005106 ...
+    SIGNOFF PASS plane_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+Sign-off's setup slack (+4.46 ps) and hold slack (+5.11 ps) are within
+0.2 ps of the flow's final report (+4.5 and +5.3 ps), which now reads the
+SDC after the SPEF. The slice's margin is thus above release 1.1's +0.7 ps.
+At global route it read -14.3 ps, on a path from ``entry_group[10]``
+through a three-buffer fan-out tree (126 ps) into the write buffer's
+compare chain. The spread between the two routed results of one placement
+(-3.4 and +4.5 ps) comes from the ECO's reroute of every net against a
+route of the changed nets only.
+
+Not run
+-------
+
+The path unit's ECO fails on one detour and the top was not rebuilt, so
+neither has a routed result or a sign-off run in this build. No
+``make signoff`` from an empty build folder, no build digest comparison,
+no ``make handoff`` and no cost table against release 1.1 were made. The
+top's ir tool row was not tried again.

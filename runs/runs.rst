@@ -78,6 +78,7 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-25  plane_slice  a2ce89d  placement    +0.1      0                                 2,541.3     2026-12-25-spares.rst
 2026-12-25  plane_slice  a2ce89d  glob. route  -14.3     -72       +4.0   0                            2026-12-25-spares.rst
 2026-12-25  plane_slice  9003170  routed, ECO  -3.4      -3        +5.1   0         0                  2026-12-25-spares.rst
+2026-12-25  plane_slice  b2a6ef6  routed, ECO  +4.5      0         +5.3   0         0                  2026-12-25-spares.rst
 2026-12-25  path_unit    a2ce89d  placement    +0.1      0                                             2026-12-25-spares.rst
 2026-12-25  path_unit    a2ce89d  glob. route  -24.9     -145      +5.1   0                            2026-12-25-spares.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================

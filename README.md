@@ -179,10 +179,10 @@ unit) from the scan-stage databases of release 1.1.
 
 Release 1.2 (spare cells in every level, rebuilds that repeat byte for
 byte) is in progress and not signed off. Its working build stands as
-runs/2026-12-25-spares.rst describes: the partitions were rebuilt with
-spares, the plane slice's routed ECO and the path unit's ECO still fail
-there, the top is not rebuilt, and `make signoff` from an empty build
-folder has not been run. The flow now reads the SDC again after the
+runs/2026-12-25-spares.rst describes: the plane slice with spares passes
+sign-off there (setup +4.46 ps, hold +5.11 ps), the path unit's ECO still
+fails the detour rule on one net, the top is not rebuilt, and `make signoff`
+from an empty build folder has not been run. The flow now reads the SDC again after the
 parasitics in every final report and ECO, writes GDS without dates, keys
 each stage on its committed inputs and the key of the stage before, and
 names the released records' source by release and commit. Whether a rebuild
