@@ -86,6 +86,17 @@ $(ROUTE)/%/grt.key: $(ROUTE)/%/cts.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FO
 
 $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 	$(call route_openroad,$*,route,grt)
+	$(if $(GRT_HOLD_$*),$(call route_openroad,$*,grt_hold,grt_hold))
+
+# hold at both corners on global-route parasitics before detailed routing
+# (flow/grt_hold.tcl), at the levels where the placement estimate of the tree
+# stage misses the routed tree's hold by more than the tree stage's margin.
+# at the fast corner, placement estimate, global-route estimate and routed SPEF
+# read +3.8, -13.0 and -13.4 ps on the path unit of release 1.2's working
+# build, and +6.9, -20.0 and -13.3 ps on release 1.1's top.
+GRT_HOLD_path_unit := 1
+GRT_HOLD_srg_top := 1
+$(ROUTE)/path_unit/grt.key $(ROUTE)/srg_top/grt.key: flow/grt_hold.tcl
 
 # detailed route
 # the path unit's router stops after 40 iterations, because the last few shorts
