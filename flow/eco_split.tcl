@@ -139,13 +139,85 @@ proc split_slew_nets {margin_pct} {
   utl::info FLW 48 "$split nets split for slew"
 }
 
-# attach the split to upsize_slew_drivers once eco.tcl defines it
+# cells at the detailed route's violations are placed again
+# the path unit's route at 3ba4e29 left M2 shorts beside the via stacks of a
+# VDD strap (x 104.1 um) in a dense cluster of abutted cells, and the ECO's
+# route of their nets stalled on three of them from its 8th iteration to its
+# 41st. each cell within 0.3 um of a marker, other than clock cells and fixed
+# ones, is unlocked with one site of padding on either side, so that the
+# ECO's detailed_placement moves it, and eco.tcl then counts it as moved and
+# routes its nets again. no marker, no change.
+proc spread_violation_cells {} {
+  set report $::out/route.drc.rpt
+  if {![file exists $report]} {
+    utl::error FLW 62 "$report is missing"
+  }
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round(0.3 * $dbu)}]
+  set boxes {}
+  foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    lappend boxes [list [expr {round($x0 * $dbu) - $reach}] [expr {round($y0 * $dbu) - $reach}] \
+      [expr {round($x1 * $dbu) + $reach}] [expr {round($y1 * $dbu) + $reach}]]
+  }
+  if {[llength $boxes] != [regexp -all {violation type:} $text]} {
+    utl::error FLW 63 "$report: [regexp -all {violation type:} $text] violations but [llength $boxes] boxes read"
+  }
+  set picked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "LOCKED" || [[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clocked 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set clocked 1
+      }
+    }
+    if {$clocked} {
+      continue
+    }
+    set rect [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$rect xMin] < $x1 && $x0 < [$rect xMax] && [$rect yMin] < $y1 && $y0 < [$rect yMax]} {
+        lappend picked $inst
+        break
+      }
+    }
+  }
+  foreach inst $picked {
+    $inst setPlacementStatus PLACED
+  }
+  if {$picked ne {}} {
+    set_placement_padding -instances [lmap inst $picked {get_cells [$inst getName]}] -left 1 -right 1
+  }
+  utl::info FLW 64 "[llength $picked] cells at [llength $boxes] route violations placed again: [join [lmap inst $picked {$inst getName}] {, }]"
+}
+
+# attach the split and the spreading to upsize_slew_drivers once eco.tcl
+# defines it
 trace add execution proc leave {apply {{command code result operation} {
   if {[lindex $command 1] eq "upsize_slew_drivers"} {
     trace add execution upsize_slew_drivers leave {apply {{command code result operation} {
       split_slew_nets [lindex $command 1]
+      spread_violation_cells
     }}}
   }
 }}}
+
+# the ECO route step also runs through this file at these levels. with
+# ECO_ROUTE_END_ITER set (the first round at the levels that set it in
+# flow/route.mk), its detailed route stops after that many iterations, and
+# the second round takes up the nets left in violation.
+if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+  rename detailed_route ::eco_split_detailed_route
+  proc detailed_route {args} {
+    ::eco_split_detailed_route {*}$args -droute_end_iter $::env(ECO_ROUTE_END_ITER)
+  }
+}
 
 source $::env(FLOW_DIR)/eco.tcl

@@ -117,7 +117,7 @@ $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
 # ECO route, retried with the nets that the router could not reach (exit 3, or
 # the DRT-1231 pins in its log). the third attempt reroutes every signal net on
 # its guides.
-# eco_route LEVEL FOLDER
+# eco_route LEVEL FOLDER [END ITERATION]
 define eco_route
 	@echo "openroad eco_route $(1)"
 	@rm -f $(2)/eco.retry.txt; start=$$(date +%s); \
@@ -125,9 +125,10 @@ define eco_route
 	  FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(2) \
 	    BUILD_DIR=$(if $(filter srg_top,$(1)),$(ROUTE),$(BUILD)) \
 	    THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) SDC=constraints/$(1).func.sdc STAGE=eco_route \
-	    ECO_STEP=route ECO_ATTEMPT=$$attempt ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) $(route_pin) \
+	    ECO_STEP=route ECO_ATTEMPT=$$attempt ECO_REROUTE_ALL=$$([ $$attempt -eq 3 ] && echo 1 || echo 0) \
+	    ECO_ROUTE_END_ITER=$(3) $(route_pin) \
 	    openroad -no_init -no_splash -threads $(THREADS) -exit -log $(2)/eco_route$$attempt.log \
-	    flow/eco.tcl > $(2)/eco_route$$attempt.out 2>&1; status=$$?; \
+	    flow/$(if $(ECO_SPLIT_$(1)),eco_split,eco).tcl > $(2)/eco_route$$attempt.out 2>&1; status=$$?; \
 	  pins=$$(grep -aho 'DRT-1231\] Pin [^ ]*' $(2)/eco_route$$attempt.log $(2)/eco_route$$attempt.out | awk '{print $$3}' | sort -u); \
 	  if [ $$status -ne 0 ] && [ -n "$$pins" ]; then printf "%s\n" "$$pins" >> $(2)/eco.retry.txt; status=3; fi; \
 	  [ $$status -eq 3 ] || break; \
@@ -162,6 +163,13 @@ define eco_detours
 	grep -E "FLW-00(5[3-9]|60)" $(2)/eco_detours.out; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(2)/eco_detours.out | grep -v FLW-0059 | tail -5; exit $$status; fi
 endef
+
+# the first ECO round's detailed route stops after 40 iterations at the path
+# unit, as its main route does. at 3ba4e29 that route left one to three
+# shorts beside a VDD strap's via stacks from its 8th iteration on, and its
+# 41st iteration alone took 12 minutes. the second round places the cells at
+# the markers again (flow/eco_split.tcl) and routes without a limit.
+ECO_ROUTE_END_ITER_path_unit := 40
 
 # a second ECO round repairs the first round's result on its own extracted
 # parasitics, because the first round's new nets carry no parasitics and can
@@ -201,7 +209,8 @@ $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FO
 	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)") \
 	  $(if $(ECO_DETOURS_$*),--text "detours $(ECO_DETOURS_RATIO) $(ECO_DETOURS_FLOOR_UM)") \
 	  $(if $(ECO_SPLIT_$*),--text "split") \
-	  $(if $(ECO_SLEW_LIST_$*),--text "slew list $(ECO_SLEW_LIST_$*) $(ECO_SLEW_LIMIT_PS)")
+	  $(if $(ECO_SLEW_LIST_$*),--text "slew list $(ECO_SLEW_LIST_$*) $(ECO_SLEW_LIMIT_PS)") \
+	  $(if $(ECO_ROUTE_END_ITER_$*),--text "first route end $(ECO_ROUTE_END_ITER_$*)")
 
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_DETOURS_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_detours.tcl
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SPLIT_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_split.tcl
@@ -210,7 +219,7 @@ $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SLEW_LIST_$(level)),$(ROUTE)/$(level)
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 	$(call route_openroad,$*,eco,eco_extract,ECO_STEP=extract)
 	$(call route_openroad,$*,$(eco_repair_script_$*),eco_repair,ECO_STEP=repair $(eco_slew_env_$*))
-	$(call eco_route,$*,$(ROUTE)/$*)
+	$(call eco_route,$*,$(ROUTE)/$*,$(ECO_ROUTE_END_ITER_$*))
 	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_second_round,$*))
 
 # detour listing of a level's last ECO round, read-only

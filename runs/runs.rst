@@ -81,12 +81,16 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-25  plane_slice  b2a6ef6  routed, ECO  +4.5      0         +5.3   0         0                  2026-12-25-spares.rst
 2026-12-25  path_unit    a2ce89d  placement    +0.1      0                                             2026-12-25-spares.rst
 2026-12-25  path_unit    a2ce89d  glob. route  -24.9     -145      +5.1   0                            2026-12-25-spares.rst
+2026-12-25  path_unit    3ba4e29  glob. route  -27.1     -157      +6.4   0                            2026-12-25-path-unit-eco.rst
+2026-12-25  path_unit    3ba4e29  routed       -42.2     -233      +4.1             7                  2026-12-25-path-unit-eco.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a
 commit of the run's record with one change, which the record describes.
 The path unit's trial rows of 2026-12-23-path-unit-floorplan.rst are read
-at global route before its repair.
+at global route before its repair. The two rows of
+2026-12-25-path-unit-eco.rst give hold at FF, after the hold repair at
+global route and before the ECO.
 
 Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst
 (cell counts and ``VALIANT_COUNT``), 2026-12-22-path-unit-mutants.rst (the path
@@ -94,4 +98,5 @@ unit's mutants after ee20bad, and again at ac6d937), 2026-12-25-mutants.rst (the
 every level, with their reasons).
 
 Other records: 2026-12-25-eco-detour.rst (the cause of the path unit's long
-ECO net in release 1.1).
+ECO net in release 1.1), 2026-12-25-path-unit-eco.rst (the path unit's ECO
+of release 1.2: hold repair at global route and the shorts beside a strap).

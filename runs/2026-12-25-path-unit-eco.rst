@@ -1,0 +1,133 @@
+Path unit ECO of release 1.2: hold before detailed routing, strap shorts
+=======================================================================
+
+The working build of runs/2026-12-25-spares.rst stopped at the path unit's
+ECO (flow at ebd4159): its detour listing failed on ``net10949``. This record
+covers the cause, the flow changes made for it (3ba4e29 and the commit that
+lands this record) and the runs of 2026-12-25 in the working build folder
+at the pinned 12 threads. All figures are the flow's own reports unless a
+row says otherwise. The path unit was not taken to sign-off in this record,
+and the top was not rebuilt.
+
+The failing ECO
+---------------
+
+``net10949`` joins ``hold10949`` (107.19, 15.66 um), a hold buffer that the
+ECO added, to ``score_data6[246]$_SDFF_PP0_/SI`` (96.82, 15.66 um): two pins,
+a half-perimeter of 10.05 um, 54.8 um routed and 42.4 um after the listing's
+reroute (4.2 times, FLW-0059). Its guides ran down to the core's bottom
+edge round the rows under the flowlet macro, where two more new hold nets
+(``net10973``, ``net11022``) also ran at 2.8 and 2.3 times. That ECO's repair
+found 167 hold endpoints at FF and inserted 171 hold buffers, against 49 in
+release 1.1, so 448 of 622 nets of the round were unrouted and routed again
+in the rows that the routed block left.
+
+Why the ECO had so much hold to repair
+--------------------------------------
+
+The port budgets of the path unit's SDC refer to the register nearest the
+mean clock arrival (``at_mean_arrival`` of the sign-off SDC helper), here
+``u_table.u_use_bits.g_group[51].second_q[14]``, a gated flop. The
+``score_data`` capture flops sit on the tree's free branch behind its three
+delay buffers. From the stage reports:
+
+=============================================  =========================  ==========================
+fast corner, min arrival                       tree stage (placement      routed, before the ECO
+                                               estimate, cts.timing.txt)  (SPEF, eco_before)
+=============================================  =========================  ==========================
+reference register of the port delays          143.8 ps                   148.8 ps
+``score_data6`` capture flops                  163.9, 165.3 ps            194.4, 194.6 ps
+                                               ([181], [148])             ([356], [357])
+=============================================  =========================  ==========================
+
+The routed tree clocks the free branch about 25 ps later against the
+reference than the placement estimate shows, so input and shift paths that
+the tree stage closed at its 8 ps margin missed hold once routed. The same
+database read in a scratch session with both corners, with each estimate:
+
+====================================  =====================  =====================  ======================
+fast-corner hold, func mode           placement estimate     global-route estimate  routed SPEF
+====================================  =====================  =====================  ======================
+path unit, grt.odb at ebd4159         +3.8 ps, TNS 0         -13.0 ps, TNS -142.8   -13.4 ps, TNS -137.5
+top of release 1.1, its grt.odb       +6.9 ps, TNS 0         -20.0 ps, TNS -256.2   -13.3 ps, TNS -667.8
+====================================  =====================  =====================  ======================
+
+The routed column is the ECO's own ``eco_before`` report of each build. The
+global-route estimate shows the miss before detailed routing, and the
+placement estimate does not.
+
+Hold repair at global route (3ba4e29)
+-------------------------------------
+
+flow/grt_hold.tcl runs after the global route at the path unit and the top
+(``GRT_HOLD_LEVEL`` in flow/route.mk; the slice's keys are unchanged): it
+loads both corners, estimates the global-route parasitics, repairs hold with
+HB1xp67 at the tree stage's 8 ps margin with ``scan_en`` free and setup
+violations not allowed, legalises, routes globally afresh and writes
+grt.odb and its guides. At the path unit (86 s):
+
+=====================  =================  ==============
+grt stage              before grt_hold    after
+=====================  =================  ==============
+fast hold              -13.0 ps           +6.4 ps
+slow setup WNS / TNS   -24.9 / -145.1 ps  -27.1 / -157.1
+hold buffers added                        332 (325 endpoints)
+overflow                                  0
+=====================  =================  ==============
+
+Detailed route then stopped at its 40 iterations with 7 violations
+(3,213 s), against 1 in the build of ebd4159. Before the ECO the routed
+block read fast hold +4.1 ps and slow setup -42.2 ps (-36.4 ps at
+ebd4159). The ECO's repair then added 3 hold buffers in place of 171 and
+changed 102 cells in place of 265 (270 of 275 nets unrouted).
+
+Shorts beside a strap
+---------------------
+
+All 7 of the route's violations, and every one that the ECO's route kept,
+lie at x 103.93 to 104.22 um, y 10.6 to 14.0 um: M2 shorts and end-of-line
+spacing between signal nets, and later M4 spacing and shorts against VDD
+and VSS, beside the via stacks of the VDD strap on M5 at x 104.11 to
+104.23 um. The cells there are a dense cluster of small gates abutted in
+rows under the strap, with a clock buffer of ``g_group[2]`` among them.
+The ECO's route kept three shorts from its 8th iteration to its 41st; its
+41st iteration alone took 12 minutes, and the run was stopped there after
+55 minutes.
+
+Two changes, both at the path unit and the top only (flow/eco_split.tcl,
+whose keys the slice does not use):
+
+- The ECO repair unlocks the cells within 0.3 um of each marker of the
+  route's violation report, other than fixed and clock cells, and gives
+  them one site of padding on either side, so that its detailed placement
+  moves them and their nets are routed again (FLW-0064). On the route of
+  3ba4e29 it took 15 cells at the 7 markers and moved 11 of them by one to
+  four sites, one of them to the next row.
+- The first ECO round's detailed route stops after 40 iterations
+  (``ECO_ROUTE_END_ITER_path_unit``), as the main route does, and the
+  second round, which starts from the first round's violations, places the
+  cells at those markers again and routes without a limit.
+
+With the cells moved, the ECO's route came down to one short by its 33rd
+iteration (``net8291`` against the clock net
+``clknet_1_1__leaf_u_table.u_use_bits.g_group[2].first_clk``, M2 at
+104.07, 13.91 um) and ended there at its 40th (1,976 s with the DRT-1231
+retry). The detour listing then found 5 of 308 changed nets over its rule
+and routed them again; that detailed route is not capped, and it kept the
+same short from its first iterations on.
+
+Repeatability seen on the way
+-----------------------------
+
+A clean clone of 3ba4e29 with an empty build folder ran ``make signoff``
+beside the working build from 02:49 until it was stopped at about 04:45. Its path
+unit reached the same state as the working build's, iteration by iteration
+(the ECO route's 41st iteration with the same 3 violations), and its slice
+ran through the views. Its digests were not compared, since the run was
+stopped.
+
+Not done
+--------
+
+See the end of this record's section in runs/runs.rst and the README's open
+items for what is still open in release 1.2.
