@@ -340,7 +340,14 @@ if {$reroute && $detours ne {}} {
   }
   utl::info FLW 61 "$unrouted nets of the ECO route's retry list and spare tie nets unrouted again"
 
-  if {[catch {detailed_route -output_drc $out/eco.drc.rpt -verbose 1} message]} {
+  # in the first round of the levels that set ECO_ROUTE_END_ITER in
+  # flow/route.mk the reroute stops after that many iterations, as the ECO
+  # route does, and the second round takes up what is left in violation
+  set end_iteration {}
+  if {[info exists ::env(ECO_ROUTE_END_ITER)] && $::env(ECO_ROUTE_END_ITER) ne ""} {
+    set end_iteration [list -droute_end_iter $::env(ECO_ROUTE_END_ITER)]
+  }
+  if {[catch {detailed_route -output_drc $out/eco.drc.rpt -verbose 1 {*}$end_iteration} message]} {
     utl::error FLW 55 "detailed route of the detours stopped: $message"
   }
   check_antennas -report_file $out/eco.antenna.txt

@@ -135,7 +135,7 @@ define eco_route
 	done; \
 	echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" > $(2)/eco_route.time; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error|ECO route" $(2)/eco_route$$attempt.out | tail -5; exit $$status; fi
-	$(if $(ECO_DETOURS_$(1)),$(call eco_detours,$(1),$(2),1))
+	$(if $(ECO_DETOURS_$(1)),$(call eco_detours,$(1),$(2),1,$(3)))
 endef
 
 # changed nets routed far beyond their pins' half-perimeter, at the levels
@@ -148,14 +148,14 @@ ECO_DETOURS_srg_top := 1
 ECO_DETOURS_RATIO := 3
 ECO_DETOURS_FLOOR_UM := 20
 
-# eco_detours LEVEL FOLDER REROUTE
+# eco_detours LEVEL FOLDER REROUTE [END ITERATION]
 # after a third attempt every signal net was routed again, so all are listed
 define eco_detours
 	@echo "openroad eco_detours $(1) $(2)"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(2) \
 	  THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) ECO_DETOURS_REROUTE=$(3) \
-	  ECO_DETOURS_RATIO=$(ECO_DETOURS_RATIO) ECO_DETOURS_FLOOR_UM=$(ECO_DETOURS_FLOOR_UM) \
+	  ECO_DETOURS_RATIO=$(ECO_DETOURS_RATIO) ECO_DETOURS_FLOOR_UM=$(ECO_DETOURS_FLOOR_UM) ECO_ROUTE_END_ITER=$(4) \
 	  ECO_REROUTE_ALL=$$(grep -qs "attempt 3" $(2)/eco_route.time && echo 1 || echo 0) $(route_pin) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(2)/eco_detours.log \
 	  flow/eco_detours.tcl > $(2)/eco_detours.out 2>&1; status=$$?; \
@@ -164,10 +164,11 @@ define eco_detours
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(2)/eco_detours.out | grep -v FLW-0059 | tail -5; exit $$status; fi
 endef
 
-# the first ECO round's detailed route stops after 40 iterations at the path
-# unit, as its main route does. at 3ba4e29 that route left one to three
+# the first ECO round's detailed routes (the ECO route and the detours'
+# reroute) stop after 40 iterations at the path unit, as its main route does. at 3ba4e29 that route left one to three
 # shorts beside a VDD strap's via stacks from its 8th iteration on, and its
-# 41st iteration alone took 12 minutes. the second round places the cells at
+# 41st iteration alone took 12 minutes, and with the cells at the markers
+# moved the detours' reroute kept the one short left. the second round places the cells at
 # the markers again (flow/eco_split.tcl) and routes without a limit.
 ECO_ROUTE_END_ITER_path_unit := 40
 
