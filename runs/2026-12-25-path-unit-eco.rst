@@ -113,8 +113,32 @@ iteration (``net8291`` against the clock net
 ``clknet_1_1__leaf_u_table.u_use_bits.g_group[2].first_clk``, M2 at
 104.07, 13.91 um) and ended there at its 40th (1,976 s with the DRT-1231
 retry). The detour listing then found 5 of 308 changed nets over its rule
-and routed them again; that detailed route is not capped, and it kept the
-same short from its first iterations on.
+and routed them again; that detailed route was not capped at first, and it
+kept the same short from its first iterations to its 25th, when it was
+stopped. From 2d69da3 the detours' reroute of the first round stops after
+40 iterations too.
+
+The run of 2d69da3 repeated the ECO route exactly (1,890 s, the same one
+short). Its capped detour reroute (1,228 s) shortened four of the five
+nets (``net11213`` 198.6 to 87.7 um, ``net7472`` 96.4 to 59.5 um,
+``_03692_`` 52.6 to 24.0 um, ``_21275_`` 55.4 to 14.4 um) but left
+``_03632_`` at 33.1 um for a half-perimeter of 11.0 um (3.005 times, 22.1 um
+beyond it), and the ECO failed on it (FLW-0059). ``_03632_`` is a net of
+two of the cells that the ECO repair had moved at the markers
+(``_42328_`` and ``_51356_``), routed round the congested cluster
+(guides 10.9 um outside its pins' box). The short beside the strap was
+still there. The second round did not run.
+
+The moves at the markers thus trade the stalled short for a detour inside
+the same cluster. The cause lies in the placement: a cluster of abutted
+small cells under the strap leaves the router too little room beside the
+via stacks, and the ECO can only push its cells about. The ECO route of
+ebd4159 ended without violations, and where that build's main route left
+its violations was not recorded. The difference between the two builds up
+to detailed routing is the hold step at global route (332 buffers and a
+fresh global route); which part of it crowded the cluster was not found. Not yet tried: keeping the cells from the straps'
+via stacks at placement, or lower density in that cluster, either of which
+reruns the path unit from placement.
 
 Repeatability seen on the way
 -----------------------------
@@ -129,5 +153,11 @@ stopped.
 Not done
 --------
 
-See the end of this record's section in runs/runs.rst and the README's open
-items for what is still open in release 1.2.
+- The path unit's ECO does not pass: the short beside the strap and the
+  detour of ``_03632_`` above. No sign-off of the path unit in this record.
+- The top was not rebuilt, since it reads the path unit's final views.
+- ``make signoff`` from an empty build folder was started once and stopped
+  (above); the byte-for-byte comparison of two build folders, ``signoff run
+  --release``, the cost table against release 1.1 and ``make handoff`` were
+  not run for release 1.2.
+- CI passed at 2d69da3 in 518 s (8 min 38 s).

@@ -179,10 +179,16 @@ unit) from the scan-stage databases of release 1.1.
 
 Release 1.2 (spare cells in every level, rebuilds that repeat byte for
 byte) is in progress and not signed off. Its working build stands as
-runs/2026-12-25-spares.rst describes: the plane slice with spares passes
-sign-off there (setup +4.46 ps, hold +5.11 ps), the path unit's ECO still
-fails the detour rule on one net, the top is not rebuilt, and `make signoff`
-from an empty build folder has not been run. The flow now reads the SDC again after the
+runs/2026-12-25-spares.rst and runs/2026-12-25-path-unit-eco.rst describe:
+the plane slice with spares passes sign-off there (setup +4.46 ps, hold
++5.11 ps). The path unit's ECO failed the detour rule on one hold net; hold
+is now repaired at global route at the path unit and the top
+(flow/grt_hold.tcl), which took the ECO's hold buffers from 171 to 3, but
+the path unit's ECO route then stalled on shorts beside a VDD strap's via
+stacks. With its first round capped and the cells at the markers placed
+again, one short is left there and the ECO fails the detour rule on a net
+of the moved cells (3.005 times), so the path unit has no sign-off yet. The top is not rebuilt, and
+`make signoff` from an empty build folder has not been run to its end. The flow now reads the SDC again after the
 parasitics in every final report and ECO, writes GDS without dates, keys
 each stage on its committed inputs and the key of the stage before, and
 names the released records' source by release and commit. Whether a rebuild
@@ -201,6 +207,14 @@ At ba99d42 one row is left:
   drop, and passes at 2.134% against 3%.
 
 Known weaknesses, not checked by sign-off:
+
+- Dense clusters of small cells under an M5 strap leave the detailed
+  router shorts beside the strap's via stacks that its last iterations do
+  not clear (the slice's four M4 shorts against VSS at x 55.4 um, the path
+  unit's at x 104.1 um). The routes stop at a fixed iteration and the ECO
+  takes those nets up, at the path unit with the cells at the markers
+  placed again (flow/eco_split.tcl). Placement does not keep such clusters
+  from the straps.
 
 - Long nets whose placement estimate meets the slew limit get no buffer
   from repair_design. The path unit's and the top's ECO split them
