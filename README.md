@@ -208,8 +208,8 @@ At ba99d42 one row is left:
 
 Known weaknesses, not checked by sign-off:
 
-- Dense clusters of small cells under an M5 strap leave the detailed
-  router shorts beside the strap's via stacks that its last iterations do
+- Clusters of small multi-input cells abutted under an M5 strap, at no
+  more than the block's mean cell density, leave the detailed router shorts beside the strap's via stacks that its last iterations do
   not clear (the slice's four M4 shorts against VSS at x 55.4 um, the path
   unit's at x 104.1 um). The routes stop at a fixed iteration and the ECO
   takes those nets up, at the path unit with the cells at the markers
