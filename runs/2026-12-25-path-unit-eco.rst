@@ -134,7 +134,7 @@ the same cluster. The cause lies in the placement: a cluster of abutted
 small multi-input cells (AO221, OA211, OAI22, NAND2, NOR2) under the strap
 leaves the router too little room beside the via stacks, and the ECO can
 only push its cells about. The cluster is not dense by area: read on
-route.odb in windows of 2.7 um, cell area there is 55 to 62% (y 8.1 to
+route.odb in windows of 2.7 um, cell area there is 50 to 62% (x 102.6 to 105.3 um, y 8.1 to
 16.2 um), against a block mean of 59% over 1,135 windows, and the densest
 windows (90 to 99%) lie at the core's edges. The ECO route of
 ebd4159 ended without violations, and where that build's main route left
