@@ -144,6 +144,30 @@ fresh global route); which part of it crowded the cluster was not found. Not yet
 via stacks at placement, or lower density in that cluster, either of which
 reruns the path unit from placement.
 
+Setup after the first round
+---------------------------
+
+To see what the second round would meet, it was run on a copy of the
+failed first round's eco.odb in a scratch folder, with the flow's own
+scripts and settings (extract, repair, route, detour listing). Its
+``eco_before`` report, that is the first round's result on its own
+extracted parasitics, reads setup -43.3 ps at SS (TNS -193.8 ps), against
+-42.2 ps before the ECO; in release 1.1 the same report read -1.2 ps. The
+first round's repair (sizing only) had ended at -5.0 ps on its own
+estimate. The worst path runs from ``score_data6[423]`` on the free branch
+(clocked at 301.2 ps) to ``u_select.bound7[0][16]`` behind the stage 7
+clock gate (236.6 ps), and through ``place7472``, whose net ``net7472``
+(24 pins, half-perimeter 25.4 um) the ECO unrouted and routed again in
+96.4 um, and its detour reroute in 59.5 um; the buffer takes 108.6 ps there.
+Two causes thus meet on this path: the routed free branch comes later
+against the gated branches than the tree stage's estimate showed (the same
+shift that gave the hold misses above), and the ECO's routes of changed
+nets in a routed block run long. The second round in the scratch folder
+unlocked 3 cells at the one marker (FLW-0064) and changed 85 cells,
+whose 243 nets held wires on only 3 (FLW-0033, the known weakness of the
+README); its result is given below if it ended before this
+record was committed.
+
 Repeatability seen on the way
 -----------------------------
 
