@@ -165,8 +165,25 @@ shift that gave the hold misses above), and the ECO's routes of changed
 nets in a routed block run long. The second round in the scratch folder
 unlocked 3 cells at the one marker (FLW-0064) and changed 85 cells,
 whose 243 nets held wires on only 3 (FLW-0033, the known weakness of the
-README); its result is given below if it ended before this
-record was committed.
+README). Its ECO route (no limit) had no violation left after its second
+iteration and took 9 minutes, and its detour listing found none of its 245
+changed nets over the rule. Its result, extracted and read in one more
+scratch session with both corners and the tree SDC read after the SPEF:
+
+==========  ===============  ===============
+corner      setup WNS / TNS  hold WNS
+==========  ===============  ===============
+SS          -12.3 / -28.7    +14.4 ps
+FF          +279.8 / 0       +5.6 ps
+==========  ===============  ===============
+
+Four endpoints miss setup, all stage 8 sums (``u_select.sums8[11][4]``,
+``[11][5]``, ``[11][3]`` and ``[10][5]``, -12.3 to -0.4 ps); ``sums8[11][4]``
+was also the first round's worst endpoint. These are scratch figures, not
+the flow's run nor sign-off's: in the flow the first round's detour of
+``_03632_`` stops the ECO before the second round. The second round's
+listing covers only its own changed nets, so that detour stays in the
+copy.
 
 Repeatability seen on the way
 -----------------------------
