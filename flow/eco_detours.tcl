@@ -4,6 +4,7 @@ set ratio_limit $::env(ECO_DETOURS_RATIO)
 set floor_um $::env(ECO_DETOURS_FLOOR_UM)
 set reroute [expr {[info exists ::env(ECO_DETOURS_REROUTE)] && $::env(ECO_DETOURS_REROUTE) eq "1"}]
 set reroute_all [expr {[info exists ::env(ECO_REROUTE_ALL)] && $::env(ECO_REROUTE_ALL) eq "1"}]
+set carry [expr {[info exists ::env(ECO_DETOURS_CARRY)] && $::env(ECO_DETOURS_CARRY) eq "1"}]
 
 if {![file exists $out/eco.odb]} {
   utl::error FLW 50 "$out/eco.odb is missing"
@@ -65,6 +66,31 @@ if {$reroute_all} {
     }
   }
 }
+
+# the first round's changed nets, in a second ECO round
+# a net that the second round's repair removed has no wire left to judge
+if {[file exists $out/eco.carried.txt]} {
+  set handle [open $out/eco.carried.txt]
+  set carried [split [string trim [read $handle]] "\n"]
+  close $handle
+  set gone 0
+  foreach name $carried {
+    if {$name eq ""} {
+      continue
+    }
+    set net [net_named $name]
+    if {$net eq "NULL"} {
+      incr gone
+    } elseif {[$net getSigType] ni {POWER GROUND}} {
+      dict set changed [$net getName] $net
+    }
+  }
+  utl::info FLW 66 "[llength $carried] nets carried from the first round, $gone carried nets are no longer in $out/eco.odb"
+}
+
+set handle [open $out/eco.changed.txt w]
+puts $handle [join [lsort [dict keys $changed]] "\n"]
+close $handle
 
 # pins' box, from the pin shapes' centres
 proc pin_box {net} {
@@ -383,6 +409,8 @@ foreach row $detours {
       $name $cause $length $half_perimeter $ratio]
   }
 }
-if {$detours ne {}} {
+if {$detours ne {} && $carry} {
+  utl::warn FLW 65 "[llength $detours] changed nets of $out/eco.odb carried to the second round: [join [lmap row $detours {lindex $row 0}] {, }]"
+} elseif {$detours ne {}} {
   utl::error FLW 59 "[llength $detours] changed nets of $out/eco.odb are unrouted or detours: [join [lmap row $detours {lindex $row 0}] {, }]"
 }

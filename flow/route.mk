@@ -117,7 +117,7 @@ $(ROUTE)/%/route.odb: $(ROUTE)/%/route.key
 # ECO route, retried with the nets that the router could not reach (exit 3, or
 # the DRT-1231 pins in its log). the third attempt reroutes every signal net on
 # its guides.
-# eco_route LEVEL FOLDER [END ITERATION]
+# eco_route LEVEL FOLDER [END ITERATION] [CARRY]
 define eco_route
 	@echo "openroad eco_route $(1)"
 	@rm -f $(2)/eco.retry.txt; start=$$(date +%s); \
@@ -135,7 +135,7 @@ define eco_route
 	done; \
 	echo "eco_route $$(( $$(date +%s) - start )) s, attempt $$attempt" > $(2)/eco_route.time; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error|ECO route" $(2)/eco_route$$attempt.out | tail -5; exit $$status; fi
-	$(if $(ECO_DETOURS_$(1)),$(call eco_detours,$(1),$(2),1,$(3)))
+	$(if $(ECO_DETOURS_$(1)),$(call eco_detours,$(1),$(2),1,$(3),$(4)))
 endef
 
 # changed nets routed far beyond their pins' half-perimeter, at the levels
@@ -148,19 +148,23 @@ ECO_DETOURS_srg_top := 1
 ECO_DETOURS_RATIO := 3
 ECO_DETOURS_FLOOR_UM := 20
 
-# eco_detours LEVEL FOLDER REROUTE [END ITERATION]
-# after a third attempt every signal net was routed again, so all are listed
+# eco_detours LEVEL FOLDER REROUTE [END ITERATION] [CARRY]
+# after a third attempt every signal net was routed again, so all are listed.
+# with CARRY, in the first of two ECO rounds, the detours left after the
+# reroute are listed and the round goes on: the second round lists the first
+# round's changed nets with its own (eco.carried.txt), reroutes every detour
+# among them without an iteration limit, and fails on any left.
 define eco_detours
 	@echo "openroad eco_detours $(1) $(2)"
 	@start=$$(date +%s); \
 	FLOW_DIR=$(CURDIR)/flow LEVEL=$(1) CONFIG=flow/$(1).cfg OUT_DIR=$(2) \
 	  THREADS=$(THREADS) OMP_NUM_THREADS=$(THREADS) ECO_DETOURS_REROUTE=$(3) \
 	  ECO_DETOURS_RATIO=$(ECO_DETOURS_RATIO) ECO_DETOURS_FLOOR_UM=$(ECO_DETOURS_FLOOR_UM) ECO_ROUTE_END_ITER=$(4) \
-	  ECO_REROUTE_ALL=$$(grep -qs "attempt 3" $(2)/eco_route.time && echo 1 || echo 0) $(route_pin) \
+	  ECO_REROUTE_ALL=$$(grep -qs "attempt 3" $(2)/eco_route.time && echo 1 || echo 0) ECO_DETOURS_CARRY=$(5) $(route_pin) \
 	  openroad -no_init -no_splash -threads $(THREADS) -exit -log $(2)/eco_detours.log \
 	  flow/eco_detours.tcl > $(2)/eco_detours.out 2>&1; status=$$?; \
 	echo "eco_detours $$(( $$(date +%s) - start )) s" > $(2)/eco_detours.time; \
-	grep -E "FLW-00(5[3-9]|60)" $(2)/eco_detours.out; \
+	grep -E "FLW-00(5[3-9]|6[05])" $(2)/eco_detours.out; \
 	if [ $$status -ne 0 ]; then grep -E "ERROR|Error" $(2)/eco_detours.out | grep -v FLW-0059 | tail -5; exit $$status; fi
 endef
 
@@ -198,6 +202,7 @@ define eco_second_round
 	@rm -rf $(ROUTE)/$(1)/eco2 && mkdir -p $(ROUTE)/$(1)/eco2
 	@cp $(ROUTE)/$(1)/eco.odb $(ROUTE)/$(1)/eco2/route.odb
 	@cp $(ROUTE)/$(1)/eco.drc.rpt $(ROUTE)/$(1)/eco2/route.drc.rpt
+	$(if $(ECO_DETOURS_$(1)),@cp $(ROUTE)/$(1)/eco.changed.txt $(ROUTE)/$(1)/eco2/eco.carried.txt)
 	$(call route_openroad,$(1),eco,eco2_extract,ECO_STEP=extract OUT_DIR=$(ROUTE)/$(1)/eco2)
 	$(call route_openroad,$(1),$(eco_repair_script_$(1)),eco2_repair,ECO_STEP=repair OUT_DIR=$(ROUTE)/$(1)/eco2 $(eco_slew_env_$(1)))
 	$(call eco_route,$(1),$(ROUTE)/$(1)/eco2)
@@ -211,7 +216,8 @@ $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FO
 	  $(if $(ECO_DETOURS_$*),--text "detours $(ECO_DETOURS_RATIO) $(ECO_DETOURS_FLOOR_UM)") \
 	  $(if $(ECO_SPLIT_$*),--text "split") \
 	  $(if $(ECO_SLEW_LIST_$*),--text "slew list $(ECO_SLEW_LIST_$*) $(ECO_SLEW_LIMIT_PS)") \
-	  $(if $(ECO_ROUTE_END_ITER_$*),--text "first route end $(ECO_ROUTE_END_ITER_$*)")
+	  $(if $(ECO_ROUTE_END_ITER_$*),--text "first route end $(ECO_ROUTE_END_ITER_$*)") \
+	  $(if $(and $(ECO_DETOURS_$*),$(filter 2,$(ECO_ROUNDS_$*))),--text "detours carried")
 
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_DETOURS_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_detours.tcl
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SPLIT_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_split.tcl
@@ -220,7 +226,7 @@ $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SLEW_LIST_$(level)),$(ROUTE)/$(level)
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 	$(call route_openroad,$*,eco,eco_extract,ECO_STEP=extract)
 	$(call route_openroad,$*,$(eco_repair_script_$*),eco_repair,ECO_STEP=repair $(eco_slew_env_$*))
-	$(call eco_route,$*,$(ROUTE)/$*,$(ECO_ROUTE_END_ITER_$*))
+	$(call eco_route,$*,$(ROUTE)/$*,$(ECO_ROUTE_END_ITER_$*),$(if $(filter 2,$(ECO_ROUNDS_$*)),1))
 	$(if $(filter 2,$(ECO_ROUNDS_$*)),$(call eco_second_round,$*))
 
 # detour listing of a level's last ECO round, read-only
@@ -234,13 +240,14 @@ ECO_DETOURS_CASES := build/tests/eco_detours
 ECO_DETOURS_AROUND := detour around, congestion (guides 11.8 um outside the pins
 ECO_DETOURS_BLOCKED := detour blocked, blockage (obstructions on M1 M2 M3 M4 M5 M6 M7 across
 
-# eco_detours_case NAME PASS|FAIL NETS REROUTE TEXT
+# eco_detours_case NAME PASS|FAIL NETS REROUTE TEXT [CARRIED NETS] [CARRY]
 define eco_detours_case
 	@rm -rf $(ECO_DETOURS_CASES)/$(1) && mkdir -p $(ECO_DETOURS_CASES)/$(1)
 	@cp $(ECO_DETOURS_CASES)/routed.odb $(ECO_DETOURS_CASES)/$(1)/eco.odb
 	@$(if $(3),printf "%s\n" $(3) > $(ECO_DETOURS_CASES)/$(1)/eco.nets.txt,true)
+	@$(if $(6),printf "%s\n" $(6) > $(ECO_DETOURS_CASES)/$(1)/eco.carried.txt,true)
 	@FLOW_DIR=$(CURDIR)/flow LEVEL=detour_case CONFIG=tests/cases/eco_detours/detour_case.cfg \
-	  OUT_DIR=$(ECO_DETOURS_CASES)/$(1) THREADS=1 ECO_DETOURS_REROUTE=$(4) \
+	  OUT_DIR=$(ECO_DETOURS_CASES)/$(1) THREADS=1 ECO_DETOURS_REROUTE=$(4) ECO_DETOURS_CARRY=$(7) \
 	  ECO_DETOURS_RATIO=$(ECO_DETOURS_RATIO) ECO_DETOURS_FLOOR_UM=$(ECO_DETOURS_FLOOR_UM) $(route_pin) \
 	  openroad -no_init -no_splash -threads 1 -exit flow/eco_detours.tcl > $(ECO_DETOURS_CASES)/$(1).out 2>&1; status=$$?; \
 	if [ $(2) = PASS ]; then test $$status -eq 0; else test $$status -ne 0; fi && \
@@ -262,6 +269,9 @@ test-eco-detours:
 	$(call eco_detours_case,blocked,FAIL,blocked around direct,1,$(ECO_DETOURS_BLOCKED))
 	$(call eco_detours_case,unknown_net,FAIL,direct gone,0,changed net gone is not in)
 	$(call eco_detours_case,no_list,FAIL,,0,eco.nets.txt is missing)
+	$(call eco_detours_case,carried,FAIL,direct,0,$(ECO_DETOURS_AROUND),around)
+	$(call eco_detours_case,carried_gone,PASS,direct,0,1 carried nets are no longer in,gone)
+	$(call eco_detours_case,first_round,PASS,around direct,0,carried to the second round: around,,1)
 	@if [ -s $(ECO_DETOURS_CASES)/failed ]; then echo "test-eco-detours: failed: $$(tr '\n' ' ' < $(ECO_DETOURS_CASES)/failed)"; exit 1; fi
 	@echo "test-eco-detours: passed"
 

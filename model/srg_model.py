@@ -475,8 +475,8 @@ class RouteDomain:
         self.prescaler = 0
         self.tick = 0
         self.flowlet = [0] * FLOWLET_ENTRIES
-        self.use_first = [0] * FLOWLET_ENTRIES
-        self.use_second = [0] * FLOWLET_ENTRIES
+        # windows of 512 ticks between each entry's last use and now (0 to 2), None when unmarked
+        self.use_window = [None] * FLOWLET_ENTRIES
         self.decisions = deque([None] * BYPASS_DEPTH, maxlen=BYPASS_DEPTH)
 
     def outputs(self) -> dict:
@@ -577,11 +577,15 @@ class RouteDomain:
         if previous is not None and previous.write and previous.index == request.index:
             entry = previous.entry
             bypassed = True
-        used = bypassed or self.use_first[request.index] or self.use_second[request.index]
+        window = self.use_window[request.index]
+        used = bypassed or window is not None
         now = self.tick
         tag, plane, path_type, intermediate, last_use = flowlet_fields(entry)
-        limit = min(settings.drain_ticks + 32, 511)
-        live = used and (now - last_use) & TIME_MASK <= limit
+        if bypassed:
+            age = (now - last_use) & TIME_MASK
+        elif used:
+            age = window * 512 + (now & 511) - (last_use & 511)
+        live = used and age <= settings.drain_ticks + 32
 
         # an entry from a decision in flight was taken under this set, so its
         # plane counts as enabled without a check
@@ -719,21 +723,19 @@ class RouteDomain:
 
         # flowlet time, use bits and the write of edge 10
         if not self.route_hold:
-            if self.prescaler == settings.tick_cycles:
+            if self.prescaler >= settings.tick_cycles:
                 self.prescaler = 0
                 self.tick = (self.tick + 1) & TIME_MASK
                 if self.tick % 512 == 0:
-                    self.use_second = self.use_first
-                    self.use_first = [0] * FLOWLET_ENTRIES
+                    self.use_window = [None if window is None or window == 2 else window + 1
+                                       for window in self.use_window]
             else:
                 self.prescaler += 1
         if flowlet_write is not None:
             self.flowlet[flowlet_write.index] = flowlet_write.entry
             last_use = flowlet_write.entry >> 22 & TIME_MASK
-            if (last_use >> 9 & 1) == (self.tick >> 9 & 1):
-                self.use_first[flowlet_write.index] = 1
-            else:
-                self.use_second[flowlet_write.index] = 1
+            same_window = (last_use >> 9 & 1) == (self.tick >> 9 & 1)
+            self.use_window[flowlet_write.index] = 0 if same_window else 1
         self.decisions.appendleft(decision)
 
         # hold registers, credits and req_ready; a waiting transfer keeps the

@@ -118,13 +118,13 @@ module srg_ahb_slave (
         end
       end else if (phase_counter && !returning) begin
         ready = 1'b0;
-        if (waiting && snapshot_idle) begin
-          capture_now = 1'b1;
-          returning_next = 1'b1;
-          waiting_next = 1'b0;
-        end else if (!route_up) begin
+        if (!route_up) begin
           error = 1'b1;
           error_second_next = 1'b1;
+          waiting_next = 1'b0;
+        end else if (waiting && snapshot_idle) begin
+          capture_now = 1'b1;
+          returning_next = 1'b1;
           waiting_next = 1'b0;
         end else if (!waiting && snapshot_idle) begin
           request_now = 1'b1;

@@ -1,30 +1,27 @@
-// reset synchroniser: the raw reset clears both stages at once, and the
-// synchronised reset is released two edges after the raw reset is released
-module srg_reset_sync (
+// reset synchroniser: the raw reset clears every stage at once, and the
+// synchronised reset is released STAGES edges after the raw reset is released
+module srg_reset_sync #(
+  parameter int STAGES = 2
+) (
   input  logic clk,
   input  logic raw_reset_n,
   output logic reset
 );
 
-  logic first_stage_n;
-  logic second_stage_n;
+  logic [STAGES:0] stage_n;
 
-  DFFASRHQNx1_ASAP7_75t_R u_first (
-    .CLK    (clk),
-    .D      (1'b1),
-    .RESETN (raw_reset_n),
-    .SETN   (1'b1),
-    .QN     (first_stage_n)
-  );
+  assign stage_n[0] = 1'b0;
 
-  DFFASRHQNx1_ASAP7_75t_R u_second (
-    .CLK    (clk),
-    .D      (~first_stage_n),
-    .RESETN (raw_reset_n),
-    .SETN   (1'b1),
-    .QN     (second_stage_n)
-  );
+  for (genvar s = 1; s <= STAGES; s++) begin : g_stage
+    DFFASRHQNx1_ASAP7_75t_R u_stage (
+      .CLK    (clk),
+      .D      (~stage_n[s-1]),
+      .RESETN (raw_reset_n),
+      .SETN   (1'b1),
+      .QN     (stage_n[s])
+    );
+  end
 
-  assign reset = second_stage_n;
+  assign reset = stage_n[STAGES];
 
 endmodule

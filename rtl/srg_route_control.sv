@@ -60,7 +60,7 @@ module srg_route_control (
         end
       end
       DRAIN: begin
-        if (cycles == tick_cycles) begin
+        if (cycles >= tick_cycles) begin
           cycles_next = '0;
           ticks_next = ticks + 1'b1;
           if ({1'b0, ticks} + 10'd1 >= {1'b0, drain_ticks}) begin

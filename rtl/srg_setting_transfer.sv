@@ -2,7 +2,7 @@ module srg_setting_transfer #(
   parameter int WIDTH = 1
 ) (
   input  logic             clk_fabric,
-  input  logic             fabric_reset,
+  input  logic             fabric_handshake_reset,
   input  logic             commit,
   input  logic             committed_valid,
   input  logic [WIDTH-1:0] committed_set,
@@ -10,6 +10,7 @@ module srg_setting_transfer #(
 
   input  logic             clk_route,
   input  logic             route_reset,
+  input  logic             route_handshake_reset,
   input  logic             scan_en,
   input  logic             request_taken,
   output logic             waiting,
@@ -39,12 +40,14 @@ module srg_setting_transfer #(
   // fabric side
   srg_sync u_transfer_acknowledge_sync (
     .clk      (clk_fabric),
+    .reset    (fabric_handshake_reset),
     .data_in  (transfer_acknowledge),
     .data_out (transfer_acknowledge_sync)
   );
 
   srg_sync u_reload_request_sync (
     .clk      (clk_fabric),
+    .reset    (fabric_handshake_reset),
     .data_in  (reload_request),
     .data_out (reload_request_sync)
   );
@@ -52,19 +55,17 @@ module srg_setting_transfer #(
   assign busy = (transfer_request != transfer_acknowledge_sync);
   assign reload_pending = (reload_request_sync != reload_acknowledge);
 
-  // a commit also answers a pending reload, since its transfer carries a complete set
-  assign start = ~fabric_reset & (commit | (reload_pending & committed_valid & ~busy));
+  // a commit also answers a pending reload, since its transfer carries a complete set; a commit made
+  // while the route domain is in reset starts nothing, and its set goes out as the answer to the
+  // reload that follows the reset
+  assign start = ~fabric_handshake_reset & (commit | (reload_pending & committed_valid & ~busy));
 
   always_ff @(posedge clk_fabric) begin
-    if (fabric_reset) begin
-      transfer_request <= transfer_acknowledge_sync;
+    if (fabric_handshake_reset) begin
+      transfer_request <= 1'b0;
+      reload_acknowledge <= 1'b0;
     end else if (start) begin
       transfer_request <= ~transfer_request;
-    end
-  end
-
-  always_ff @(posedge clk_fabric) begin
-    if (start) begin
       reload_acknowledge <= reload_request_sync;
     end
   end
@@ -72,12 +73,14 @@ module srg_setting_transfer #(
   // route side
   srg_sync u_transfer_request_sync (
     .clk      (clk_route),
+    .reset    (route_handshake_reset),
     .data_in  (transfer_request),
     .data_out (transfer_request_sync)
   );
 
   srg_sync u_reload_acknowledge_sync (
     .clk      (clk_route),
+    .reset    (route_handshake_reset),
     .data_in  (reload_acknowledge),
     .data_out (reload_acknowledge_sync)
   );
@@ -100,11 +103,13 @@ module srg_setting_transfer #(
 
   // a waiting set is loaded once no request in flight still reads a setting, so every route is made
   // with one set
-  assign waiting = ~route_reset & (transfer_request_sync != transfer_acknowledge);
+  assign waiting = ~route_handshake_reset & (transfer_request_sync != transfer_acknowledge);
   assign load = waiting & drained;
 
   always_ff @(posedge clk_route) begin
-    if (load) begin
+    if (route_handshake_reset) begin
+      transfer_acknowledge <= 1'b0;
+    end else if (load) begin
       transfer_acknowledge <= transfer_request_sync;
     end
   end
@@ -126,16 +131,21 @@ module srg_setting_transfer #(
     end
   end
 
-  // reload request, sent once in the first cycle after a route reset
+  // reload request, sent once after a route reset as soon as both sides of the handshake are out of
+  // reset
   always_ff @(posedge clk_route) begin
     if (route_reset) begin
-      reload_request <= reload_acknowledge_sync;
       reload_send <= 1'b1;
-    end else begin
-      if (reload_send) begin
-        reload_request <= ~reload_request;
-      end
+    end else if (!route_handshake_reset) begin
       reload_send <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_route) begin
+    if (route_handshake_reset) begin
+      reload_request <= 1'b0;
+    end else if (reload_send) begin
+      reload_request <= ~reload_request;
     end
   end
 

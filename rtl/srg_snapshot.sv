@@ -1,6 +1,7 @@
 module srg_snapshot (
   input  logic             clk_fabric,
   input  logic             fabric_reset,
+  input  logic             fabric_handshake_reset,
   input  logic             scan_en,
   input  logic             request,
   input  logic [3:0]       number,
@@ -9,6 +10,7 @@ module srg_snapshot (
   output logic [31:0]      snapshot_data,
 
   input  logic             clk_route,
+  input  logic             route_handshake_reset,
   input  logic             route_up,
   input  logic [14*32-1:0] counters
 );
@@ -27,6 +29,7 @@ module srg_snapshot (
   // fabric side
   srg_sync u_acknowledge_sync (
     .clk      (clk_fabric),
+    .reset    (fabric_handshake_reset),
     .data_in  (acknowledge_toggle),
     .data_out (acknowledge_sync)
   );
@@ -34,11 +37,16 @@ module srg_snapshot (
   assign idle = (request_toggle == acknowledge_sync);
 
   always_ff @(posedge clk_fabric) begin
-    if (fabric_reset) begin
-      request_toggle <= acknowledge_sync;
-      number_held <= '0;
+    if (fabric_handshake_reset) begin
+      request_toggle <= 1'b0;
     end else if (request) begin
       request_toggle <= ~request_toggle;
+    end
+  end
+
+  // no reset: the number changes only with a request, so it stays put while an answer may read it
+  always_ff @(posedge clk_fabric) begin
+    if (request) begin
       number_held <= number;
     end
   end
@@ -55,15 +63,17 @@ module srg_snapshot (
   // route side
   srg_sync u_request_sync (
     .clk      (clk_route),
+    .reset    (route_handshake_reset),
     .data_in  (request_toggle),
     .data_out (request_sync)
   );
 
-  assign answer = route_up & (request_sync != acknowledge_toggle);
+  assign answer = route_up & ~route_handshake_reset & (request_sync != acknowledge_toggle);
 
-  // the acknowledge toggle is never reset, so a route reset cannot lose or invent an answer
   always_ff @(posedge clk_route) begin
-    if (answer) begin
+    if (route_handshake_reset) begin
+      acknowledge_toggle <= 1'b0;
+    end else if (answer) begin
       acknowledge_toggle <= request_sync;
     end
   end

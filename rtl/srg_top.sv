@@ -70,6 +70,29 @@ module srg_top
   assign route_reset_raw = test_mode ? ~rst_route_n : route_reset_sync;
   assign fabric_reset = test_mode ? ~rst_fabric_n : fabric_reset_sync;
 
+  // each domain's copy of the other domain's reset
+  logic route_down_sync;
+  logic route_down;
+  logic fabric_down_sync;
+  logic fabric_down;
+
+  srg_reset_sync u_route_down_sync (
+    .clk         (clk_fabric),
+    .raw_reset_n (rst_route_n),
+    .reset       (route_down_sync)
+  );
+
+  // three stages, so that a route side released by this copy samples the fabric's toggles only after
+  // a fabric edge has reset them, even for a reset pulse that spans no clk_fabric edge
+  srg_reset_sync #(.STAGES(3)) u_fabric_down_sync (
+    .clk         (clk_route),
+    .raw_reset_n (rst_fabric_n),
+    .reset       (fabric_down_sync)
+  );
+
+  assign route_down = test_mode ? ~rst_route_n : route_down_sync;
+  assign fabric_down = test_mode ? ~rst_fabric_n : fabric_down_sync;
+
   // the partitions register the first stage again, so the top takes a second stage of its own and the
   // whole route domain leaves reset at one edge
   always_ff @(posedge clk_route) begin
@@ -78,6 +101,16 @@ module srg_top
   end
 
   assign route_reset_n = ~route_reset_first;
+
+  // A reset of either domain clears both sides of every toggle handshake, and each side stays clear
+  // until its copy of the other reset is released, so that after any reset both toggles agree and no
+  // answer is in flight. The route side clears from the synchroniser's output, ahead of the rest of
+  // the route domain.
+  logic fabric_handshake_reset;
+  logic route_handshake_reset;
+
+  assign fabric_handshake_reset = fabric_reset | route_down;
+  assign route_handshake_reset = route_reset_raw | route_reset | fabric_down;
 
   // the handshake outputs of the route domain are held low from the assertion of its reset, before
   // any clock edge: the synchroniser's clear acts at once, while the registers behind the outputs
@@ -118,19 +151,20 @@ module srg_top
           cfg_age_period_setting, cfg_drain, cfg_tick, cfg_own_router, cfg_own_group} = shadow_set;
 
   srg_setting_transfer #(.WIDTH(SET_BITS)) u_transfer (
-    .clk_fabric      (clk_fabric),
-    .fabric_reset    (fabric_reset),
-    .commit          (commit),
-    .committed_valid (committed_valid),
-    .committed_set   (committed_set),
-    .busy            (busy),
-    .clk_route       (clk_route),
-    .route_reset     (route_reset),
-    .scan_en         (scan_en),
-    .request_taken   (req_taken),
-    .waiting         (settings_waiting),
-    .shadow_set      (shadow_set),
-    .settings_valid  (settings_valid)
+    .clk_fabric             (clk_fabric),
+    .fabric_handshake_reset (fabric_handshake_reset),
+    .commit                 (commit),
+    .committed_valid        (committed_valid),
+    .committed_set          (committed_set),
+    .busy                   (busy),
+    .clk_route              (clk_route),
+    .route_reset            (route_reset),
+    .route_handshake_reset  (route_handshake_reset),
+    .scan_en                (scan_en),
+    .request_taken          (req_taken),
+    .waiting                (settings_waiting),
+    .shadow_set             (shadow_set),
+    .settings_valid         (settings_valid)
   );
 
   // start-up states and credits
@@ -402,9 +436,15 @@ module srg_top
 
   srg_sync u_route_up_sync (
     .clk      (clk_fabric),
+    .reset    (1'b0),
     .data_in  (route_up),
     .data_out (route_up_sync)
   );
+
+  // the route domain counts as down from the assertion of its reset, ahead of the synchronised flag
+  logic route_up_fabric;
+
+  assign route_up_fabric = route_up_sync & ~route_down;
 
   srg_ahb_slave u_ahb (
     .clk              (clk_fabric),
@@ -424,7 +464,7 @@ module srg_top
     .refuse           (refuse),
     .busy             (busy),
     .planes_off       (planes_off),
-    .route_up         (route_up_sync),
+    .route_up         (route_up_fabric),
     .snapshot_idle    (snapshot_idle),
     .snapshot_request (snapshot_request),
     .snapshot_number  (snapshot_number),
@@ -443,24 +483,26 @@ module srg_top
     .planes_off      (planes_off),
     .read_data       (ahb_hrdata),
     .busy            (busy),
-    .route_up        (route_up_sync),
+    .route_up        (route_up_fabric),
     .snapshot_data   (snapshot_data),
     .committed_valid (committed_valid),
     .committed_set   (committed_set)
   );
 
   srg_snapshot u_snapshot (
-    .clk_fabric    (clk_fabric),
-    .fabric_reset  (fabric_reset),
-    .scan_en       (scan_en),
-    .request       (snapshot_request),
-    .number        (snapshot_number),
-    .capture       (snapshot_capture),
-    .idle          (snapshot_idle),
-    .snapshot_data (snapshot_data),
-    .clk_route     (clk_route),
-    .route_up      (route_up),
-    .counters      (counters)
+    .clk_fabric             (clk_fabric),
+    .fabric_reset           (fabric_reset),
+    .fabric_handshake_reset (fabric_handshake_reset),
+    .scan_en                (scan_en),
+    .request                (snapshot_request),
+    .number                 (snapshot_number),
+    .capture                (snapshot_capture),
+    .idle                   (snapshot_idle),
+    .snapshot_data          (snapshot_data),
+    .clk_route              (clk_route),
+    .route_handshake_reset  (route_handshake_reset),
+    .route_up               (route_up),
+    .counters               (counters)
   );
 
   // chains 0 to 19 run through the partitions; the top's own four are stitched by the flow

@@ -309,10 +309,13 @@ def ticks_in_cycle(cycle, tick_cycles):
     return max(cycle - 2, 0) // (tick_cycles + 1)
 
 
-@pytest.mark.parametrize("tick_cycles, drain_ticks", [(3, 0), (3, 5), (0, 500)])
-def test_flowlet_expires_after_drain_plus_32_ticks(tick_cycles, drain_ticks):
-    limit = min(drain_ticks + 32, 511)
-    first = 40
+# the last case takes its first route 10 ticks before a window's end, so its entry must stay marked
+# through two shifts
+@pytest.mark.parametrize("tick_cycles, drain_ticks, first",
+                         [(3, 0, 40), (3, 5, 40), (0, 500, 40), (0, 505, 40), (0, 511, 40), (3, 511, 40),
+                          (0, 511, 495)])
+def test_flowlet_expires_after_drain_plus_32_ticks(tick_cycles, drain_ticks, first):
+    limit = drain_ticks + 32
     first_now = ticks_in_cycle(first + 9, tick_cycles)
     last_live = max(cycle for cycle in range(first, first + 4000)
                     if ticks_in_cycle(cycle + 9, tick_cycles) - first_now <= limit)
