@@ -475,7 +475,7 @@ class RouteDomain:
         self.prescaler = 0
         self.tick = 0
         self.flowlet = [0] * FLOWLET_ENTRIES
-        # windows of 512 ticks between each entry's last use and now (0 to 2), None when unmarked
+        # wraps of the tick count between each entry's last use and now (0 or 1), None when unmarked
         self.use_window = [None] * FLOWLET_ENTRIES
         self.decisions = deque([None] * BYPASS_DEPTH, maxlen=BYPASS_DEPTH)
 
@@ -584,7 +584,7 @@ class RouteDomain:
         if bypassed:
             age = (now - last_use) & TIME_MASK
         elif used:
-            age = window * 512 + (now & 511) - (last_use & 511)
+            age = window * 1024 + now - last_use
         live = used and age <= settings.drain_ticks + 32
 
         # an entry from a decision in flight was taken under this set, so its
@@ -726,16 +726,15 @@ class RouteDomain:
             if self.prescaler >= settings.tick_cycles:
                 self.prescaler = 0
                 self.tick = (self.tick + 1) & TIME_MASK
-                if self.tick % 512 == 0:
-                    self.use_window = [None if window is None or window == 2 else window + 1
-                                       for window in self.use_window]
+                if self.tick == 0:
+                    self.use_window = [1 if window == 0 else None for window in self.use_window]
             else:
                 self.prescaler += 1
         if flowlet_write is not None:
             self.flowlet[flowlet_write.index] = flowlet_write.entry
             last_use = flowlet_write.entry >> 22 & TIME_MASK
-            same_window = (last_use >> 9 & 1) == (self.tick >> 9 & 1)
-            self.use_window[flowlet_write.index] = 0 if same_window else 1
+            wrapped = (last_use >> 9 & 1) and not (self.tick >> 9 & 1)
+            self.use_window[flowlet_write.index] = 1 if wrapped else 0
         self.decisions.appendleft(decision)
 
         # hold registers, credits and req_ready; a waiting transfer keeps the

@@ -15,8 +15,8 @@ module path_decision
 
   // macro entry and use bits at edge 4
   input  logic [FLOWLET_BITS-1:0] entry4,
-  input  logic                    recent4,
-  input  logic                    older4,
+  input  logic                    first4,
+  input  logic                    second4,
 
   // request in the bypass stage (edge 7 registers)
   input  logic [INDEX_BITS-1:0]   index7,
@@ -49,32 +49,20 @@ module path_decision
   localparam int AGE_BITS = TIME_BITS + 1;
   localparam int HISTORY = 6;
 
-  // use bits {recent, older} one window further back
-  function automatic logic [1:0] shifted(input logic [1:0] use_bits);
-    return {use_bits[1] && !use_bits[0], use_bits[1]};
-  endfunction
-
-  // windows between the last use and now: 10 is the current one, 11 the previous, 01 the one before
-  function automatic logic [1:0] windows(input logic [1:0] use_bits);
-    return {!use_bits[1], use_bits[1] && use_bits[0]};
-  endfunction
-
-  // macro entry, edges 5 to 7, with its use bits and its age in ticks after each edge; the age is
-  // taken from the window count and the low time bits, so it stays exact beyond 1,023 ticks
+  // macro entry, edges 5 to 7, with its age in ticks after each edge; an entry with the second use
+  // bit alone was last used before the count's last wrap, which adds 1,024 ticks
   logic [PATH_BITS-1:0] path5;
   logic [PATH_BITS-1:0] path6;
   logic [PATH_BITS-1:0] path7;
   logic [AGE_BITS-1:0]  age5;
   logic [AGE_BITS-1:0]  age6;
   logic [AGE_BITS-1:0]  age7;
-  logic [1:0]           use4;
-  logic [1:0]           use5;
-  logic [1:0]           use6;
-  logic [1:0]           use7;
-  logic [1:0]           use5_next;
-
-  assign use4 = {recent4, older4};
-  assign use5_next = use_shift ? shifted(use4) : use4;
+  logic                 first5;
+  logic                 first6;
+  logic                 first7;
+  logic                 used5;
+  logic                 used6;
+  logic                 used7;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -84,32 +72,36 @@ module path_decision
       age5 <= '0;
       age6 <= '0;
       age7 <= '0;
-      use5 <= '0;
-      use6 <= '0;
-      use7 <= '0;
+      first5 <= 1'b0;
+      first6 <= 1'b0;
+      first7 <= 1'b0;
+      used5 <= 1'b0;
+      used6 <= 1'b0;
+      used7 <= 1'b0;
     end else begin
       path5 <= entry4[PATH_BITS-1:0];
       path6 <= path5;
       path7 <= path6;
-      age5 <= {windows(use5_next), now_next[TIME_BITS-2:0]} - {2'b00, entry4[FLOWLET_BITS-2 -: TIME_BITS-1]};
+      age5 <= {!(first4 && !use_shift), now_next} - {1'b0, entry4[FLOWLET_BITS-1 -: TIME_BITS]};
       age6 <= age5 + AGE_BITS'(tick_step);
       age7 <= age6 + AGE_BITS'(tick_step);
-      use5 <= use5_next;
-      use6 <= use_shift ? shifted(use5) : use5;
-      use7 <= use_shift ? shifted(use6) : use6;
+      first5 <= first4 && !use_shift;
+      first6 <= first5 && !use_shift;
+      first7 <= first6 && !use_shift;
+      used5 <= use_shift ? first4 : (first4 || second4);
+      used6 <= use_shift ? first5 : used5;
+      used7 <= use_shift ? first6 : used6;
     end
   end
 
   // liveness of the macro entry as it will stand in the decision cycle
   logic [AGE_BITS-1:0] live_limit;
   logic [AGE_BITS-1:0] age8;
-  logic [1:0]          use8;
   logic                macro_live;
 
   assign live_limit = {2'b00, drain} + AGE_BITS'(32);
   assign age8 = age7 + AGE_BITS'(tick_step);
-  assign use8 = use_shift ? shifted(use7) : use7;
-  assign macro_live = (|use8) && (age8 <= live_limit);
+  assign macro_live = (use_shift ? first7 : used7) && (age8 <= live_limit);
 
   // decisions in flight: position 0 is the decision register, 1 to 6 the history
   logic                  history_write [HISTORY+1];

@@ -12,14 +12,14 @@ module path_flowlet_table
   input  logic [INDEX_BITS-1:0]   read_index,
   input  logic [INDEX_BITS-1:0]   entry_index,
   output logic [FLOWLET_BITS-1:0] entry,
-  output logic                    entry_recent,
-  output logic                    entry_older,
+  output logic                    entry_first,
+  output logic                    entry_second,
 
   // write at edge 10
   input  logic                    write_enable,
   input  logic [INDEX_BITS-1:0]   write_index,
   input  logic [FLOWLET_BITS-1:0] write_entry,
-  input  logic                    write_current
+  input  logic                    write_first
 );
 
   localparam int MACROS = 4;
@@ -130,11 +130,11 @@ module path_flowlet_table
     .window_last  (window_last),
     .read_index   (read_index),
     .entry_index  (entry_index[3:0]),
-    .recent        (entry_recent),
-    .older         (entry_older),
+    .first        (entry_first),
+    .second       (entry_second),
     .write_enable (write_enable && !clearing),
     .write_index  (write_index),
-    .write_current (write_current)
+    .write_first  (write_first)
   );
 
 endmodule

@@ -20,11 +20,11 @@ module path_tick
   assign step = !hold && wrap;
   assign count_next = step ? count + 1'b1 : count;
 
-  // the use bits age when the count steps onto a multiple of 512
-  assign shift = step && (&count[8:0]);
+  // the use bits age when the count wraps
+  assign shift = step && (&count);
 
-  // the count stands in the last tick of a window (window_last equals &count[8:0]),
-  // in which every shift falls
+  // the count stands in the last tick of a window (window_last equals &count), in which every
+  // shift falls
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -36,7 +36,7 @@ module path_tick
         prescaler <= wrap ? 8'd0 : prescaler + 1'b1;
       end
       count <= count_next;
-      window_last <= &count_next[8:0];
+      window_last <= &count_next;
     end
   end
 

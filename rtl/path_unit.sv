@@ -180,8 +180,8 @@ module path_unit
 
   // flowlet table
   logic [FLOWLET_BITS-1:0] entry4;
-  logic                    recent4;
-  logic                    older4;
+  logic                    first4;
+  logic                    second4;
   logic                    write;
   logic [INDEX_BITS-1:0]   write_index;
   logic [FLOWLET_BITS-1:0] write_entry;
@@ -196,12 +196,12 @@ module path_unit
     .read_index   (index2),
     .entry_index  (index_at[3]),
     .entry        (entry4),
-    .entry_recent (recent4),
-    .entry_older  (older4),
+    .entry_first  (first4),
+    .entry_second (second4),
     .write_enable (write),
     .write_index  (write_index),
     .write_entry  (write_entry),
-    .write_current (write_entry[FLOWLET_BITS-1] == now_next[TIME_BITS-1])
+    .write_first  (!(write_entry[FLOWLET_BITS-1] && !now_next[TIME_BITS-1]))
   );
 
   // path selection, edges 7 and 8, and the pick before edge 9
@@ -244,8 +244,8 @@ module path_unit
     .drain          (drain_ticks),
     .plane_enable   (plane_enable),
     .entry4         (entry4),
-    .recent4        (recent4),
-    .older4         (older4),
+    .first4         (first4),
+    .second4        (second4),
     .index7         (index_at[7]),
     .tag7           (tag_at[7]),
     .valid8         (valid_at[8]),

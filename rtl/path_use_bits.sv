@@ -9,23 +9,19 @@ module path_use_bits
 
   input  logic [INDEX_BITS-1:0] read_index,
   input  logic [3:0]            entry_index,
-  output logic                  recent,
-  output logic                  older,
+  output logic                  first,
+  output logic                  second,
 
   input  logic                  write_enable,
   input  logic [INDEX_BITS-1:0] write_index,
-  input  logic                  write_current
+  input  logic                  write_first
 );
 
   localparam int GROUP_SIZE = 16;
   localparam int GROUPS = (1 << INDEX_BITS) / GROUP_SIZE;
 
-  // Each entry keeps the window of its last use as two bits {recent, older}: 10 for the current
-  // window of 512 ticks, 11 for the previous one, 01 for the one before and 00 for none. A shift
-  // moves every entry one window back, so an entry stays marked for 1,025 to 1,536 ticks after its
-  // last use, longer than any liveness limit.
-  logic [GROUP_SIZE-1:0] recent_bits [GROUPS];
-  logic [GROUP_SIZE-1:0] older_bits [GROUPS];
+  logic [GROUP_SIZE-1:0] first_bits [GROUPS];
+  logic [GROUP_SIZE-1:0] second_bits [GROUPS];
   logic [GROUP_SIZE-1:0] write_hit;
 
   always_comb begin
@@ -34,79 +30,79 @@ module path_use_bits
     end
   end
 
-  // storage, one clock gate per group
+  // storage, one clock gate per group and bit
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     logic group_write;
-    logic group_enable;
-    logic group_clk;
-    logic [GROUP_SIZE-1:0] hit;
-    logic [GROUP_SIZE-1:0] recent_q;
-    logic [GROUP_SIZE-1:0] older_q;
+    logic first_enable;
+    logic second_enable;
+    logic first_clk;
+    logic second_clk;
+    logic [GROUP_SIZE-1:0] first_q;
+    logic [GROUP_SIZE-1:0] second_q;
 
     assign group_write = write_index[INDEX_BITS-1:4] == g[INDEX_BITS-5:0];
-    assign hit = group_write ? write_hit : '0;
+    // the gates open through the last tick of each window rather than in the
+    // shift cycle alone, so that the enables start at a register; in a cycle
+    // without a shift or a write to the group the bits load their own value
+    assign first_enable = reset || window_last || (write_enable && group_write && write_first);
+    assign second_enable = reset || window_last || (write_enable && group_write && !write_first);
 
-    // the gate opens through the last tick of each window rather than in the shift cycle alone, so
-    // that its enable starts at a register; in a cycle without a shift or a write the bits load
-    // their own value
-    assign group_enable = reset || window_last || (write_enable && group_write);
-
-    srg_clock_gate u_gate (
+    srg_clock_gate u_first_gate (
       .clk         (clk),
-      .enable      (group_enable),
+      .enable      (first_enable),
       .test_enable (scan_en),
-      .gated_clk   (group_clk)
+      .gated_clk   (first_clk)
+    );
+
+    srg_clock_gate u_second_gate (
+      .clk         (clk),
+      .enable      (second_enable),
+      .test_enable (scan_en),
+      .gated_clk   (second_clk)
     );
 
     // a write marks the window of its last-use time, which after a shift is the previous one
-    always_ff @(posedge group_clk) begin
+    always_ff @(posedge first_clk) begin
       if (reset) begin
-        recent_q <= '0;
-        older_q <= '0;
+        first_q <= '0;
       end else begin
-        for (int e = 0; e < GROUP_SIZE; e++) begin
-          if (hit[e]) begin
-            recent_q[e] <= 1'b1;
-            older_q[e] <= !write_current;
-          end else if (shift) begin
-            recent_q[e] <= recent_q[e] && !older_q[e];
-            older_q[e] <= recent_q[e];
-          end
-        end
+        first_q <= (group_write && write_first ? write_hit : '0) | (shift ? '0 : first_q);
       end
     end
 
-    assign recent_bits[g] = recent_q;
-    assign older_bits[g] = older_q;
+    always_ff @(posedge second_clk) begin
+      if (reset) begin
+        second_q <= '0;
+      end else begin
+        second_q <= (group_write && !write_first ? write_hit : '0) | (shift ? first_q : second_q);
+      end
+    end
+
+    assign first_bits[g] = first_q;
+    assign second_bits[g] = second_q;
   end
 
-  // read in two steps, group then entry, beside the macro read; a shift at either edge moves the
-  // marks read as it moves the stored ones
-  logic [GROUP_SIZE-1:0] group_recent;
-  logic [GROUP_SIZE-1:0] group_older;
-  logic [GROUP_SIZE-1:0] read_recent;
-  logic [GROUP_SIZE-1:0] read_older;
-
-  assign read_recent = recent_bits[read_index[INDEX_BITS-1:4]];
-  assign read_older = older_bits[read_index[INDEX_BITS-1:4]];
+  // read in two steps, group then entry, beside the macro read
+  logic [GROUP_SIZE-1:0] group_first;
+  logic [GROUP_SIZE-1:0] group_second;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      group_recent <= '0;
-      group_older <= '0;
+      group_first <= '0;
+      group_second <= '0;
     end else begin
-      group_recent <= shift ? (read_recent & ~read_older) : read_recent;
-      group_older <= shift ? read_recent : read_older;
+      group_first <= shift ? '0 : first_bits[read_index[INDEX_BITS-1:4]];
+      group_second <= shift ? first_bits[read_index[INDEX_BITS-1:4]] : second_bits[read_index[INDEX_BITS-1:4]];
     end
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      recent <= 1'b0;
-      older <= 1'b0;
+      first <= 1'b0;
+      second <= 1'b0;
     end else begin
-      recent <= shift ? (group_recent[entry_index] && !group_older[entry_index]) : group_recent[entry_index];
-      older <= shift ? group_recent[entry_index] : group_older[entry_index];
+      first <= shift ? 1'b0 : group_first[entry_index];
+      second <= shift ? group_first[entry_index] : group_second[entry_index];
     end
   end
 

@@ -309,11 +309,11 @@ def ticks_in_cycle(cycle, tick_cycles):
     return max(cycle - 2, 0) // (tick_cycles + 1)
 
 
-# the last case takes its first route 10 ticks before a window's end, so its entry must stay marked
-# through two shifts
+# the last case takes its first route 7 ticks before the tick count wraps, so its entry must stay
+# live across the wrap
 @pytest.mark.parametrize("tick_cycles, drain_ticks, first",
                          [(3, 0, 40), (3, 5, 40), (0, 500, 40), (0, 505, 40), (0, 511, 40), (3, 511, 40),
-                          (0, 511, 495)])
+                          (0, 511, 1007)])
 def test_flowlet_expires_after_drain_plus_32_ticks(tick_cycles, drain_ticks, first):
     limit = drain_ticks + 32
     first_now = ticks_in_cycle(first + 9, tick_cycles)
