@@ -56,7 +56,12 @@ initialise    128 cycles; the slices clear their banks in the first 64 and
               start from zero
 wait          until a complete committed setting set has arrived from the
               fabric domain
-drain         DRAIN.TICKS ticks of TICK.CYCLES + 1 cycles; hints are taken
+drain         DRAIN.TICKS ticks of TICK.CYCLES + 1 cycles; hints are taken;
+              a set loaded in the drain state applies from its load edge;
+              the ticks already counted stay, and the state ends at the
+              first tick at which they reach the new DRAIN.TICKS; a tick
+              whose count has reached a lowered TICK.CYCLES ends at the
+              next edge
 run           ``req_ready`` follows the credits
 ============  =============================================================
 
@@ -83,24 +88,33 @@ while a transfer is outstanding, so the route domain loads stable data
 (a qualified crossing). A commit written while a transfer is outstanding
 waits, with ``ahb_hreadyout`` low, until it has completed.
 
-- A fabric reset alone returns the staging registers and the committed set
-  to their defaults and marks the set invalid. No transfer follows, so the
-  route domain keeps routing with the settings that it has until software
-  commits a complete new set.
-- A route reset alone marks the route domain's settings invalid and sends a
-  reload request to the fabric domain by a second toggle pair. The fabric
+Each domain also takes the other domain's reset through a synchroniser of
+its own (two stages into ``clk_fabric``, three into ``clk_route``). A reset
+of either domain clears both sides of all three toggle pairs (transfer,
+reload and snapshot), from its assertion until each side's copy of it is
+released. After any reset, of any length and at power-up, the toggles
+therefore agree and no answer is in flight. The three stages make sure that
+the route side samples the fabric's toggles only after a ``clk_fabric`` edge
+has cleared them, also for a reset pulse that spans no such edge.
+
+- A fabric reset alone returns the staging registers to their defaults and
+  marks the committed set invalid. The committed set keeps its contents,
+  but it is sent only after a commit. An outstanding transfer either
+  completes with the committed set, when the route domain loaded it before
+  the reset reached the route side, or is dropped, and the route domain
+  loads no other set. Routing goes on with the settings that the route
+  domain has until software commits a complete new set. An outstanding
+  snapshot is dropped.
+- A route reset alone marks the route domain's settings invalid, drops an
+  outstanding transfer or snapshot, and, once the reset has ended, sends a
+  reload request to the fabric domain by the second toggle pair. The fabric
   domain answers with a transfer of the committed set as soon as it holds a
-  valid one. The route domain then leaves the wait state. When a commit was
-  already outstanding at the route reset, the route domain may load the set
-  twice, and both loads carry the same data.
+  valid one. The route domain then leaves the wait state. While the route
+  domain is in reset no transfer is outstanding, so a CTRL write does not
+  wait, and a commit written then updates the committed set, which the
+  answer to the reload carries.
 - At power-up both domains are reset, no set is valid, and the block takes no
   request until software has written and committed the settings.
-
-In each pair the requesting side, on leaving its own reset, restores its
-toggle from the other side's synchronised toggle, and the answering side's
-toggle is never reset. A reset of either side therefore never starts a
-transfer by itself and never loses one, whatever the number of earlier
-transfers.
 
 Counter reads
 -------------
@@ -111,10 +125,11 @@ and inverts its request toggle, and the route domain copies that counter
 into a snapshot register and inverts its acknowledge toggle. The AHB data
 phase waits with ``ahb_hreadyout`` low and then returns the snapshot. The
 fabric domain sees the route domain's state through a synchronised flag
-that is high only in the drain and run states. A counter read while the flag
-is low, or that sees the flag fall while it waits, ends with an ERROR
-response. The route domain answers a snapshot request only while the flag
-is high.
+that is high only in the drain and run states, and that falls as soon as
+``rst_route_n`` is asserted. A counter read while the flag is low, or that
+sees the flag fall while it waits, ends with an ERROR response, also when
+its answer arrives in that cycle. The route domain answers a snapshot
+request only while the flag is high.
 
 AHB-Lite access during a fabric reset
 -------------------------------------
@@ -133,8 +148,10 @@ Crossings
 =====================  ==================  ==========================================
 signal                 scheme              note
 =====================  ==================  ==========================================
-``rst_route_n``        reset               two-flop synchroniser with clear
-``rst_fabric_n``       reset               two-flop synchroniser with clear
+``rst_route_n``        reset               two-flop synchronisers with clear, into
+                                           ``clk_route`` and ``clk_fabric``
+``rst_fabric_n``       reset               synchronisers with clear, two flops into
+                                           ``clk_fabric`` and three into ``clk_route``
 transfer request       synchroniser        toggle, fabric to route
 transfer acknowledge   synchroniser        toggle, route to fabric
 reload request         synchroniser        toggle, route to fabric
@@ -143,6 +160,6 @@ snapshot request       synchroniser        toggle, fabric to route
 snapshot acknowledge   synchroniser        toggle, route to fabric
 route-domain state     synchroniser        level, route to fabric
 committed set          qualified           loaded when the transfer toggle differs
-counter number         qualified           held while a snapshot is outstanding
+counter number         qualified           changes only with a snapshot request
 snapshot               qualified           read when the acknowledge toggle matches
 =====================  ==================  ==========================================

@@ -44,7 +44,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
    * - DR-6
      - both toggles reset to 0, so after an even number of transfers a reset of one domain starts no transfer
      - high
-     - the requesting side restores its toggle from the other side's synchronised toggle; the answering side's toggle is never reset
+     - a reset of either domain clears both sides of every toggle pair, and each side stays clear until its own copy of that reset is released
      - ``route_reset_even``, ``route_reset_odd``, ``fabric_reset``
    * - DR-7
      - re-initialised entries hold sequence 0 and reject the next 63 hints of about half the groups
@@ -99,7 +99,7 @@ testbench run (``+test=NAME``) or flow run that covers it.
    * - R2-5
      - the 10-bit last-use time wraps, so expired entries, and entries never used since reset, look live again
      - high
-     - two use bits per entry in flip-flops, shifted every 512 ticks; an entry with both clear is expired
+     - two use bits per entry in flip-flops, shifted when the tick count wraps, with the age counted across one wrap; an entry with both clear is expired
      - ``flowlet_wrap``
    * - R2-6
      - a displaced candidate has no defined score, and the path unit's use of the stale flag is undefined

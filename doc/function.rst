@@ -148,10 +148,13 @@ register and one aging step from the walker.
   group in wait read sets its pending aging flag, an aging step for a group
   in reading is retried in the next cycle, and with no free entry it is also
   retried. An aging step for the group of the same cycle's hint joins that
-  hint's update. The aging step takes the lowest free entry that the hint
-  did not take.
+  hint's update. When the hint makes no update, the aging step follows its
+  own rule. The aging step takes the lowest free entry that the hint did
+  not take.
 
 An entry that leaves the free state is usable from the next cycle on.
+Every rule of one cycle reads the entries' states as they stand at the start
+of that cycle.
 
 Bank arbitration
 ----------------
@@ -161,7 +164,9 @@ In each cycle every bank does at most one access, decided in this order.
 1. An entry in wait read or wait write that has spent eight or more cycles
    in its state takes its bank (the lowest-numbered one when several
    qualify). It reads when it waits to read and writes when it waits to
-   write.
+   write. The wait count is zero in the entry's first cycle in a state and
+   rises by one at every edge, so the entry takes its bank from its ninth
+   cycle in the state.
 2. Otherwise a candidate read of the current request takes its bank.
 3. Otherwise the lowest-numbered entry of that bank in wait read or wait
    write takes it.
@@ -216,7 +221,10 @@ Aging walker
 When AGE.PERIOD is not zero, the walker issues an aging step every
 AGE.PERIOD + 1 cycles, for groups 0, 1, 2 and onwards, wrapping at 512. Its
 cycle count stops while a step is being retried and restarts from zero when
-the step is done.
+the step is done. The count stays at zero while the period is zero, and a
+step is issued when the count reaches the period, so a lowered period steps
+at once. The slices see the period one edge after the top, so the first
+step of the run state falls in run cycle AGE.PERIOD + 1.
 
 Path selection
 --------------
@@ -248,7 +256,9 @@ its aging, so that it returns with current loads when it is enabled again.
 
 The random number u is bits [15:0] of a 32-bit xorshift generator in the path
 unit, 0x2545F491 after a route reset, which steps once for every request at
-the selection stage as y ^= y << 13, y ^= y >> 17, y ^= y << 5.
+the selection stage as y ^= y << 13, y ^= y >> 17, y ^= y << 5. u is read
+before the generator's step for that request, so the first request after a
+route reset uses 0x2545F491.
 
 Flowlet table
 -------------
@@ -267,35 +277,37 @@ bits        field
 [31:22]     last-use time, in ticks
 ==========  ===========================================================
 
-Two use bits per entry are kept in flip-flops beside the macros. The flowlet
-time is a 10-bit tick count. A tick is TICK.CYCLES + 1 cycles of the route
+The flowlet time is a 10-bit tick count. A tick is TICK.CYCLES + 1 cycles of the route
 clock. The prescaler counts from 0 to TICK.CYCLES, and the tick count steps
 at the edge at which the prescaler returns to 0. Both stop in every cycle in
 which ``route_hold`` is high at the path unit's boundary register, which is
 two cycles after a cycle in which the route output was stalled
 (``route_valid`` high and ``route_ready`` low) or the route domain was not
-yet in the run state. When the tick count reaches a multiple of 512, every
-entry's first use bit moves to the second and the first is cleared, so the
-first bit marks a use in the current window of 512 ticks and the second a
-use in the previous one. A flowlet write sets the bit of the window in which
-its last-use time lies, seen from the tick count after the write edge: the
-first bit when bit 9 of the last-use time equals bit 9 of that tick count,
-and the second bit otherwise. A decision taken in the last tick of a window
-and written after the shift is therefore marked in the previous window. All
-use bits are cleared by a route reset, and the macros are cleared in the
-first 128 cycles after it. The use bits of each group of 16 entries sit
-behind two clock gates, which open on a route reset, on a write to the
-group, and in every cycle of the last tick of a window (the tick count at
-511 modulo 512, from a register), in which any shift falls; in a cycle
+yet in the run state. Two use bits per entry, in flip-flops beside the
+macros, tell in which window of 1,024 ticks (one turn of the tick count) the
+entry was last used. When the tick count wraps to 0, every entry's first use
+bit moves to the second and the first is cleared, so the first bit marks a
+use in the current window and the second a use in the previous one. A
+flowlet write sets the first bit, or the second when the tick count after
+the write edge has wrapped since its last-use time (bit 9 of the last-use
+time set and bit 9 of that tick count clear). A decision taken in the last
+tick of a window and written after the wrap is therefore marked in the
+previous window. All use bits are cleared by a route reset, and the macros
+are cleared in the first 128 cycles after it. The use bits of each group of
+16 entries sit behind two clock gates, which open on a route reset, on a
+write to the group, and in every cycle of the last tick of a window (the
+tick count at 1,023, from a register), in which any shift falls; in a cycle
 without a shift or a write the bits take their own value.
 
 The decision at edge 9 takes the tick count and the use bits as they stand
-in the cycle before that edge (now). An entry is live when it has a use bit
-set and (now - last use) mod 1024 is at most min(DRAIN.TICKS + 32, 511). The
-32 ticks cover the output queue and the stages after the decision, so idle
-time is counted from when the route left the block. Because an entry loses
-its use bits between 512 and 1,024 ticks after its last use, the 10-bit
-difference never wraps into a false hit.
+in the cycle before that edge (now). An entry's age is now less its last-use
+time, plus 1,024 when only its second use bit is set. An entry is live when
+it has a use bit set and its age is at most DRAIN.TICKS + 32. The 32 ticks
+cover the output queue and the stages after the decision, so idle time is
+counted from when the route left the block. An entry keeps a use bit for
+1,025 to 2,048 ticks after its last use, longer than any DRAIN.TICKS + 32,
+and loses both before its age could pass 2,047, so the age is exact for
+every entry that has a use bit.
 
 - An ordered request that finds a live entry on an enabled plane takes the
   entry's path, whatever its tag, and writes the entry back with the current
@@ -333,7 +345,9 @@ the last request taken at the latest, or at once when no request was taken
 in the 11 edges before. ``req_ready`` then follows its usual rule again
 (Pipeline, Output queue and credits). A commit therefore stops the intake
 for at most 13 cycles and changes neither the rate nor the latency of the
-other requests.
+other requests. The partitions register these settings at their boundary,
+so HINT.ALPHA, AGE.PERIOD and TICK.CYCLES of a loaded set take effect one
+edge after the load edge.
 
 Hop list
 --------

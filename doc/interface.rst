@@ -155,8 +155,10 @@ for its snapshot, about eight ``clk_fabric`` cycles, and for any earlier
 snapshot still outstanding. Every write to CTRL has one wait state, in
 which its data is registered, and waits further while a transfer is
 outstanding, whatever its data, so that ``ahb_hreadyout`` and ``ahb_hresp``
-do not depend on ``ahb_hwdata`` in the same cycle. An ERROR response takes
-the usual two cycles.
+do not depend on ``ahb_hwdata`` in the same cycle. A transfer is outstanding
+only while the route domain is out of reset, and it completes within about
+14 ``clk_fabric`` cycles, so a CTRL write ends within 16 wait states in every
+state of the route domain. An ERROR response takes the usual two cycles.
 
 Requests that meet
 ------------------
@@ -190,6 +192,9 @@ an ordered flow whose plane is taken out of service    its next request takes th
                                                        enabled plane, rewrites the entry and is counted
                                                        (MOVED)
 a counter read during a route reset                    ERROR response
+a commit during a route reset                          completes after its wait state and updates the
+                                                       committed set; the route domain loads that set by
+                                                       its reload once the reset has ended
 a hint and an aging step for one group in one cycle    one update carries both, the aging step first
 a flowlet read of the row written at the same edge     the macro returns the old data and the bypass
                                                        supplies the decision
@@ -206,11 +211,16 @@ reset               effect
                     tables and marks the route settings invalid; requests are
                     refused until the settings have been reloaded and the
                     drain time has passed; AHB reads of counters end with
-                    ERROR meanwhile, and other registers are unaffected
+                    ERROR meanwhile, a commit updates the committed set,
+                    which the reload after the reset carries, and other
+                    registers are unaffected
 ``rst_fabric_n``    returns every register to its reset value and marks the
-                    committed set invalid; routing goes on with the route
-                    domain's settings, and nothing is transferred until the
-                    next commit
+                    committed set invalid, which keeps its contents; an
+                    outstanding transfer completes with the committed set
+                    or is dropped, an outstanding snapshot is dropped, and
+                    the route domain loads no other set;
+                    routing goes on with the route domain's settings, and
+                    nothing is transferred until the next commit
 ==================  =========================================================
 
 Partition ports

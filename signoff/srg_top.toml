@@ -46,19 +46,19 @@ lib = { slow = "$views/path_unit/path_unit_slow.lib", typical = "$views/path_uni
 scheme = "reset"
 from = ["rst_route_n"]
 modes = ["func"]
-reason = "asynchronous route reset, cleared into u_route_reset_sync and released at a clk_route edge"
+reason = "asynchronous route reset, cleared into u_route_reset_sync, released at a clk_route edge, and into u_route_down_sync, released at a clk_fabric edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_fabric_n"]
 modes = ["func"]
-reason = "asynchronous fabric reset, cleared into u_fabric_reset_sync and released at a clk_fabric edge"
+reason = "asynchronous fabric reset, cleared into u_fabric_reset_sync, released at a clk_fabric edge, and into u_fabric_down_sync, released at a clk_route edge"
 
 [[crossing]]
 scheme = "other"
 from = ["rst_route_n", "rst_fabric_n"]
 modes = ["shift"]
-reason = "test_mode bypasses both reset synchronisers, so the tester drives the resets at its own clock edges"
+reason = "test_mode bypasses the four reset synchronisers, so the tester drives the resets at its own clock edges"
 
 # toggles and the state flag
 [[crossing]]
@@ -101,13 +101,13 @@ reason = "route-domain state flag, a level that is high in the drain and run sta
 scheme = "qualified"
 from = ["committed_set*"]
 gated_by = ["u_transfer.transfer_request_sync$*"]
-reason = "the committed set does not change while a transfer is outstanding, and the shadow registers load only when the synchronised request toggle differs from the acknowledge"
+reason = "the committed set changes only at a commit, which waits while a transfer is outstanding, and the shadow registers load only when the synchronised request toggle differs from the acknowledge; a route reset clears the route side of the handshake from its assertion, a clk_fabric cycle before a commit written in that reset can change the set"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_snapshot.number_held*"]
 gated_by = ["u_snapshot.request_sync$*"]
-reason = "the counter number is held while a snapshot is outstanding, and the snapshot register loads only when the synchronised request toggle differs from the acknowledge"
+reason = "the counter number changes only with a snapshot request, which waits until no snapshot is outstanding and the route domain is up, and the snapshot register loads only when the synchronised request toggle differs from the acknowledge; a reset of either domain clears the route side of the handshake from its assertion"
 
 [[crossing]]
 scheme = "qualified"
