@@ -242,82 +242,8 @@ if {$step eq "repair"} {
   # flops keep 10 ps more than a buffer's delay. this follows the slew and
   # setup repairs, because an unrepaired slew miss reads as setup at many gates.
   if {[dict exists $::config eco_gate_skew] && [setting eco_gate_skew]} {
-    proc gate_flops {net depth} {
-      set flops {}
-      if {$net eq "NULL"} {
-        return $flops
-      }
-      foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-          continue
-        }
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-          lappend flops $inst
-        } elseif {[string match BUF* $master] && $depth < 8} {
-          lappend flops {*}[gate_flops [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
-        }
-      }
-      return $flops
-    }
-    # worst setup slack of the paths that start or end at a flop outside the
-    # gate, because a path between two of its own flops keeps its slack when
-    # the gate moves
-    proc outside_slack {side pins own} {
-      if {$pins eq {}} {
-        return 1e9
-      }
-      set ends [find_timing_paths -$side $pins -path_delay max -group_path_count 2000 -endpoint_path_count 4]
-      set worst 1e9
-      foreach end $ends {
-        set far [expr {$side eq "from" ? [get_property $end endpoint] : [get_property $end startpoint]}]
-        set name [string map {\\ {}} [get_full_name $far]]
-        regsub {/[^/]*$} $name {} name
-        if {![dict exists $own $name] && [get_property $end slack] < $worst} {
-          set worst [get_property $end slack]
-        }
-      }
-      return $worst
-    }
-    set skew_buffers 0
-    foreach inst [$block getInsts] {
-      if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set flops [gate_flops [[$inst findITerm GCLK] getNet] 0]
-      if {$flops eq {}} {
-        continue
-      }
-      set capture_pins {}
-      set launch_pins {}
-      set own [dict create]
-      foreach flop $flops {
-        dict set own [string map {\\ {}} [$flop getName]] 1
-        lappend capture_pins {*}[get_pins -quiet [$flop getName]/D]
-        lappend launch_pins {*}[get_pins -quiet [$flop getName]/QN]
-      }
-      set location [$inst getLocation]
-      set dbu [$block getDbUnitsPerMicron]
-      set step_ps 30.0
-      for {set count 0} {$count < 4} {incr count} {
-        set capture [outside_slack to $capture_pins $own]
-        set launch [outside_slack from $launch_pins $own]
-        if {$capture >= 0 || $launch < $step_ps + 10.0} {
-          break
-        }
-        set arrival [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise]
-        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins [$inst getName]/CLK] \
-          -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]] \
-          -buffer_name [$inst getName]_skew_buffer -net_name [$inst getName]_skew
-        [[$inst findITerm CLK] getNet] setSigType CLOCK
-        set step_ps [expr {max(10.0, [get_property [get_pins [$inst getName]/GCLK] arrival_max_rise] - $arrival)}]
-        incr skew_buffers
-        utl::info FLW 39 [format "gate %s: setup %.1f ps at its flops, %.1f ps from them, one buffer of %.1f ps" \
-          [$inst getName] $capture $launch $step_ps]
-      }
-    }
-    utl::info FLW 40 "$skew_buffers skew buffers at the clock gates"
+    source $::env(FLOW_DIR)/gate_skew.tcl
+    gate_skew_delay $block
   }
 
   # hold at both corners with scan_en free, as at the tree stage

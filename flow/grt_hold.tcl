@@ -28,6 +28,27 @@ foreach {layer adjustment} {M2 0.20 M3 0.20 M4 0.05 M5 0.10} {
 estimate_parasitics -global_routing
 stage_reports grt_hold_before
 
+# useful skew at the clock gates, on global-route parasitics
+# the tree stage balances each gate by its first flop on placement estimates,
+# one 30 ps buffer for each 30 ps, and that rounding alone can cost tens of ps
+# once the tree is routed. in the path unit's run at f5ccc67 it delayed the
+# plane 0 gate and not the stage 8 gate, which left setup -82.9 ps here on the
+# running sums sums8 from plane 0's scores, while the paths out of the stage 8
+# flops kept +39.2 ps. a delay buffer here needs only its own delay in hand on
+# the launch side, because the ECO's setup repair and skew step follow on
+# routed parasitics. gates are moved before the hold repair, which follows
+# them.
+if {[info exists ::env(GRT_GATE_SKEW)] && $::env(GRT_GATE_SKEW) eq "1"} {
+  source $::env(FLOW_DIR)/gate_skew.tcl
+  set block [ord::get_db_block]
+  # the legaliser places the new buffers, and its grid is built by a first run
+  # on the legal placement
+  detailed_placement
+  gate_skew_delay $block 0.0
+  estimate_parasitics -global_routing
+  stage_reports grt_skew
+}
+
 # scan_en is released so that the shift paths are repaired too, as at the tree
 # stage, and to the tree stage's margin of 8 ps. setup violations are not
 # allowed, since the block still misses setup by tens of ps here and the ECO

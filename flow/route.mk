@@ -82,11 +82,12 @@ $(ROUTE)/srg_top/grt.key: $(ROUTE)/srg_top/cts_shift.odb
 
 # global route
 $(ROUTE)/%/grt.key: $(ROUTE)/%/cts.odb flow/route.tcl $(ROUTE_TCL) flow/%.cfg FORCE
-	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)"
+	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
+	  $(if $(GRT_GATE_SKEW_$*),--text "gate skew")
 
 $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 	$(call route_openroad,$*,route,grt)
-	$(if $(GRT_HOLD_$*),$(call route_openroad,$*,grt_hold,grt_hold))
+	$(if $(GRT_HOLD_$*),$(call route_openroad,$*,grt_hold,grt_hold,GRT_GATE_SKEW=$(GRT_GATE_SKEW_$*)))
 
 # hold at both corners on global-route parasitics before detailed routing
 # (flow/grt_hold.tcl), at the levels where the placement estimate of the tree
@@ -97,6 +98,11 @@ $(ROUTE)/%/grt.odb: $(ROUTE)/%/grt.key
 GRT_HOLD_path_unit := 1
 GRT_HOLD_srg_top := 1
 $(ROUTE)/path_unit/grt.key $(ROUTE)/srg_top/grt.key: flow/grt_hold.tcl
+
+# clock gates moved for setup in that step (flow/gate_skew.tcl) at the path
+# unit, whose tree stage balances each gate by its first flop in 30 ps steps
+GRT_GATE_SKEW_path_unit := 1
+$(ROUTE)/path_unit/grt.key: flow/gate_skew.tcl
 
 # detailed route
 # the path unit's router stops after 40 iterations, because the last few shorts
@@ -210,7 +216,7 @@ define eco_second_round
 	@cp $(ROUTE)/$(1)/eco2/eco.drc.rpt $(ROUTE)/$(1)/eco.drc.rpt
 endef
 
-$(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl $(ROUTE_TCL) flow/%.cfg FORCE
+$(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl flow/gate_skew.tcl $(ROUTE_TCL) flow/%.cfg FORCE
 	+@$(route_key) constraints/$*.func.sdc --text "$(route_openroad_version)" \
 	  $(if $(ECO_ROUNDS_$*),--text "rounds $(ECO_ROUNDS_$*)") \
 	  $(if $(ECO_DETOURS_$*),--text "detours $(ECO_DETOURS_RATIO) $(ECO_DETOURS_FLOOR_UM)") \
