@@ -296,6 +296,30 @@ def flow_tag(request):
     return (srg_model.flow_hash(request.dest, request.key, request.cls) >> 10) & 0x3FF
 
 
+# a flow key change that, with class bit 3 inverted, leaves hash bits [19:0] as they are, so that two
+# flows of classes 8 apart share index and tag; the hash is linear in the message
+def same_hash_key_change():
+    def low(message):
+        return (srg_model.crc32(message, 95) ^ srg_model.crc32(0, 95)) & 0xFFFFF
+    rows = [(low(1 << (4 + bit)), 1 << bit) for bit in range(72)]
+    target = low(1 << 3)
+    pivots = {}
+    for value, change in rows:
+        for bit in sorted(pivots, reverse=True):
+            if value >> bit & 1:
+                value ^= pivots[bit][0]
+                change ^= pivots[bit][1]
+        if value:
+            pivots[value.bit_length() - 1] = (value, change)
+    change = 0
+    for bit in sorted(pivots, reverse=True):
+        if target >> bit & 1:
+            target ^= pivots[bit][0]
+            change ^= pivots[bit][1]
+    assert target == 0
+    return change
+
+
 def covering_flows(make_flow):
     flows = []
     missing = {(shift, value) for shift in range(7) for value in range(16)}
@@ -489,13 +513,18 @@ def shared_index():
         flow_b = Request(dest_b, rng.getrandbits(72), 6, 1, label="b")
         if flow_index(flow_b) == index and flow_tag(flow_b) != flow_tag(flow_a):
             break
+    # flow c's class differs from a's in bit 3, so that every bit of the class enters the index match
     flow_c = None
     while flow_c is None:
-        candidate = Request(dest_word(rng.randrange(512), rng.randrange(32), 0), rng.getrandbits(72), 2, 1, label="c")
+        candidate = Request(dest_word(rng.randrange(512), rng.randrange(32), 0), rng.getrandbits(72), 10, 1, label="c")
         if flow_index(candidate) == index and flow_tag(candidate) != flow_tag(flow_a):
             flow_c = candidate
+    # flows x and y share index and tag with classes 8 apart, so y takes x's path with no alias
+    flow_x = Request(random_dest(rng, 10), rng.getrandbits(72), 6, 1, label="x")
+    flow_y = Request(flow_x.dest, flow_x.key ^ same_hash_key_change(), 14, 1, label="y")
+    assert flow_index(flow_x) == flow_index(flow_y) and flow_tag(flow_x) == flow_tag(flow_y)
     for number in range(60):
-        for flow in (flow_b, flow_a, flow_c, flow_b):
+        for flow in (flow_b, flow_a, flow_c, flow_b) + ((flow_x, flow_y) if number % 10 == 0 else ()):
             scenario.offer(Request(flow.dest, flow.key, flow.cls, 1, label=flow.label))
             for _ in range(rng.randrange(0, 4)):
                 scenario.offer(Request(random_dest(rng, 10), rng.getrandbits(72), rng.randrange(16), 1))
@@ -504,6 +533,8 @@ def shared_index():
     scenario.run_until_idle()
     routes_b = scenario.routes_of("b")
     assert routes_b and all(route_pinned(word) and route_type(word) == 0 for _, word, _, _ in routes_b)
+    routes_y = scenario.routes_of("y")
+    assert routes_y and all(route_pinned(word) for _, word, _, _ in routes_y)
     scenario.write()
 
 
@@ -607,9 +638,10 @@ def flowlet_ageing():
     flows = {name: Request(random_dest(rng, 500, near=0), rng.getrandbits(72), rng.randrange(16), 1, label=name)
              for name in "abcdef"}
     plan = {0: "a", 3: "b", 5: "a", 10: "c", 20: "d", 400: "c", 530: "d", 700: "b",
-            1030: "e", 1035: "e", 1100: "a", 1105: "a", 1300: "c", 1560: "f", 1700: "f"}
+            1130: "e", 1135: "e", 1100: "a", 1105: "a", 1300: "c", 1560: "f", 1700: "f"}
 
-    # flows across both shifts of the use bits, on indices that cover every four-bit field
+    # flows across the wrap of the tick count, which shifts the use bits, on indices that cover every
+    # four-bit field
     crossing = covering_flows(lambda number: Request(random_dest(rng, 500, near=0), rng.getrandbits(72),
                                                      rng.randrange(16), 1, label=f"x{number}"))
     assert len(crossing) <= 55
@@ -618,7 +650,8 @@ def flowlet_ageing():
         for start in (445, 560, 960, 1040):
             plan[start + number] = flow.label
 
-    # one flow of index low bits 13 reaching the entry stage in each cycle around the shift at tick 1536
+    # one flow of index low bits 13 reaching the entry stage in each cycle around the wrap, which falls
+    # in row 1025
     sweep_rng = random.Random(13)
     sweep = []
     taken = {flow_index(flow) for flow in flows.values()}
@@ -630,8 +663,8 @@ def flowlet_ageing():
             sweep.append(flow)
     for number, flow in enumerate(sweep):
         flows[flow.label] = flow
-        plan[1580 + number] = flow.label
-        plan[1770 + number] = flow.label
+        plan[825 + number] = flow.label
+        plan[1015 + number] = flow.label
 
     # indices never written, 489 among them, asked for after the time wraps, when a last-use time of 0 looks recent
     fresh = []
@@ -646,7 +679,40 @@ def flowlet_ageing():
         flows[flow.label] = flow
         plan[1110 + number] = flow.label
 
-    for number in range(1800):
+    # one flow of every group of 16 indices, used at ticks 879 to 942 and asked for again after the
+    # second wrap, near tick 2352, where the ten time bits alone read about 450 ticks
+    stale = []
+    groups = set()
+    while len(stale) < 64:
+        flow = Request(random_dest(sweep_rng, 500, near=0), sweep_rng.getrandbits(72), sweep_rng.randrange(16), 1,
+                       label=f"w{len(stale)}")
+        index = flow_index(flow)
+        if index not in taken and index >> 4 not in groups:
+            taken.add(index)
+            groups.add(index >> 4)
+            stale.append(flow)
+    for number, flow in enumerate(stale):
+        flows[flow.label] = flow
+        plan[880 + number] = flow.label
+        plan[2620 + number] = flow.label
+
+    # one flow of every group on an index never written, asked for in the first 100 ticks, when a
+    # last-use time of 0 lies within the limit
+    early = []
+    groups = set()
+    while len(early) < 64:
+        flow = Request(random_dest(sweep_rng, 500, near=0), sweep_rng.getrandbits(72), sweep_rng.randrange(16), 1,
+                       label=f"v{len(early)}")
+        index = flow_index(flow)
+        if index not in taken and index >> 4 not in groups:
+            taken.add(index)
+            groups.add(index >> 4)
+            early.append(flow)
+    for number, flow in enumerate(early):
+        flows[flow.label] = flow
+        plan[30 + number] = flow.label
+
+    for number in range(2700):
         if number in plan:
             flow = flows[plan[number]]
             scenario.offer(Request(flow.dest, flow.key, flow.cls, 1, label=flow.label))
@@ -661,12 +727,16 @@ def flowlet_ageing():
     assert all(pinned[flow.label] == [0, 1, 1, 1] for flow in crossing), pinned
     assert all(pinned[flow.label] == [0, 1] for flow in sweep), pinned
     assert all(pinned[flow.label] == [0] for flow in fresh), pinned
+    assert all(pinned[flow.label] == [0, 0] for flow in stale), pinned
+    assert all(pinned[flow.label] == [0] for flow in early), pinned
     scenario.write()
 
 
+# every index written in the window before the wrap of the tick count and asked for again after it,
+# 512 ticks later, so that every group of use bits shifts with marks in it
 def use_sweep():
     settings = make_settings(
-        own_group=3, own_router=9, tick_cycles=3, drain_ticks=500,
+        own_group=3, own_router=9, tick_cycles=1, drain_ticks=511,
         age_period=100, age_shift=2, alpha=2, threshold=[0x80] * 16,
     )
     scenario = Scenario("use_sweep", settings, 11)
@@ -676,17 +746,25 @@ def use_sweep():
         flow = Request(random_dest(rng, 3), rng.getrandbits(72), rng.randrange(16), 1)
         by_index.setdefault(flow_index(flow), flow)
     flows = [by_index[index] for index in sorted(by_index)]
+
+    # one index of every group asked for first, which after a route reset must find no use bit
+    for group in range(64):
+        probe = by_index[group * 16 + group % 16]
+        scenario.offer(Request(probe.dest, probe.key, probe.cls, 1, label=f"p{group}"))
+    while scenario.domain.tick < 512:
+        if rng.random() < 0.2 or not scenario.rows:
+            scenario.offer(Request(random_dest(rng, 3), rng.getrandbits(72), rng.randrange(16), 0))
+        scenario.cycle(hint=hint_word(rng.randrange(4), rng.randrange(512), rng.randrange(0x4000), rng.randrange(128))
+                       if rng.random() < 0.3 else None)
     for index, flow in enumerate(flows):
         flow.label = index
         scenario.offer(flow)
-    while len(scenario.rows) < 2040:
-        scenario.cycle(hint=hint_word(rng.randrange(4), rng.randrange(512), rng.randrange(0x4000), rng.randrange(128))
-                       if rng.random() < 0.3 else None)
     for flow in flows:
         scenario.offer(Request(flow.dest, flow.key, flow.cls, 1, label=flow.label))
-    scenario.run_until_idle(limit=1200)
+    scenario.run_until_idle(limit=2400)
     pinned = [route_pinned(scenario.routes_of(index)[1][1]) for index in range(1024)]
-    assert all(pinned[16:]), "a flow lost its entry across the shift of the use bits"
+    assert all(pinned), "a flow lost its entry across the wrap"
+    assert not any(route_pinned(scenario.routes_of(f"p{group}")[0][1]) for group in range(64))
     scenario.write()
 
 
