@@ -8,6 +8,7 @@ module srg_tb;
   real fabric_low = 0.834;
   logic clk_route = 1'b0;
   logic clk_fabric = 1'b0;
+  realtime fabric_edge_time = 0.0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", route_period));
@@ -18,6 +19,7 @@ module srg_tb;
     #0.291;
     forever begin
       clk_fabric = 1'b1;
+      fabric_edge_time = $realtime;
       #(fabric_high);
       clk_fabric = 1'b0;
       #(fabric_low);
@@ -133,11 +135,18 @@ module srg_tb;
   logic other_select = 1'b0;
   logic [1:0] other_wait = 2'd0;
   logic other_ready;
+  bit bus_reset = 1'b0;
 
   assign ahb_hready = owner_dut ? ahb_hreadyout : other_ready;
 
+  // with bus_reset the interconnect is reset with the fabric domain and gives
+  // the data phase to the other slave, which ends an access to this one
   always @(posedge clk_fabric) begin
-    if (ahb_hready) owner_dut <= ahb_hsel;
+    if (bus_reset && !rst_fabric_n) begin
+      owner_dut <= 1'b0;
+    end else if (ahb_hready) begin
+      owner_dut <= ahb_hsel;
+    end
   end
 
   srg_tb_bus_slave u_other (
@@ -305,7 +314,7 @@ module srg_tb;
   end
 
   // route port
-  typedef enum logic [1:0] {PORT_IDLE, PORT_START, PORT_REPLAY, PORT_FREE} port_mode_t;
+  typedef enum logic [2:0] {PORT_IDLE, PORT_START, PORT_REPLAY, PORT_FREE, PORT_TIMED} port_mode_t;
 
   typedef struct {
     logic [18:0] dest;
@@ -315,6 +324,8 @@ module srg_tb;
     logic [8:0] own_group;
     logic [4:0] own_router;
     logic [3:0] planes;
+    logic [71:0] key;
+    int flow;
   } taken_t;
 
   word_t vectors [MAX_WORDS];
@@ -364,6 +375,38 @@ module srg_tb;
   initial begin
     foreach (free_keys[n]) free_keys[n] = {$urandom(), $urandom(), 8'($urandom())};
   end
+
+  // ordered requests and hints at given cycles, and a flow's second request
+  // flow_gap cycles after its first route
+  typedef struct {
+    int cycle;
+    int flow;
+    logic [18:0] dest;
+    logic [71:0] key;
+    logic [3:0] cls;
+  } timed_request_t;
+
+  localparam int FLOWS = 32;
+
+  timed_request_t timed_requests[$];
+  logic [31:0] timed_hints[$];
+  int flow_gap [FLOWS];
+  int flow_routes [FLOWS];
+  int flow_late [FLOWS];
+  logic [63:0] flow_route [FLOWS][2];
+
+  function automatic void timed_request(int cycle, int flow, logic [18:0] dest, logic [71:0] key, logic [3:0] cls);
+    timed_request_t entry;
+    int position;
+    entry.cycle = cycle;
+    entry.flow = flow;
+    entry.dest = dest;
+    entry.key = key;
+    entry.cls = cls;
+    position = 0;
+    while (position < timed_requests.size() && timed_requests[position].cycle <= cycle) position++;
+    timed_requests.insert(position, entry);
+  endfunction
 
   task automatic free_next();
     logic [8:0] group;
@@ -509,6 +552,18 @@ module srg_tb;
         hint_valid = route_reset_edges < 0 && $urandom_range(0, 999) < free_hint_permille;
         hint_data = $urandom();
       end
+      PORT_TIMED: begin
+        req_valid = timed_requests.size() != 0 && timed_requests[0].cycle <= route_cycle;
+        if (req_valid) begin
+          req_dest = timed_requests[0].dest;
+          req_flow_key = timed_requests[0].key;
+          req_class = timed_requests[0].cls;
+          req_ordered = 1'b1;
+        end
+        route_ready = 1'b1;
+        hint_valid = timed_hints.size() != 0;
+        if (hint_valid) hint_data = timed_hints.pop_front();
+      end
       default: begin
       end
     endcase
@@ -523,6 +578,13 @@ module srg_tb;
       request.own_group = route_own_group;
       request.own_router = route_own_router;
       request.planes = route_planes;
+      request.key = req_flow_key;
+      request.flow = -1;
+      if (port_mode == PORT_TIMED) begin
+        request.flow = timed_requests[0].flow;
+        if (request.flow >= 0 && flow_routes[request.flow] == 1) flow_late[request.flow] = route_cycle - timed_requests[0].cycle;
+        void'(timed_requests.pop_front());
+      end
       in_flight.push_back(request);
       if (port_mode == PORT_FREE) free_valid = 1'b0;
     end
@@ -543,6 +605,13 @@ module srg_tb;
           fail($sformatf("route %h taken %0d cycles after its request", route_data, route_cycle - request.cycle));
         end
         if (route_cycle - request.cycle > max_latency) max_latency = route_cycle - request.cycle;
+        if (request.flow >= 0) begin
+          if (flow_routes[request.flow] < 2) flow_route[request.flow][flow_routes[request.flow]] = route_data;
+          flow_routes[request.flow]++;
+          if (flow_routes[request.flow] == 1 && flow_gap[request.flow] > 0) begin
+            timed_request(route_cycle + flow_gap[request.flow], request.flow, request.dest, request.key, request.cls);
+          end
+        end
       end
       if (in_replay && index >= window_start && index < window_end) window_routes++;
     end
@@ -577,6 +646,16 @@ module srg_tb;
         if (fabric_release_edges == 2) fabric_in_reset = 1'b0;
       end
     end
+  end
+
+  // falls of req_ready
+  bit watch_ready = 1'b0;
+  int ready_falls = 0;
+  logic ready_before = 1'b0;
+
+  always @(negedge clk_route) begin
+    if (watch_ready && ready_before && !req_ready) ready_falls++;
+    ready_before = req_ready;
   end
 
   // vectors and settings
@@ -905,6 +984,109 @@ module srg_tb;
     wait_not_busy();
     route_reset(0.37, 7, drain_cycles(vector_settings));
     replay_and_check("alias");
+    drain_window(9'd505, 8'd0, 490);
+    drain_window(9'd511, 8'd0, 490);
+    drain_window(9'd511, 8'd3, 10);
+  endtask
+
+  function automatic bit flows_done();
+    foreach (flow_routes[n]) if (flow_routes[n] < 2) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // two requests of each ordered flow after a route reset; the second comes
+  // exactly DRAIN.TICKS ticks after the first route left and must keep its path,
+  // or 64 ticks later and must not be pinned, which is past the 32 ticks that
+  // the live window allows from the decision; the minimal candidates carry the
+  // highest load, so a request that is not pinned draws a Valiant path anew
+  task automatic drain_window(logic [8:0] drain, logic [7:0] tick, int start_ticks);
+    int near_flows = 16;
+    int tick_cycles;
+    int start;
+    int last;
+    int moved;
+    int pinned;
+    int minimal;
+    string example;
+    string setting;
+    logic [18:0] dest;
+    logic [3:0] cls;
+    logic [71:0] key;
+    logic [9:0] index;
+    bit used [1024];
+    tick_cycles = int'(tick) + 1;
+    dest = {9'd200, 5'd13, 5'd5};
+    cls = 4'd6;
+    setting = $sformatf("DRAIN.TICKS %0d TICK.CYCLES %0d", drain, tick);
+    reg_write(ADDR_OWN, {11'd0, 5'd9, 7'd0, 9'd77});
+    reg_write(ADDR_TICK, {24'd0, tick});
+    reg_write(ADDR_DRAIN, {23'd0, drain});
+    reg_write(ADDR_AGE, 32'd0);
+    reg_write(ADDR_HINT, 32'd0);
+    reg_write(ADDR_MARGIN, 32'h0000_0400);
+    reg_write(ADDR_PLANES, 32'h0000_000F);
+    reg_write(ADDR_THRESHOLD + 12'(4 * cls), 32'd0);
+    commit();
+    wait_not_busy();
+    route_own_group = 9'd77;
+    route_own_router = 5'd9;
+    route_planes = 4'hF;
+    route_reset(0.5, 4, int'(drain) * tick_cycles);
+    wait_route_up(80);
+
+    start = route_cycle;
+    for (int plane = 0; plane < 4; plane++) timed_hints.push_back({2'(plane), 9'd200, 14'h3FFF, 7'd1});
+    foreach (used[n]) used[n] = 1'b0;
+    key = {8'h5A, 32'(drain), 24'd0, tick};
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      do begin
+        key = key + 72'h100;
+        index = flowlet_index(dest, key, cls);
+      end while (used[index]);
+      used[index] = 1'b1;
+      flow_routes[flow] = 0;
+      flow_late[flow] = 0;
+      flow_gap[flow] = (int'(drain) + (flow < near_flows ? 0 : 64)) * tick_cycles;
+      timed_request(start + start_ticks * tick_cycles + 2 * flow, flow, dest, key, cls);
+    end
+    port_mode = PORT_TIMED;
+    last = start + start_ticks * tick_cycles + 2 * FLOWS + flow_gap[FLOWS - 1] + 100;
+    while (route_cycle < last && !flows_done()) @(negedge clk_route);
+    port_mode = PORT_IDLE;
+    timed_requests.delete();
+
+    moved = 0;
+    pinned = 0;
+    minimal = 0;
+    example = "";
+    for (int flow = 0; flow < FLOWS; flow++) begin
+      if (flow_routes[flow] != 2) begin
+        fail($sformatf("%s: flow %0d has %0d routes of 2", setting, flow, flow_routes[flow]));
+        continue;
+      end
+      if (flow_late[flow] != 0) fail($sformatf("%s: second request of flow %0d taken %0d cycles late", setting, flow, flow_late[flow]));
+      if (flow_route[flow][0][62]) fail($sformatf("%s: first route %h of flow %0d pinned", setting, flow_route[flow][0], flow));
+      if (!flow_route[flow][0][2]) minimal++;
+      if (flow < near_flows) begin
+        if (!flow_route[flow][1][62] || route_path(flow_route[flow][1]) != route_path(flow_route[flow][0])) begin
+          moved++;
+          if (example == "") example = $sformatf("flow %0d %h then %h", flow, flow_route[flow][0], flow_route[flow][1]);
+        end
+      end else if (flow_route[flow][1][62]) begin
+        pinned++;
+      end
+    end
+    if (minimal != 0) fail($sformatf("%s: %0d first routes minimal, the hints did not favour Valiant paths", setting, minimal));
+    if (moved != 0) begin
+      fail($sformatf("%s: %0d of %0d ordered flows left their path for a request DRAIN.TICKS ticks after the route (%s)",
+                     setting, moved, near_flows, example));
+    end
+    if (pinned != 0) begin
+      fail($sformatf("%s: %0d of %0d ordered flows still pinned DRAIN.TICKS + 64 ticks after the route", setting, pinned,
+                     FLOWS - near_flows));
+    end
+    $display("%s: %0d of %0d flows kept their path after DRAIN.TICKS ticks, %0d of %0d pinned after 64 more", setting,
+             near_flows - moved, near_flows, pinned, FLOWS - near_flows);
   endtask
 
   task automatic test_flowlet_wrap();
@@ -1078,6 +1260,101 @@ module srg_tb;
     commit();
     allow_run_after(route_cycle, drain_cycles(vector_settings));
     replay_and_check("stream_b");
+    snapshot_through_fabric_reset();
+    commit_through_fabric_reset();
+  endtask
+
+  // fabric resets while a counter snapshot is outstanding and the counters stand
+  // still, then a read of HINTS; in every other case the bus is reset as well,
+  // which ends the counter read, and the HINTS read waits through the reset
+  task automatic snapshot_through_fabric_reset();
+    logic [31:0] values [COUNTERS];
+    logic [31:0] data;
+    logic error;
+    int waits;
+    int ticket;
+    int hints_ticket;
+    int counter;
+    int length;
+    int counters [8] = '{1, 10, 3, 12, 2, 13, 8, 5};
+    int lengths [6] = '{1, 2, 3, 22, 31, 40};
+    port_mode = PORT_IDLE;
+    repeat (40) @(negedge clk_route);
+    for (int n = 0; n < COUNTERS; n++) reg_read(ADDR_COUNTER + 12'(4 * n), values[n]);
+    if (values[6] == values[0]) fail("HINTS equals REQUESTS, so a read cannot tell them apart");
+
+    for (int k = 0; k < 48; k++) begin
+      counter = counters[k % 8];
+      length = lengths[(k / 2) % 6];
+      bus_reset = k % 2;
+      ticket = ahb_queue(ADDR_COUNTER + 12'(4 * counter), 1'b0, 32'd0);
+      while (sampling_ticket != ticket) @(address_sampling);
+      repeat (1 + (k / 2) % 4) @(posedge clk_fabric);
+      fork
+        fabric_reset(0.05 + 0.2 * (k / 12), length);
+        begin
+          ahb_wait(ticket, data, error, waits);
+          hints_ticket = ahb_queue(ADDR_COUNTER + 12'h018, 1'b0, 32'd0);
+        end
+      join
+      if (!bus_reset && !error && data !== values[counter]) begin
+        fail($sformatf("read of counter %0d held through a fabric reset of %0d cycles: expected %0d or ERROR seen %0d",
+                       counter, length, values[counter], data));
+      end
+      ahb_wait(hints_ticket, data, error, waits);
+      bus_reset = 1'b0;
+      if (error) begin
+        fail($sformatf("HINTS after a fabric reset of %0d cycles in a read of counter %0d answered ERROR", length, counter));
+      end else if (data !== values[6]) begin
+        fail($sformatf("HINTS after a fabric reset of %0d cycles in a read of counter %0d: expected %0d seen %0d (REQUESTS %0d)",
+                       length, counter, values[6], data, values[0]));
+      end
+      reg_read(ADDR_COUNTER + 12'(4 * counter), data);
+      if (data !== values[counter]) begin
+        fail($sformatf("counter %0d after a fabric reset of %0d cycles: expected %0d seen %0d", counter, length,
+                       values[counter], data));
+      end
+    end
+  endtask
+
+  // a commit with the intake idle and a fabric reset after its address phase,
+  // after which the route domain loads at most once
+  task automatic commit_through_fabric_reset();
+    real delays [6] = '{1.3, 8.1, 4.6, 19.6, 12.7, 2.9};
+    int lengths [6] = '{2, 33, 48, 1, 13, 20};
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    int ticket;
+    port_mode = PORT_IDLE;
+    foreach (delays[k]) begin
+      repeat (20) @(negedge clk_route);
+      if (!req_ready) fail("req_ready low with the intake idle before a commit");
+      ready_falls = 0;
+      watch_ready = 1'b1;
+      ticket = ahb_queue(ADDR_CTRL, 1'b1, 32'd1);
+      while (sampling_ticket != ticket) @(address_sampling);
+      @(posedge clk_fabric);
+      #(delays[k]);
+      rst_fabric_n = 1'b0;
+      fabric_in_reset = 1'b1;
+      fabric_release_edges = -1;
+      repeat (lengths[k]) @(posedge clk_fabric);
+      #0.4;
+      rst_fabric_n = 1'b1;
+      fabric_release_edges = 0;
+      fabric_release_cycle = fabric_cycle;
+      ahb_wait(ticket, rdata, error, waits);
+      if (error) fail("commit cut by a fabric reset answered ERROR");
+      repeat (120) @(negedge clk_route);
+      watch_ready = 1'b0;
+      $display("commit and a fabric reset %0.1f ns after its address phase, held %0d cycles: req_ready fell %0d times",
+               delays[k], lengths[k], ready_falls);
+      if (ready_falls > 1) begin
+        fail($sformatf("req_ready fell %0d times after one commit and a fabric reset %0.1f ns after its address phase, held %0d cycles",
+                       ready_falls, delays[k], lengths[k]));
+      end
+    end
   endtask
 
   task automatic test_first_cycle();
@@ -1105,6 +1382,59 @@ module srg_tb;
     join
     repeat (8) @(negedge clk_route);
     check_counters(0);
+    power_up_after_load();
+  endtask
+
+  // both domains reset just after the route domain has loaded a commit, the
+  // fabric reset released before the next clk_fabric edge, and nothing committed
+  // afterwards
+  task automatic power_up_after_load();
+    real delays [8] = '{0.3, 0.7, 1.1, 1.9, 2.3, 2.7, 3.6, 4.0};
+    real width;
+    logic [31:0] status;
+    bit up;
+    port_mode = PORT_IDLE;
+    foreach (delays[k]) begin
+      commit();
+      @(posedge clk_fabric);
+      #(delays[k]);
+      width = fabric_edge_time + fabric_high + fabric_low - $realtime - 0.15;
+      if (width > 1.1) width = 1.1;
+      if (width < 0.2) fail($sformatf("fabric reset of %0.3f ns at %0.1f ns after the edge", width, delays[k]));
+      rst_route_n = 1'b0;
+      rst_fabric_n = 1'b0;
+      route_reset_edges = 0;
+      route_quiet_until = 32'h7FFF_FFFF;
+      fabric_in_reset = 1'b1;
+      fabric_release_edges = -1;
+      #(width);
+      rst_fabric_n = 1'b1;
+      fabric_release_edges = 0;
+      fabric_release_cycle = fabric_cycle;
+      repeat (20 + (20 * k) / 7) @(posedge clk_route);
+      #(0.41 * route_period);
+      rst_route_n = 1'b1;
+      route_release_cycle = route_cycle;
+
+      up = 1'b0;
+      while (!up && route_cycle < route_release_cycle + 300) begin
+        @(negedge clk_route);
+        up = req_ready;
+      end
+      if (up) begin
+        fail($sformatf("req_ready high %0d cycles after a power-up with no commit (reset %0.1f ns after the load's commit)",
+                       route_cycle - route_release_cycle, delays[k]));
+        route_quiet_until = route_cycle;
+      end
+      reg_read(ADDR_STATUS, status);
+      if (status[ROUTE_UP] !== 1'b0 || status[COMMITTED] !== 1'b0) begin
+        fail($sformatf("STATUS %h after a power-up with no commit, expected ROUTE_UP and COMMITTED low", status));
+      end
+
+      commit();
+      allow_run_after(route_cycle, 0);
+      wait_route_up(80);
+    end
   endtask
 
   task automatic fabric_reset_in_data_phase(real phase);
@@ -1165,6 +1495,44 @@ module srg_tb;
     wait_not_busy();
     route_reset(0.5, 4, drain_cycles(vector_settings));
     replay_and_check("stream_a");
+    tick_lowered_in_drain();
+  endtask
+
+  // a drain of 100 ticks of 4 cycles, and about 200 cycles into it a commit that
+  // lowers TICK.CYCLES to 0; the drain must end within the longer of the two
+  // drain times and a tick, with margin 444 cycles after it began
+  task automatic tick_lowered_in_drain();
+    int start_offset;
+    int drain_start;
+    int rise;
+    port_mode = PORT_IDLE;
+    reg_write(ADDR_DRAIN, 32'd100);
+    reg_write(ADDR_TICK, 32'd3);
+    commit();
+    wait_not_busy();
+    route_reset(0.5, 4, 400);
+    wait_route_up(40);
+    start_offset = route_cycle - route_release_cycle - 400;
+
+    for (int n = 0; n < 6; n++) begin
+      reg_write(ADDR_TICK, 32'd3);
+      commit();
+      wait_not_busy();
+      reg_write(ADDR_TICK, 32'd0);
+      route_reset(0.5, 4, 0);
+      drain_start = route_release_cycle + start_offset;
+      route_quiet_until = drain_start + 202;
+      while (route_cycle < drain_start + 194 + n) @(negedge clk_route);
+      commit();
+      while (!req_ready && route_cycle < drain_start + 700) @(negedge clk_route);
+      rise = route_cycle - drain_start;
+      $display("TICK.CYCLES 3 to 0 by a commit %0d cycles into the drain: req_ready up %0d cycles after the drain began",
+               194 + n, rise);
+      if (rise > 444) begin
+        fail($sformatf("req_ready up %0d cycles after the drain began, with TICK.CYCLES lowered from 3 to 0 %0d cycles into it",
+                       rise, 194 + n));
+      end
+    end
   endtask
 
   task automatic test_registers();
@@ -1296,6 +1664,57 @@ module srg_tb;
     wait_route_up(80);
     reg_expect(ADDR_STATUS, 32'hD);
     for (int n = 0; n < COUNTERS; n++) reg_expect(ADDR_COUNTER + 12'(4 * n), 32'd0);
+    control_write_in_route_reset();
+  endtask
+
+  task automatic bounded_commit(string name);
+    logic [31:0] rdata;
+    logic error;
+    int waits;
+    ahb_wait(ahb_queue(ADDR_CTRL, 1'b1, 32'd1), rdata, error, waits);
+    if (waits > 16) begin
+      fail($sformatf("%s commit in a route reset held the bus for %0d wait states", name, waits));
+    end else if (error || waits != 1) begin
+      fail($sformatf("%s commit in a route reset: error %b after %0d wait states, expected OKAY after one", name, error, waits));
+    end
+    commits++;
+  endtask
+
+  // two commits while the route domain is held in reset; the reload at the end
+  // of the reset must bring the second set, so every route starts from group 45
+  // router 22
+  task automatic control_write_in_route_reset();
+    logic [31:0] status;
+    logic [31:0] planes;
+    port_mode = PORT_IDLE;
+    fork
+      route_reset(0.4, 300, drain_cycles(vector_settings));
+      begin
+        repeat (12) @(posedge clk_fabric);
+        reg_write(ADDR_OWN, {11'd0, 5'd7, 7'd0, 9'd300});
+        bounded_commit("first");
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] !== 4'b0001) fail($sformatf("STATUS after a commit in a route reset expected 1 seen %h", status));
+        expect_error(ADDR_COUNTER + 12'h014, 1'b0, 3'd2);
+        reg_write(ADDR_OWN, {11'd0, 5'd22, 7'd0, 9'd45});
+        bounded_commit("second");
+        reg_read(ADDR_STATUS, status);
+        if (status[3:0] !== 4'b0001) fail($sformatf("STATUS after a second commit in a route reset expected 1 seen %h", status));
+        if (rst_route_n !== 1'b0) fail("the commits and STATUS reads did not end within the route reset");
+      end
+    join
+    wait_route_up(80);
+    reg_expect(ADDR_STATUS, 32'h5);
+    reg_read(ADDR_PLANES, planes);
+    route_own_group = 9'd45;
+    route_own_router = 5'd22;
+    route_planes = planes[3:0];
+    free_ready_permille = 1000;
+    port_mode = PORT_FREE;
+    repeat (300) @(negedge clk_route);
+    port_mode = PORT_IDLE;
+    repeat (30) @(negedge clk_route);
+    if (in_flight.size() != 0) fail($sformatf("%0d requests without a route after the traffic", in_flight.size()));
   endtask
 
   // a commit in full traffic with another OWN and PLANES: the intake stops for

@@ -113,6 +113,23 @@ package srg_tb_pkg;
     return entry;
   endfunction
 
+  // flowlet index of a request: bits [9:0] of the flow hash
+  function automatic logic [9:0] flowlet_index(logic [18:0] dest, logic [71:0] key, logic [3:0] cls);
+    logic [94:0] message;
+    logic [31:0] crc;
+    message = {dest, key, cls};
+    crc = 32'hFFFF_FFFF;
+    for (int n = 94; n >= 0; n--) begin
+      crc = {crc[30:0], 1'b0} ^ ({32{crc[31] ^ message[n]}} & 32'h04C1_1DB7);
+    end
+    return crc[9:0];
+  endfunction
+
+  // plane, path type and intermediate group of a route
+  function automatic logic [11:0] route_path(logic [63:0] route);
+    return {route[56:48], route[2:0]};
+  endfunction
+
   function automatic int drain_cycles(settings_t settings);
     return int'(settings.drain_ticks) * (int'(settings.tick_cycles) + 1);
   endfunction
