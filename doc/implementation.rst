@@ -99,11 +99,12 @@ d7592e2  every CTRL write takes one wait state that registers its        same ch
 eb4d324  the disable masks the weight compares after the 16-bit compare    report: setup -34.9 ps at SS
          instead of entering it as bit 16; the selection is unchanged    routed, ``bound7`` through the
                                                                          weights into ``sums8``
-bfbc98c  a reset of either domain clears both sides of the transfer,     defect report: toggle pairs after a
+f5ccc67  a reset of either domain clears both sides of the transfer,     defect report: toggle pairs after a
          reload and snapshot handshakes (Clocking, Setting transfer);    fabric reset, DRAIN.TICKS above
          the use bits shift when the tick count wraps, the age counts    479, the drain's tick after a
          across one wrap, and the liveness limit is DRAIN.TICKS + 32     commit, a CTRL write held through
          (Function, Flowlet table); the drain state's prescaler wraps    a route reset (bench runs
-         at or above TICK.CYCLES                                         ``fabric_reset``, ``route_reset``,
-                                                                         ``flowlet_wrap``, ``first_cycle``)
+         at or above TICK.CYCLES (bfbc98c and f5ccc67)                   ``fabric_reset``, ``first_cycle``,
+                                                                         ``ordered_gaps``, ``reset_phases``,
+                                                                         ``registers``, ``flowlet_wrap``)
 =======  ==============================================================  =====================================

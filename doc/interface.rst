@@ -156,9 +156,12 @@ snapshot still outstanding. Every write to CTRL has one wait state, in
 which its data is registered, and waits further while a transfer is
 outstanding, whatever its data, so that ``ahb_hreadyout`` and ``ahb_hresp``
 do not depend on ``ahb_hwdata`` in the same cycle. A transfer is outstanding
-only while the route domain is out of reset, and it completes within about
-14 ``clk_fabric`` cycles, so a CTRL write ends within 16 wait states in every
-state of the route domain. An ERROR response takes the usual two cycles.
+only while the route domain is out of reset. It then completes after the
+intake has stopped for at most 13 ``clk_route`` cycles (Function, Settings in
+the route domain) and its toggles have crossed two synchronisers each way,
+about 13 ``clk_fabric`` cycles at the nominal clocks, so a CTRL write ends
+within 16 wait states in every state of the route domain. An ERROR response
+takes the usual two cycles.
 
 Requests that meet
 ------------------
