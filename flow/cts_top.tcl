@@ -173,6 +173,10 @@ proc collect_flops {} {
     if {[$master isBlock] || ![string match *DFF* [$master getName]] && ![string match SDF* [$master getName]]} {
       continue
     }
+    # spare flops have their clock pin tied and belong to no tree
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     lassign [clock_source [$inst findITerm CLK]] tree gate
     if {$tree eq ""} {
       error "cts_top: [$inst getName] is on neither an arm branch nor a clock port"
