@@ -83,6 +83,11 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-25  path_unit    a2ce89d  glob. route  -24.9     -145      +5.1   0                            2026-12-25-spares.rst
 2026-12-25  path_unit    3ba4e29  glob. route  -27.1     -157      +6.4   0                            2026-12-25-path-unit-eco.rst
 2026-12-25  path_unit    3ba4e29  routed       -42.2     -233      +4.1             7                  2026-12-25-path-unit-eco.rst
+2026-12-25  path_unit    f5ccc67  glob. route  -82.9     -478                0                            2026-12-25-issue-29.rst
+2026-12-25  path_unit    aabfe25  glob. route  -53.1     -216      -0.8   0                            2026-12-25-issue-29.rst
+2026-12-25  path_unit    aabfe25  routed       -76.6     -800                        2                  2026-12-25-issue-29.rst
+2026-12-25  path_unit    a2953df  routed, ECO  -41.3     -188      +5.0   0         0                  2026-12-25-issue-29.rst
+2026-12-25  plane_slice  a2953df  routed, ECO  +4.5      0         +5.3   0         0                  2026-12-25-issue-29.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a
@@ -97,6 +102,12 @@ Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst
 unit's mutants after ee20bad, and again at ac6d937), 2026-12-25-mutants.rst (the survivors of the current draw at
 every level, with their reasons).
 
+The path unit's rows of 2026-12-25-issue-29.rst come from one working
+build: its stages up to the tree at f5ccc67, global route again at aabfe25,
+and the ECO at a2953df, whose flow files for that stage equal aabfe25's.
+
 Other records: 2026-12-25-eco-detour.rst (the cause of the path unit's long
 ECO net in release 1.1), 2026-12-25-path-unit-eco.rst (the path unit's ECO
-of release 1.2: hold repair at global route and the shorts beside a strap).
+of release 1.2: hold repair at global route and the shorts beside a strap),
+2026-12-25-issue-29.rst (the mends of four defects, their tests, their
+layout runs and release 1.1 rebuilt).

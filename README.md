@@ -35,6 +35,11 @@ ir tool row. Release 1.1 is signed off at the plane slice and the path
 unit, and not at the top. The change's cost against release 1.0 is in
 runs/2026-12-24-release-1.1.rst.
 
+On 2026-12-25 a clean clone of ba99d42 ran the same `make signoff` on an
+empty build folder on a replaced machine: the same verdicts, and every
+figure of `scripts/release_cost.py` equal to the release's table
+(runs/2026-12-25-issue-29.rst).
+
 Release 1.0 (commit 7554694) stays buildable from its commit. Its `make
 signoff` ran on a build folder that already held every stage
 (runs/2026-12-24-closure.rst).
@@ -159,13 +164,13 @@ not, and each is seen to fail on the bad inputs under tests/cases/.
 | scripts/released_layout.py | with `--check`, the die, core and every pin of a placed level against the released records in flow/released/ | no move |
 | scripts/check_floorplan.py `--spares` | the spare plan on a placed or routed level: every logic cell within 20 um of a cluster, each cluster's cells as in flow/spares.txt and fixed, every spare input tied by a tie cell of its cluster, outputs open, supplies on the grid, no spare in a scan chain or on a clock net; at placement, in CI and on every final DEF in `make signoff` | 20 um, no miss |
 | scripts/valiant_counts.py | bench rate and latency at every `VALIANT_COUNT` from 2 to 5 | 1.0 routes a cycle, 13 cycles |
-| flow/eco_detours.tcl | changed nets of each ECO route over 3 times their pins' half-perimeter and 20 um beyond it, routed again or failed with the cause | none left |
+| flow/eco_detours.tcl | changed nets of each ECO route over 3 times their pins' half-perimeter and 20 um beyond it, routed again or failed with the cause; in the second of two rounds the first round's changed nets are judged with the round's own | none left |
 
 ## RTL freeze and outline
 
 The RTL is frozen at commit f0a3da4 (Implementation, RTL freeze), with the
 changes listed there since, release 1.1's among them (baca0f5, d7592e2,
-12e71f0, 03d489e, eb4d324). The outlines were derived for release 1.0 at
+12e71f0, 03d489e, eb4d324) and the defect mends bfbc98c and f5ccc67. The outlines were derived for release 1.0 at
 56% starting utilisation from the netlists of that time (Floorplan, Derived
 sizes). From release 1.1 on the floorplan reads the released outlines and
 pin places (flow/released/, written by scripts/released_layout.py from
@@ -177,24 +182,27 @@ unit) from the scan-stage databases of release 1.1.
 
 ## Open items
 
-Release 1.2 (spare cells in every level, rebuilds that repeat byte for
-byte) is in progress and not signed off. Its working build stands as
-runs/2026-12-25-spares.rst and runs/2026-12-25-path-unit-eco.rst describe:
-the plane slice with spares passes sign-off there (setup +4.46 ps, hold
-+5.11 ps). The path unit's ECO failed the detour rule on one hold net; hold
-is now repaired at global route at the path unit and the top
-(flow/grt_hold.tcl), which took the ECO's hold buffers from 171 to 3, but
-the path unit's ECO route then stalled on shorts beside a VDD strap's via
-stacks. With its first round capped and the cells at the markers placed
-again, one short is left there and the ECO fails the detour rule on a net
-of the moved cells (3.005 times), so the path unit has no sign-off yet. The top is not rebuilt, and
-`make signoff` from an empty build folder has not been run to its end. The flow now reads the SDC again after the
-parasitics in every final report and ECO, writes GDS without dates, keys
-each stage on its committed inputs and the key of the stage before, and
-names the released records' source by release and commit. Whether a rebuild
-repeats byte for byte, and whether the final reports agree with sign-off,
-is still to be shown by the release's run. The results in the tables above
-are those of release 1.1.
+Main is ahead of release 1.1 and is not signed off. It carries the spare
+cells and repeatable rebuilds of release 1.2 and the mends of four defects
+(toggle pairs after a reset of either domain, the liveness window for
+DRAIN.TICKS above 479, the drain's tick after a commit that lowers
+TICK.CYCLES, a CTRL write held through a route reset; bfbc98c, f5ccc67),
+with their bench tests (fb76719). Their working build on 2026-12-25
+(runs/2026-12-25-issue-29.rst) stands as follows:
+
+- The plane slice, whose RTL the mends leave as it was, routes with setup
+  +4.5 ps and hold +17.4 ps at SS.
+- The path unit routes through both ECO rounds with no detour and no DRC
+  violation, and misses setup by 41.3 ps at SS (TNS -188.3 ps; hold +12.0
+  ps at SS, +5.0 ps at FF) on the selection stages. The tree builder's
+  latency balancing parts the register tree from the gated branches at the
+  clock port, so OCV acts on the whole latency of paths between them.
+- The top is laid out with those partitions' views in the same build.
+
+Release 1.2's `make signoff` from an empty build folder, the byte-for-byte
+comparison of two builds, `signoff run --release`, the cost table against
+1.1 and `make handoff` with the spare maps have not been run. The results
+in the tables above are those of release 1.1.
 
 Every check that does not pass stands in signoff/pending with its figure.
 At ba99d42 one row is left:
@@ -225,15 +233,24 @@ Known weaknesses, not checked by sign-off:
   routing pass.
 - The thread count of each level is pinned in the Makefile outside the
   stage keys, so changing a count reruns nothing by itself.
-- The mutants that survive (top 4 of 30; slice 1 of 30 and 2 of 20
-  control) cannot be shown at the top's ports, so the bench has no test
-  for them. Five are equivalent to the design: at the top the idle-edge
+- The mutants that survive (top 4 of 30 and 1 of 20 control; slice 1 of
+  30 and 2 of 20 control; path unit none, one set aside by the tool) cannot
+  be shown at the top's ports, so the bench has no test for them. The top's control survivor
+  holds `snapshot_request` at 1 as the load condition of the snapshot's
+  counter number, which then follows the registered address; that address
+  does not change while a counter read waits, and no proof of this was run. Five are equivalent to the design: at the top the idle-edge
   count's bit 1 inverted, the MOVED counter's clock enable held high, the
   flowlet macros left uncleared and an idle flowlet read; in the slice a
   wait-read term in the urgency of entry 3. The other two change only the
   slice's own outputs in cycles that the path unit does not read (a
   forwarding select loading during a one-edge test-mode reset, and
   `score_valid` reset to 1). Reasons in runs/2026-12-25-mutants.rst.
+- The bench tests of the reset defects pass or fail by how the two clocks
+  line up at the reset (on the RTL before the mend 4 of 48 counter-read
+  cases, 2 of 6 commit cases and 5 of 8 power-up phases failed); the
+  power-up state before the power-up case comes only from a reset just
+  after a load; the drain test bounds the drain from above only; and the
+  tests run at `VALIANT_COUNT` 3 alone.
 - The model applies a committed set whole at its load, so no vector
   changes the tick, aging or averaging settings in the middle of a run;
   and no commit in traffic meets a load on the cycle of a take. Gate-level
