@@ -155,7 +155,6 @@ signal                 scheme              note
 transfer request       synchroniser        toggle, fabric to route
 transfer acknowledge   synchroniser        toggle, route to fabric
 reload request         synchroniser        toggle, route to fabric
-reload acknowledge     synchroniser        toggle, fabric to route
 snapshot request       synchroniser        toggle, fabric to route
 snapshot acknowledge   synchroniser        toggle, route to fabric
 route-domain state     synchroniser        level, route to fabric

@@ -31,7 +31,6 @@ module srg_setting_transfer #(
   logic reload_request;
   logic reload_request_sync;
   logic reload_acknowledge;
-  logic reload_acknowledge_sync;
   logic reload_pending;
   logic start;
   logic reload_send;
@@ -76,13 +75,6 @@ module srg_setting_transfer #(
     .reset    (route_handshake_reset),
     .data_in  (transfer_request),
     .data_out (transfer_request_sync)
-  );
-
-  srg_sync u_reload_acknowledge_sync (
-    .clk      (clk_route),
-    .reset    (route_handshake_reset),
-    .data_in  (reload_acknowledge),
-    .data_out (reload_acknowledge_sync)
   );
 
   // idle edges since the last request taken

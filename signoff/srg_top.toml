@@ -78,11 +78,6 @@ reason = "reload request toggle, route to fabric"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_transfer.reload_acknowledge$*"]
-reason = "reload acknowledge toggle, fabric to route"
-
-[[crossing]]
-scheme = "synchroniser"
 from = ["u_snapshot.request_toggle$*"]
 reason = "snapshot request toggle, fabric to route"
 
