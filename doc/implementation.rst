@@ -107,4 +107,7 @@ f5ccc67  a reset of either domain clears both sides of the transfer,     defect 
          at or above TICK.CYCLES (bfbc98c and f5ccc67)                   ``fabric_reset``, ``first_cycle``,
                                                                          ``ordered_gaps``, ``reset_phases``,
                                                                          ``registers``, ``flowlet_wrap``)
+60f4049  the route side's synchroniser of the reload acknowledge        report: the top's crossings check
+         removed; the acknowledge stays in the fabric domain             (the synchroniser, unread, was
+                                                                         removed in synthesis)
 =======  ==============================================================  =====================================
