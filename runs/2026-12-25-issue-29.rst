@@ -7,7 +7,7 @@ bench (fb76719), vectors that follow the new use bits (a2953df) and the
 specification (f3d83ad, a88f095). This record covers the mends, the tests
 and the layout runs of 2026-12-25 in a working build folder that started
 empty on a replaced machine. The top was laid out with the partitions' views
-of these runs; what its runs gave is at the end. The path unit misses setup
+of these runs. The path unit misses setup
 at SS, so no level of this RTL is signed off here.
 
 The mends
@@ -170,6 +170,48 @@ delay buffers ahead of the plane gates instead. The next step is at the tree
 stage: give the register tree and the gated branches a common trunk, so that
 they part after most of the latency and the OCV acts on the rest only.
 
+The top
+-------
+
+The top was laid out on the partitions' views of the runs above (thread
+count 12). Its first tree stage with spare cells stopped on
+``spare_0_flop``, whose clock pin is tied (2b7d141 leaves spare flops out of
+the trees' flop lists). At 46475e9 it routed with setup +73.0 ps and hold
++7.7 ps at SS, and its whole run printed::
+
+    SIGNOFF FAIL srg_top (not signed off): 26 passed; failed: crossings, levels, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The crossings check found no crossing from ``u_transfer.reload_acknowledge``:
+with both sides of the reload pair cleared by either reset, the route side
+no longer read the synchronised acknowledge, and synthesis had removed its
+synchroniser. 60f4049 removes it from the RTL and its entry from the top's
+sign-off configuration. The levels check fails because the path unit has no
+passing run and the slice's run predates that RTL change (the slice's bench
+holds the top's RTL), and the record check because the figures are not those
+of runs/signoff.csv. The ir tool row was tried again here with signoff 1.6d:
+9.7746% on VDD at ``u_slice1`` and 9.8734% on VSS at ``u_slice3``, the
+block-centre nodes of the row's reason.
+
+At 60f4049 the top was laid out again from synthesis (9,645 synthesised
+cells) and routed with setup +36.5 ps and hold +13.7 ps at SS in the
+flow's final reports. Its whole run printed::
+
+    SIGNOFF FAIL srg_top (not signed off): 26 passed; failed: mutants, levels, record; open: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The ir tool row read 9.7746% on VDD at ``u_slice1`` and 9.9384% on VSS at
+``u_path``. The crossings check passed (14 of 14), as did slack (setup +38.3 ps, hold
++2.75 ps), electrical, gatesim, lvs and rtl; power at TT is 211.92 mW. The
+levels check fails as before, and the record check on cell area (2,199.2
+against 2,128.9 um2), wire length and excepted endpoints, which the spare
+cells and the new synchronisers change. The mutants check fails because its
+proof of mutant 29 (``path_tick.sv:30``, the reset condition of
+``window_last`` stuck at 0), which it had proved equivalent at a2953df, no
+longer finishes within its 20 s CPU limit from 60f4049 on (three runs, one
+of them alone on six cores), so the draw reads 25 of 30. The mutant lets the
+use bits' clock gates open in the cycle after a reset, where their flops
+load their own values, because every route reset lasts at least two edges;
+no port can show it. It stands in signoff/pending as a tool row.
+
 Release 1.1 rebuilt
 -------------------
 
@@ -185,6 +227,9 @@ build folder is gone with the old machine.
 
 Not done
 --------
+
+- Sign-off of the top: it waits for the path unit, and its mutants item is
+  a tool row.
 
 - Sign-off of the path unit: it misses setup by 41.3 ps at SS.
 - The release's ``make signoff`` from an empty build folder, the digest

@@ -197,7 +197,11 @@ with their bench tests (fb76719). Their working build on 2026-12-25
   ps at SS, +5.0 ps at FF) on the selection stages. The tree builder's
   latency balancing parts the register tree from the gated branches at the
   clock port, so OCV acts on the whole latency of paths between them.
-- The top is laid out with those partitions' views in the same build.
+- The top, laid out on those partitions' views at 60f4049, routes with
+  setup +38.3 ps and hold +2.75 ps in its whole run; the run fails only the
+  levels check (the path unit), the record check (the figures of a build
+  that is not a release) and its mutants item, and its ir item is the tool
+  row.
 
 Release 1.2's `make signoff` from an empty build folder, the byte-for-byte
 comparison of two builds, `signoff run --release`, the cost table against
@@ -205,11 +209,17 @@ comparison of two builds, `signoff run --release`, the cost table against
 in the tables above are those of release 1.1.
 
 Every check that does not pass stands in signoff/pending with its figure.
-At ba99d42 one row is left:
+Two rows stand, both tool rows:
+
+- The top's mutants item: the proof of one equivalent mutant (the reset
+  condition of `window_last` in `path_tick`) no longer finishes within the
+  sign-off command's 20 s CPU limit from 60f4049 on, though it did at
+  a2953df, so the top's draw reads 25 of 30 against 26. No own check stands
+  in; the reasoning is in runs/2026-12-25-issue-29.rst.
 
 - The top's ir figure is a tool row: signoff 1.6d still puts each block's
   current on one M1 node at the block's centre, where the block has no M1
-  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1).
+  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, and on the working top at 60f4049: 9.7746% at `u_slice1` and 9.9384% on VSS at the path unit's centre).
   `check_ir_sum.py --grid` stands in: it solves the top's grid with each
   block's power at its vias from M5 to M6 and adds each block's own worst
   drop, and passes at 2.134% against 3%.
