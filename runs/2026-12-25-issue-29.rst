@@ -225,6 +225,13 @@ unit, 39.12 mW in the slice, an insertion of 421.2 ps and a tap spread of
 4.8 ps. Its GDS and digests were not compared with the release's, whose
 build folder is gone with the old machine.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 6897d0f with an empty HOME passed in 524 s on
+the otherwise idle machine (13 passed, 0 failed); the top's functional run
+reads its mutants item as open, on the tool row.
+
 Not done
 --------
 

@@ -107,10 +107,10 @@ CI places neither partition in full. These views carry no wire load, port
 buffers or placement repairs, which the early run does not need because it
 judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
-first. On a clean clone with an empty HOME, `.ci/run` passed at ba99d42 in 685 s on six
-cores beside the top's release run, and at d26dcb0 in 589 s on the
-otherwise idle machine
-(runs/2026-12-24-release-1.1.rst); at release 1.0 it took 369 s at
+first. On a clean clone with an empty HOME, `.ci/run` passed at 6897d0f in
+524 s on the otherwise idle machine (runs/2026-12-25-issue-29.rst), at
+ba99d42 in 685 s on six cores beside the top's release run and at d26dcb0
+in 589 s (runs/2026-12-24-release-1.1.rst); at release 1.0 it took 369 s at
 e97705b on the otherwise idle machine.
 Other targets:
 
