@@ -137,6 +137,16 @@ second ECO round       -40.5        -306        +12.2
 final (SPEF)           -41.3        -188        +12.0
 =====================  ===========  ==========  ==========
 
+Its whole run at a88f095 printed::
+
+    SIGNOFF FAIL path_unit (not signed off): 26 passed; failed: slack, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
+with 10 of 9,294 endpoints missing setup at SS, by 188.3 ps in all, and the
+record check failing on figures that are not those of a release. The
+slice's whole run at a88f095 printed ``SIGNOFF PASS plane_slice: 28
+passed`` with setup +4.461 ps, hold +5.106 ps and 39.109 mW, the figures of
+the previous session's working build.
+
 Detailed routing took 3,111 s and left 2 violations; the first ECO round's
 route (1,156 s) and detour reroute (3 nets, 644 s) left none, and the second
 round (574 s) carried the first round's 532 changed nets with its own 835 and
