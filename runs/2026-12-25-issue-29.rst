@@ -180,6 +180,18 @@ delay buffers ahead of the plane gates instead. The next step is at the tree
 stage: give the register tree and the gated branches a common trunk, so that
 they part after most of the latency and the OCV acts on the rest only.
 
+Two probes of the tree stage on a scratch copy of the path unit's
+placement, with the flow's cts.tcl changed in one option each, show why the
+split sits at the port. With ``-delay_buffer_derate 0.0`` the tree builder
+still inserted its 16 delay buffers and the stage's reports were those of
+the flow (-63.6 ps). With ``-no_insertion_delay`` it inserted none: the free
+flops came at 181.9 ps and the gated flops at 272 to 322 ps, because each
+gate's own subtree (three levels of BUFx12 under the stage 8 gate's 226
+flops) takes more than the free flops' whole latency; the flow's gate
+balancing moved the gates up to four levels and setup read -557.8 ps. A
+common trunk therefore needs shallower gated subtrees, for example gates
+split by region, each with fewer flops.
+
 The top
 -------
 
