@@ -156,6 +156,16 @@ found a net. The path unit keeps the tree builder's branches, because its
 partitions are then delayed at their clock port towards the same
 insertion, about 290 to 300 ps at SS.
 
+In the path unit the gates are moved once more on global-route parasitics,
+before the hold repair there (flow/gate_skew.tcl, the step that the ECO
+also runs). A gate gets a delay buffer ahead of its clock pin while that
+raises the worse of two slacks, that of the paths ending at its flops and
+that of the paths starting there, and loses a delay buffer of the tree
+stage under the same rule when the paths starting at its flops are the
+worse. Each move is measured, in two passes over the gates. At the ECO a
+gate only gets delay buffers, while the paths from its flops keep 10 ps
+more than a buffer's delay.
+
 ======================  =============
 segment                 budget at SS
 ======================  =============

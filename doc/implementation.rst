@@ -7,6 +7,17 @@ Partition budgets
 The port delays, clock insertion, IR share, macro power and layers that the
 top leaves each partition, with their derivation, are given in Budgets.
 
+Synthesis
+---------
+
+Each level is synthesised flat by Yosys (flow/synth.tcl) with its own ABC
+script (flow/abc.script). In the path unit the carry networks of adders and
+compares map to Yosys's Kogge-Stone network (``lcu = kogge-stone`` in
+flow/path_unit.cfg) in place of the generic Brent-Kung one, because its
+compares of the Valiant scores with the margin bounds, and the running sums
+behind them, set the block's longest paths. The slices and the top keep the
+generic network.
+
 Spare cells
 -----------
 

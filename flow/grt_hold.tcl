@@ -37,14 +37,19 @@ stage_reports grt_hold_before
 # flops kept +39.2 ps. a delay buffer here needs only its own delay in hand on
 # the launch side, because the ECO's setup repair and skew step follow on
 # routed parasitics. gates are moved before the hold repair, which follows
-# them.
+# them. the step balances: a gate also moves earlier by losing a delay buffer
+# of the tree stage where the paths from its flops are the worse. on a scratch
+# copy of the path unit at 9aac7de this took the plane 0 gate's buffer out
+# and put two at the stage 8 gate, and global route read -41.8 ps against
+# -53.1 after the hold repair, which took 663 hold buffers against 423
+# (runs/2026-12-26-path-unit-closure.rst).
 if {[info exists ::env(GRT_GATE_SKEW)] && $::env(GRT_GATE_SKEW) eq "1"} {
   source $::env(FLOW_DIR)/gate_skew.tcl
   set block [ord::get_db_block]
   # the legaliser places the new buffers, and its grid is built by a first run
   # on the legal placement
   detailed_placement
-  gate_skew_delay $block 0.0
+  gate_skew_delay $block 0.0 1
   estimate_parasitics -global_routing
   stage_reports grt_skew
 }

@@ -71,6 +71,16 @@ yosys share
 yosys opt
 yosys memory -nomap -nowiden
 yosys opt_clean
+# with lcu, the carry networks of adders and compares ($alu, $lcu and $macc
+# cells only) map to the named parallel-prefix network of Yosys's choices
+# library in place of the generic Brent-Kung one. the path unit's compares of
+# the scores with bound7, and the running sums behind them, were 25 cells
+# deep at 9aac7de and missed setup by 41.3 ps after routing. the selection
+# keeps the flops' mapping: the map applied to every cell turned 242 flops
+# with a synchronous reset and an enable into flops with the reset in logic.
+if {[dict exists $config lcu]} {
+  techmap -map +/techmap.v -map +/choices/[dict get $config lcu].v {t:$alu} {t:$lcu} {t:$macc}
+}
 synth -top $top -flatten -noabc -run fine:
 opt -purge
 
