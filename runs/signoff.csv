@@ -2,18 +2,18 @@ name,figure,value
 path_unit,bench_cycles,3076
 path_unit,bench_route_latency_cycles,12
 path_unit,bench_routes_per_cycle,1
-path_unit,cell_area_um2,4767.35
+path_unit,cell_area_um2,4903.28
 path_unit,core_area_um2,9582.84
 path_unit,die_area_um2,10027
 path_unit,excepted_endpoints,0
 path_unit,exceptions,2
-path_unit,hold_slack_ns,0.003748
+path_unit,hold_slack_ns,0.005016
 path_unit,period_ns,1
-path_unit,power_mw,50.8043
-path_unit,setup_slack_ns,0.005705
-path_unit,synth_cells,29053
-path_unit,timed_endpoints,18718
-path_unit,wire_length_um,281297
+path_unit,power_mw,50.9968
+path_unit,setup_slack_ns,0.002484
+path_unit,synth_cells,29064
+path_unit,timed_endpoints,18730
+path_unit,wire_length_um,286007
 plane_slice,bench_cycles,3076
 plane_slice,bench_route_latency_cycles,12
 plane_slice,bench_routes_per_cycle,1
