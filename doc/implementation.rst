@@ -10,7 +10,7 @@ top leaves each partition, with their derivation, are given in Budgets.
 Synthesis
 ---------
 
-Each level is synthesised flat by Yosys (flow/synth.tcl) with its own ABC
+Each level is synthesised flat by Yosys (flow/synth.tcl) with the ABC
 script (flow/abc.script). In the path unit the carry networks of adders and
 compares map to Yosys's Kogge-Stone network (``lcu = kogge-stone`` in
 flow/path_unit.cfg) in place of the generic Brent-Kung one, because its

@@ -97,7 +97,7 @@ from the stage reports:
 =========================  ==========  ==========  ==========
 stage                      setup, SS   TNS         hold, SS
 =========================  ==========  ==========  ==========
-tree, after repair         -13.3       -44         (-18.8)
+tree, after repair         -13.3       -44         -18.8 (1)
 global route               -48.0       -430        +8.9
 global route, repair       -22.6       -105        +3.5
 gate-skew step             -8.2        -11         -18.5
@@ -105,6 +105,8 @@ hold repair (393)          -3.7        -5          +11.6
 routed, before ECO         -35.2       -148        +11.5
 final (SPEF)               +2.5        0           +12.2
 =========================  ==========  ==========  ==========
+
+(1) Before the tree stage's hold repair, which followed.
 
 At global route the step took the tree stage's delay buffers out of the
 plane 1 and plane 2 gates (34.4 and 28.4 ps; +324.5 and +290.7 ps at their
@@ -140,3 +142,44 @@ mW, the figures of runs/signoff.csv. The change to flow/synth.tcl changes
 every level's synthesis key, so the top's build synthesised the slice again:
 its netlist is byte-identical to release 1.1's, and its layout stages ran
 again from the floorplan.
+
+The top
+-------
+
+The same ``make -j1 gds-srg_top CPUS=0-11`` then laid out the slice from its
+floorplan at its pinned 3 threads and the top at 12, on the partitions'
+routed views. The slice routed with setup +4.5 ps and hold +17.4 ps at SS,
+the figures of the previous working build, and its layout picture came out
+byte-identical to the committed one. The path unit's views give a mean
+insertion of 272.7 ps (224.3 to 315.2), against 264.1 ps at 9aac7de; the
+top's tree matched its flops to 395.8 ps (taps at 128.4 ps, the partitions'
+insertion 267.4 ps). The top's final reports read setup +57.3 ps and hold
++10.6 ps at SS and +5.3 ps at FF; detailed routing took 278 s, and the two
+ECO rounds added 7 and 1 hold buffers, with no detour and no DRC violation.
+
+The whole runs then ran one after the other, pinned to all 15 cores at
+``-j 12`` with ``--record``. The slice printed ``SIGNOFF PASS plane_slice:
+27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults,
+record`` with setup +4.461 ps, hold +5.106 ps and 39.109 mW, the figures of
+its run at 9aac7de. The top printed::
+
+    SIGNOFF OPEN srg_top (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +57.805 ps, hold +4.836 ps, 211.63 mW, 9,645 synthesised cells,
+crossings 14 of 14 and the levels check passing on the partitions' runs.
+Its ir item, the tool row of signoff/pending, read 9.7746% on VDD at
+``u_slice1`` and 9.8907% on VSS at ``u_path``. Its mutants item passed: 26
+of 30 and 20 of 20 control, with the survivors 14, 15, 19 and 26 and
+control survivor 100 of runs/2026-12-25-mutants.rst. Mutant 29, whose proof
+had not finished within sign-off's 20 s CPU limit in three runs from
+60f4049 on, was proved equivalent here, and the run noted that nothing
+failed under the pending row srg_top:mutants:all, which was taken out.
+
+Not run
+-------
+
+- Release 1.2's ``make signoff`` from an empty build folder, the
+  byte-for-byte comparison of two builds, ``signoff run --release``, the cost
+  table against release 1.1 and ``make handoff``.
+- A second run of the top's mutants item, to see whether mutant 29's proof
+  now finishes every time.

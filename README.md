@@ -182,26 +182,26 @@ unit) from the scan-stage databases of release 1.1.
 
 ## Open items
 
-Main is ahead of release 1.1 and is not signed off. It carries the spare
-cells and repeatable rebuilds of release 1.2 and the mends of four defects
-(toggle pairs after a reset of either domain, the liveness window for
-DRAIN.TICKS above 479, the drain's tick after a commit that lowers
-TICK.CYCLES, a CTRL write held through a route reset; bfbc98c, f5ccc67),
-with their bench tests (fb76719). Their working build on 2026-12-25
-(runs/2026-12-25-issue-29.rst) stands as follows:
+Main is ahead of release 1.1. It carries the spare cells and repeatable
+rebuilds of release 1.2 and the mends of four defects (toggle pairs after a
+reset of either domain, the liveness window for DRAIN.TICKS above 479, the
+drain's tick after a commit that lowers TICK.CYCLES, a CTRL write held
+through a route reset; bfbc98c, f5ccc67, 60f4049), with their bench tests
+(fb76719). The path unit's synthesis maps its carry networks to Kogge-Stone
+networks, and its gate-skew step at global route balances each clock gate
+(0ac071d; Implementation, Synthesis; Floorplan, power and clock, Clock
+tree). Their working build on 2026-12-26 (runs/2026-12-26-path-unit-closure.rst),
+laid out from synthesis at every level at the pinned thread counts,
+stands as follows; its figures are in runs/signoff.csv:
 
-- The plane slice, whose RTL the mends leave as it was, routes with setup
-  +4.5 ps and hold +17.4 ps at SS.
-- The path unit routes through both ECO rounds with no detour and no DRC
-  violation, and misses setup by 41.3 ps at SS (TNS -188.3 ps; hold +12.0
-  ps at SS, +5.0 ps at FF) on the selection stages. The tree builder's
-  latency balancing parts the register tree from the gated branches at the
-  clock port, so OCV acts on the whole latency of paths between them.
-- The top, laid out on those partitions' views at 60f4049, routes with
-  setup +38.3 ps and hold +2.75 ps in its whole run; the run fails only the
-  levels check (the path unit), the record check (the figures of a build
-  that is not a release) and its mutants item, and its ir item is the tool
-  row.
+- The plane slice: whole run `SIGNOFF PASS` (setup +4.461 ps, hold +5.106
+  ps at SS, 39.109 mW). Its netlist is byte-identical to release 1.1's.
+- The path unit: whole run `SIGNOFF PASS` (setup +2.484 ps, hold +5.016
+  ps, 50.997 mW, 29,064 cells, 4,903.3 um2 of cells).
+- The top, laid out on those partitions' views: whole run `SIGNOFF OPEN`
+  (28 passed; open: ir, its tool row below), setup +57.805 ps, hold
+  +4.836 ps, 211.63 mW, crossings 14 of 14, mutants 26 of 30 and 20 of 20
+  control. As at release 1.1, the top is therefore not signed off.
 
 Release 1.2's `make signoff` from an empty build folder, the byte-for-byte
 comparison of two builds, `signoff run --release`, the cost table against
@@ -209,17 +209,11 @@ comparison of two builds, `signoff run --release`, the cost table against
 in the tables above are those of release 1.1.
 
 Every check that does not pass stands in signoff/pending with its figure.
-Two rows stand, both tool rows:
-
-- The top's mutants item: the proof of one equivalent mutant (the reset
-  condition of `window_last` in `path_tick`) no longer finishes within the
-  sign-off command's 20 s CPU limit from 60f4049 on, though it did at
-  a2953df, so the top's draw reads 25 of 30 against 26. No own check stands
-  in; the reasoning is in runs/2026-12-25-issue-29.rst.
+One row stands, a tool row:
 
 - The top's ir figure is a tool row: signoff 1.6d still puts each block's
   current on one M1 node at the block's centre, where the block has no M1
-  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, and on the working top at 60f4049: 9.7746% at `u_slice1` and 9.9384% on VSS at the path unit's centre).
+  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, on the working top at 60f4049, and on that of 0ac071d: 9.7746% at `u_slice1` and 9.8907% on VSS at the path unit's centre).
   `check_ir_sum.py --grid` stands in: it solves the top's grid with each
   block's power at its vias from M5 to M6 and adds each block's own worst
   drop, and passes at 2.134% against 3%.
@@ -255,6 +249,12 @@ Known weaknesses, not checked by sign-off:
   slice's own outputs in cycles that the path unit does not read (a
   forwarding select loading during a one-edge test-mode reset, and
   `score_valid` reset to 1). Reasons in runs/2026-12-25-mutants.rst.
+- At the top, sign-off's proof that mutant 29 (the reset condition of
+  `window_last` in `path_tick`) is equivalent finished within its 20 s CPU
+  limit at a2953df and in the whole run of 0ac071d's working build, and did
+  not in three runs from 60f4049 on (runs/2026-12-25-issue-29.rst), so the
+  top's draw reads 26 or 25 of 30 (the limit is 85%) by how fast that proof
+  runs. Its tool row was taken out when nothing failed under it.
 - The bench tests of the reset defects pass or fail by how the two clocks
   line up at the reset (on the RTL before the mend 4 of 48 counter-read
   cases, 2 of 6 commit cases and 5 of 8 power-up phases failed); the
