@@ -173,7 +173,41 @@ of 30 and 20 of 20 control, with the survivors 14, 15, 19 and 26 and
 control survivor 100 of runs/2026-12-25-mutants.rst. Mutant 29, whose proof
 had not finished within sign-off's 20 s CPU limit in three runs from
 60f4049 on, was proved equivalent here, and the run noted that nothing
-failed under the pending row srg_top:mutants:all, which was taken out.
+failed under the pending row srg_top:mutants:all. The row was taken out at
+02cca95, and CI at that commit, run while the own checks below used the
+other cores, failed the top's mutants item at 25 of 30 with mutant 29 a
+survivor again. The row is back, with both outcomes in its reason.
+
+Own checks
+----------
+
+``make signoff-own CPUS=0-14`` on this build: utilisation, Vt share (SLVT
+21.4%), hold area (2.0%), IR sum (2.134% against 3%), budgets, flat timing
+(setup +92.5 ps and hold +63.8 ps at SS, hold +22.4 ps at FF), scan flush
+at every level, the reset check and the spares checks passed. The clock
+report failed::
+
+    FAIL clock_report SS: skew of clk_route at all 116.3 ps over the limit of 100 ps
+
+=========  ==========  ============  ===========  =======
+clk_route  sinks       insertion     earliest     skew
+=========  ==========  ============  ===========  =======
+top        2,347       413.2         329.1        84.1
+u_path     4,292       445.4         355.1        90.3
+u_slice0   1,200       405.5         373.3        32.2
+all        11,439      445.4         329.1        116.3
+=========  ==========  ============  ===========  =======
+
+Release 1.1 read 85.0 ps in all, with the path unit at 369.1 to 415.0 ps
+(45.8 ps). On the path unit's own SPEF the stage 8 flops (``sums8``,
+``groups8``, ``random``, ``draw8``) arrive at 330.6 to 340.9 ps, behind the
+gate-skew step's buffer, and the earliest are ``score_data6`` (from 251.3
+ps) and the plane flops (from 258.9 ps), whose gates lost their delay
+buffers. The skew limit is the specification's (Floorplan, power and clock,
+Clock tree: 100 ps across the levels), so the working build misses it. Not
+tried: bounding the gate-skew step by the spread that the limit leaves the
+path unit, or matching the top's flops to the partitions' extremes rather
+than their mean insertion.
 
 Not run
 -------
@@ -181,5 +215,4 @@ Not run
 - Release 1.2's ``make signoff`` from an empty build folder, the
   byte-for-byte comparison of two builds, ``signoff run --release``, the cost
   table against release 1.1 and ``make handoff``.
-- A second run of the top's mutants item, to see whether mutant 29's proof
-  now finishes every time.
+- A mend of the route clock's skew across the levels.

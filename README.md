@@ -202,6 +202,16 @@ stands as follows; its figures are in runs/signoff.csv:
   (28 passed; open: ir, its tool row below), setup +57.805 ps, hold
   +4.836 ps, 211.63 mW, crossings 14 of 14, mutants 26 of 30 and 20 of 20
   control. As at release 1.1, the top is therefore not signed off.
+- The own checks of `make signoff-own` on this build pass (flat timing:
+  setup +92.5 ps, hold +63.8 ps at SS and +22.4 ps at FF; IR sum 2.134%;
+  scan flush, reset check, spares, utilisation, Vt share, hold area,
+  budgets) except the clock report: **the route clock's skew across the
+  levels is 116.3 ps at SS against the limit of 100 ps** (release 1.1:
+  85.0 ps). The path unit's own spread grew from 45.8 to 90.3 ps, because
+  its gate-skew step now clocks the stage 8 flops later and the plane
+  flops earlier; its latest flops (445.4 ps flat) lie 116.3 ps after the
+  top's earliest (329.1 ps). This is a miss of the specification and is
+  not mended here.
 
 Release 1.2's `make signoff` from an empty build folder, the byte-for-byte
 comparison of two builds, `signoff run --release`, the cost table against
@@ -209,7 +219,15 @@ comparison of two builds, `signoff run --release`, the cost table against
 in the tables above are those of release 1.1.
 
 Every check that does not pass stands in signoff/pending with its figure.
-One row stands, a tool row:
+Two rows stand, both tool rows:
+
+- The top's mutants item: the proof of one equivalent mutant (the reset
+  condition of `window_last` in `path_tick`) finishes within the sign-off
+  command's 20 s CPU limit on an idle machine (at a2953df, and in the whole
+  run of 0ac071d's working build, 26 of 30), but not on a loaded one (three
+  runs from 60f4049 on, and CI at 02cca95), where the draw reads 25 of 30
+  against the limit of 85%. No own check stands in; the reasoning is in
+  runs/2026-12-25-issue-29.rst.
 
 - The top's ir figure is a tool row: signoff 1.6d still puts each block's
   current on one M1 node at the block's centre, where the block has no M1
@@ -254,7 +272,7 @@ Known weaknesses, not checked by sign-off:
   limit at a2953df and in the whole run of 0ac071d's working build, and did
   not in three runs from 60f4049 on (runs/2026-12-25-issue-29.rst), so the
   top's draw reads 26 or 25 of 30 (the limit is 85%) by how fast that proof
-  runs. Its tool row was taken out when nothing failed under it.
+  runs, and its tool row stays.
 - The bench tests of the reset defects pass or fail by how the two clocks
   line up at the reset (on the RTL before the mend 4 of 48 counter-read
   cases, 2 of 6 commit cases and 5 of 8 power-up phases failed); the
