@@ -116,8 +116,9 @@ stage 8 gate (-22.6 ps at its flops, +17.9 ps from them). Hold at FF read
 Detailed routing took 1,468 s and left no violation. The first ECO round
 resized 19 cells for setup (to +5.0 ps on the routed parasitics), added 10
 slew buffers and 19 hold buffers, and routed its 116 changed nets in 564 s
-with no detour; the second round carried them with its own, 149 in all,
-added one hold buffer and routed in 253 s with no detour. Neither round
+with no detour; the second round resized 16 cells, added one hold buffer,
+carried the first round's nets with its own, 149 in all, and routed them in
+253 s with no detour. Neither round
 moved a gate. The final worst path is the clock-gating check of a use-bit
 gate's enable (``g_group[47].u_first_gate``, +2.5 ps), then ``bound7``
 (+5.4 ps) and ``sums8`` (+5.5 ps).
@@ -176,7 +177,10 @@ had not finished within sign-off's 20 s CPU limit in three runs from
 failed under the pending row srg_top:mutants:all. The row was taken out at
 02cca95, and CI at that commit, run while the own checks below used the
 other cores, failed the top's mutants item at 25 of 30 with mutant 29 a
-survivor again. The row is back, with both outcomes in its reason.
+survivor again. The row is back, with both outcomes in its reason. CI at
+6ca035b on the idle machine (``.ci/run`` from a clean clone with an empty
+HOME, 604 s, ``ci: 13 passed, 0 failed``) read the top's mutants item open
+on that row, mutant 29 unfinished again.
 
 Own checks
 ----------

@@ -222,11 +222,11 @@ Every check that does not pass stands in signoff/pending with its figure.
 Two rows stand, both tool rows:
 
 - The top's mutants item: the proof of one equivalent mutant (the reset
-  condition of `window_last` in `path_tick`) finishes within the sign-off
-  command's 20 s CPU limit on an idle machine (at a2953df, and in the whole
-  run of 0ac071d's working build, 26 of 30), but not on a loaded one (three
-  runs from 60f4049 on, and CI at 02cca95), where the draw reads 25 of 30
-  against the limit of 85%. No own check stands in; the reasoning is in
+  condition of `window_last` in `path_tick`) finished within the sign-off
+  command's 20 s CPU limit at a2953df and in the whole run of 0ac071d's
+  working build (26 of 30), and did not in three runs from 60f4049 on nor
+  in CI at 02cca95 and 6ca035b, where the draw reads 25 of 30 against the
+  limit of 85%. No own check stands in; the reasoning is in
   runs/2026-12-25-issue-29.rst.
 
 - The top's ir figure is a tool row: signoff 1.6d still puts each block's
@@ -270,9 +270,10 @@ Known weaknesses, not checked by sign-off:
 - At the top, sign-off's proof that mutant 29 (the reset condition of
   `window_last` in `path_tick`) is equivalent finished within its 20 s CPU
   limit at a2953df and in the whole run of 0ac071d's working build, and did
-  not in three runs from 60f4049 on (runs/2026-12-25-issue-29.rst), so the
-  top's draw reads 26 or 25 of 30 (the limit is 85%) by how fast that proof
-  runs, and its tool row stays.
+  not in three runs from 60f4049 on nor in CI at 02cca95 and 6ca035b
+  (runs/2026-12-25-issue-29.rst, runs/2026-12-26-path-unit-closure.rst), so
+  the top's draw reads 26 or 25 of 30 (the limit is 85%) by whether that
+  proof finishes in time, and its tool row stays.
 - The bench tests of the reset defects pass or fail by how the two clocks
   line up at the reset (on the RTL before the mend 4 of 48 counter-read
   cases, 2 of 6 commit cases and 5 of 8 power-up phases failed); the
