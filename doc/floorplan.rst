@@ -166,6 +166,25 @@ worse. Each move is measured, in two passes over the gates. At the ECO a
 gate only gets delay buffers, while the paths from its flops keep 10 ps
 more than a buffer's delay.
 
+The skew limit holds across the levels, over the top's registers and the
+partitions' registers together. The top's tree stage matches its registers
+to the partitions' mean insertion on placement estimates, and at the top
+those read the tree below the arms 20 to 55 ps later than the routed
+parasitics, group by group, and global-route estimates 11 to 43 ps later
+(working build of 0ac071d). There the hint port's gated registers came at
+329.1 ps, 116.3 ps ahead of the path unit's stage 8 registers. The top's
+ECO therefore sets a floor on its own registers on the routed parasitics
+(flow/eco_clock_floor.tcl, ahead of the ECO's hold repair, in both rounds).
+The partitions' registers lie at the arrival at their clock pins plus their
+own insertion, the least and the most of each partition's views. A group of
+top registers whose earliest lies under the partitions' latest less 90 ps
+(the limit less 10 ps) gets BUFx2 delay buffers ahead of its clock gate's
+clock pin, or ahead of its leaf buffer where the registers are not gated,
+one at a time and each measured. A buffer goes in only while the group's
+latest register stays under the partitions' earliest plus 90 ps and the
+setup paths from the group to other registers keep the buffer's delay plus
+10 ps; a group left under the floor is listed in the ECO's log.
+
 ======================  =============
 segment                 budget at SS
 ======================  =============

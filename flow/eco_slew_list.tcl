@@ -26,4 +26,8 @@ trace add execution proc leave {apply {{command code result operation} {
   }
 }}}
 
+# the skew floor of the route clock (flow/eco_clock_floor.tcl) goes ahead of
+# the hold repair
+source $::env(FLOW_DIR)/eco_clock_floor.tcl
+
 source $::env(FLOW_DIR)/eco_split.tcl

@@ -228,6 +228,8 @@ $(ROUTE)/%/eco.key: $(ROUTE)/%/route.odb flow/eco.tcl flow/gate_skew.tcl $(ROUTE
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_DETOURS_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_detours.tcl
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SPLIT_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_split.tcl
 $(foreach level,$(ROUTE_LEVELS),$(if $(ECO_SLEW_LIST_$(level)),$(ROUTE)/$(level)/eco.key)): flow/eco_slew_list.tcl
+# the route clock's skew floor at the top runs from flow/eco_slew_list.tcl
+$(ROUTE)/srg_top/eco.key: flow/eco_clock_floor.tcl
 
 $(ROUTE)/%/eco.odb: $(ROUTE)/%/eco.key
 	$(call route_openroad,$*,eco,eco_extract,ECO_STEP=extract)
