@@ -88,6 +88,10 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-25  path_unit    aabfe25  routed       -76.6     -800                        2                  2026-12-25-issue-29.rst
 2026-12-25  path_unit    a2953df  routed, ECO  -41.3     -188      +5.0   0         0                  2026-12-25-issue-29.rst
 2026-12-25  plane_slice  a2953df  routed, ECO  +4.5      0         +5.3   0         0                  2026-12-25-issue-29.rst
+2026-12-26  path_unit    0ac071d  routed, ECO  +2.5      0         +5.0   0         0      4,903.3     2026-12-26-path-unit-closure.rst
+2026-12-26  plane_slice  0ac071d  routed, ECO  +4.5      0         +5.1   0         0                  2026-12-26-path-unit-closure.rst
+2026-12-26  srg_top      0ac071d  routed, ECO  +57.8     0         +4.8   0         0      2,200.4     2026-12-26-path-unit-closure.rst
+2026-12-26  srg_top      285e302  routed, ECO  +74.3     0         +5.0   0         0      2,201.7     2026-12-26-skew-floor.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a
@@ -111,3 +115,7 @@ ECO net in release 1.1), 2026-12-25-path-unit-eco.rst (the path unit's ECO
 of release 1.2: hold repair at global route and the shorts beside a strap),
 2026-12-25-issue-29.rst (the mends of four defects, their tests, their
 layout runs and release 1.1 rebuilt).
+
+The rows of 2026-12-26 give setup and hold of the whole runs.
+2026-12-26-skew-floor.rst holds the route clock's skew across the levels
+and the top's ECO step that mends it.

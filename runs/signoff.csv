@@ -32,16 +32,16 @@ plane_slice,wire_length_um,138015
 srg_top,bench_cycles,3076
 srg_top,bench_route_latency_cycles,12
 srg_top,bench_routes_per_cycle,1
-srg_top,cell_area_um2,2200.38
+srg_top,cell_area_um2,2201.7
 srg_top,core_area_um2,40936
 srg_top,die_area_um2,42718.2
 srg_top,excepted_endpoints,1267
 srg_top,exceptions,20
-srg_top,hold_slack_ns,0.004836
+srg_top,hold_slack_ns,0.004961
 srg_top,max_delays_ns,1
 srg_top,period_ns,1
-srg_top,power_mw,211.633
-srg_top,setup_slack_ns,0.057805
+srg_top,power_mw,211.64
+srg_top,setup_slack_ns,0.074339
 srg_top,synth_cells,9645
 srg_top,timed_endpoints,15003
-srg_top,wire_length_um,168982
+srg_top,wire_length_um,168984

@@ -198,20 +198,21 @@ stands as follows; its figures are in runs/signoff.csv:
   ps at SS, 39.109 mW). Its netlist is byte-identical to release 1.1's.
 - The path unit: whole run `SIGNOFF PASS` (setup +2.484 ps, hold +5.016
   ps, 50.997 mW, 29,064 cells, 4,903.3 um2 of cells).
-- The top, laid out on those partitions' views: whole run `SIGNOFF OPEN`
-  (28 passed; open: ir, its tool row below), setup +57.805 ps, hold
-  +4.836 ps, 211.63 mW, crossings 14 of 14, mutants 26 of 30 and 20 of 20
-  control. As at release 1.1, the top is therefore not signed off.
-- The own checks of `make signoff-own` on this build pass (flat timing:
-  setup +92.5 ps, hold +63.8 ps at SS and +22.4 ps at FF; IR sum 2.134%;
-  scan flush, reset check, spares, utilisation, Vt share, hold area,
-  budgets) except the clock report: **the route clock's skew across the
-  levels is 116.3 ps at SS against the limit of 100 ps** (release 1.1:
-  85.0 ps). The path unit's own spread grew from 45.8 to 90.3 ps, because
-  its gate-skew step now clocks the stage 8 flops later and the plane
-  flops earlier; its latest flops (445.4 ps flat) lie 116.3 ps after the
-  top's earliest (329.1 ps). This is a miss of the specification and is
-  not mended here.
+- The top, laid out on those partitions' views with the route clock's
+  skew floor in its ECO (flow/eco_clock_floor.tcl; Floorplan, power and
+  clock, Clock tree; runs/2026-12-26-skew-floor.rst): whole run `SIGNOFF
+  OPEN` (27 passed; open: ir and mutants, its two tool rows below), setup
+  +74.339 ps, hold +4.961 ps, 211.64 mW, crossings 14 of 14, mutants 25 of
+  30 with mutant 29's proof unfinished, and 20 of 20 control. As at release
+  1.1, the top is therefore not signed off.
+- The own checks of `make signoff-own` on this build all pass: flat
+  timing (setup +91.5 ps, hold +63.8 ps at SS and +22.4 ps at FF), the
+  clock report, the tap report (9.2 ps at SS), IR sum 2.134%, scan flush,
+  reset check, spares, utilisation, Vt share, hold area and budgets.
+  The route clock's skew across the levels is 94.3 ps at SS against the
+  limit of 100 ps (116.3 ps before the floor, release 1.1: 85.0 ps): the
+  top's earliest registers now come at 351.2 ps and the path unit's latest
+  at 445.4 ps.
 
 Release 1.2's `make signoff` from an empty build folder, the byte-for-byte
 comparison of two builds, `signoff run --release`, the cost table against
@@ -224,14 +225,14 @@ Two rows stand, both tool rows:
 - The top's mutants item: the proof of one equivalent mutant (the reset
   condition of `window_last` in `path_tick`) finished within the sign-off
   command's 20 s CPU limit at a2953df and in the whole run of 0ac071d's
-  working build (26 of 30), and did not in three runs from 60f4049 on nor
-  in CI at 02cca95 and 6ca035b, where the draw reads 25 of 30 against the
-  limit of 85%. No own check stands in; the reasoning is in
-  runs/2026-12-25-issue-29.rst.
+  working build (26 of 30), and did not in three runs from 60f4049 on, in
+  CI at 02cca95 and 6ca035b, nor in the whole run of the top with the skew
+  floor, where the draw reads 25 of 30 against the limit of 85%. No own
+  check stands in; the reasoning is in runs/2026-12-25-issue-29.rst.
 
 - The top's ir figure is a tool row: signoff 1.6d still puts each block's
   current on one M1 node at the block's centre, where the block has no M1
-  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, on the working top at 60f4049, and on that of 0ac071d: 9.7746% at `u_slice1` and 9.8907% on VSS at the path unit's centre).
+  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, on the working top at 60f4049, on that of 0ac071d and on the top with the skew floor: 9.7746% at `u_slice1` and 9.8907% on VSS at the path unit's centre).
   `check_ir_sum.py --grid` stands in: it solves the top's grid with each
   block's power at its vias from M5 to M6 and adds each block's own worst
   drop, and passes at 2.134% against 3%.
@@ -270,8 +271,9 @@ Known weaknesses, not checked by sign-off:
 - At the top, sign-off's proof that mutant 29 (the reset condition of
   `window_last` in `path_tick`) is equivalent finished within its 20 s CPU
   limit at a2953df and in the whole run of 0ac071d's working build, and did
-  not in three runs from 60f4049 on nor in CI at 02cca95 and 6ca035b
-  (runs/2026-12-25-issue-29.rst, runs/2026-12-26-path-unit-closure.rst), so
+  not in three runs from 60f4049 on, in CI at 02cca95 and 6ca035b, nor in
+  the whole run of the top with the skew floor (runs/2026-12-25-issue-29.rst,
+  runs/2026-12-26-path-unit-closure.rst, runs/2026-12-26-skew-floor.rst), so
   the top's draw reads 26 or 25 of 30 (the limit is 85%) by whether that
   proof finishes in time, and its tool row stays.
 - The bench tests of the reset defects pass or fail by how the two clocks
