@@ -133,7 +133,8 @@ The tap spread stays at 9.2 ps and the insertion at 445.4 ps against 595.
 
 The top's whole run, ``signoff run signoff/srg_top.toml -j 12 --record``
 pinned to cores 3 to 14, with the other runs on the machine stopped while
-it ran except the flat timing's first minutes on cores 0 to 2, printed::
+it ran except the flat timing on cores 0 to 2 during its first 7 minutes,
+printed::
 
     SIGNOFF OPEN srg_top (not signed off): 27 passed; open: mutants, ir; not applicable: frozen, antenna, rebuilt, faults, record
 
