@@ -153,6 +153,16 @@ hold +22.4 ps at FF), the clock report, the tap report (spread 9.2 ps at SS
 and 6.6 ps at FF, insertion 445.4 ps at SS), scan flush at every level, the
 reset check and the spares checks.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 237650d with an empty HOME, with the
+release build below stopped while it ran, printed ``ci: 13 passed, 0
+failed`` in about 7.5 minutes. Its top's mutants item passed at 26 of 30:
+mutant 29's proof finished there, and the command noted that nothing failed
+under the pending row srg_top:mutants:all. The row stays, since the same
+proof did not finish in the whole run above.
+
 Not run
 -------
 

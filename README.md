@@ -224,8 +224,9 @@ Two rows stand, both tool rows:
 
 - The top's mutants item: the proof of one equivalent mutant (the reset
   condition of `window_last` in `path_tick`) finished within the sign-off
-  command's 20 s CPU limit at a2953df and in the whole run of 0ac071d's
-  working build (26 of 30), and did not in three runs from 60f4049 on, in
+  command's 20 s CPU limit at a2953df, in the whole run of 0ac071d's
+  working build and in CI at 237650d (26 of 30), and did not in three runs
+  from 60f4049 on, in
   CI at 02cca95 and 6ca035b, nor in the whole run of the top with the skew
   floor, where the draw reads 25 of 30 against the limit of 85%. No own
   check stands in; the reasoning is in runs/2026-12-25-issue-29.rst.
@@ -270,8 +271,9 @@ Known weaknesses, not checked by sign-off:
   `score_valid` reset to 1). Reasons in runs/2026-12-25-mutants.rst.
 - At the top, sign-off's proof that mutant 29 (the reset condition of
   `window_last` in `path_tick`) is equivalent finished within its 20 s CPU
-  limit at a2953df and in the whole run of 0ac071d's working build, and did
-  not in three runs from 60f4049 on, in CI at 02cca95 and 6ca035b, nor in
+  limit at a2953df, in the whole run of 0ac071d's working build and in CI
+  at 237650d, and did not in three runs from 60f4049 on, in CI at 02cca95
+  and 6ca035b, nor in
   the whole run of the top with the skew floor (runs/2026-12-25-issue-29.rst,
   runs/2026-12-26-path-unit-closure.rst, runs/2026-12-26-skew-floor.rst), so
   the top's draw reads 26 or 25 of 30 (the limit is 85%) by whether that
