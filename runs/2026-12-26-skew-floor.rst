@@ -153,11 +153,47 @@ hold +22.4 ps at FF), the clock report, the tap report (spread 9.2 ps at SS
 and 6.6 ps at FF, insertion 445.4 ps at SS), scan flush at every level, the
 reset check and the spares checks.
 
+Rebuild from an empty build folder
+----------------------------------
+
+A clean clone of main in a folder outside the workspace, with its build
+link on an empty folder, first built both partitions from synthesis to
+their views at 9f02141 (``make -j2 CPUS=0-14 gds-plane_slice gds-path_unit
+views-plane_slice views-path_unit``, 04:53 to 06:57, stopped for about 25
+minutes while the top's whole run above and CI ran). The clone was then
+brought to 948dec3, whose commits change no input of either partition's
+stages, and ``make -j2 signoff CPUS=0-14`` ran there in the same folder
+(3,444 s): it ran again none of the partitions' stages, laid out the top
+from synthesis, ran the whole runs of every level and ``make
+signoff-own``, and returned 0. Its verdicts::
+
+    SIGNOFF PASS plane_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS path_unit: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN srg_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lock item is not applicable there: the command found no locked copy
+of the limits beside that clone to compare with, as in CI. Setup,
+hold and power equal the working build's at every level (slice +4.461 /
++5.106 ps, 39.109 mW; path unit +2.484 / +5.016 ps, 50.997 mW; top +74.339
+/ +4.961 ps, 211.64 mW). The top's mutants item passed there at 26 of 30,
+mutant 29's proof having finished. Every own check passed, the clock
+report at 94.3 ps.
+
+``scripts/build_digest.py build --compare`` between the working build and
+this one first listed 2 of 65 files apart: the partitions'
+``spares_def.key``. The working build's spare DEFs dated from 2026-12-25,
+since only ``make signoff`` asks for them and that build had not run it
+since the path unit's configuration changed. Made again there (``make
+build/flow/path_unit/spares.def build/flow/plane_slice/spares.def``), the
+comparison read 0 of 65: every level's GDS, LEF, Liberty, DEF, netlist and
+stage keys are byte-identical between the two folders. The top's SPEF
+differs only in its date line, and SPEF is not in the digest.
+
 CI
 --
 
 ``.ci/run`` on a clean clone of 237650d with an empty HOME, with the
-release build below stopped while it ran, printed ``ci: 13 passed, 0
+rebuild above stopped while it ran, printed ``ci: 13 passed, 0
 failed`` in about 7.5 minutes. Its top's mutants item passed at 26 of 30:
 mutant 29's proof finished there, and the command noted that nothing failed
 under the pending row srg_top:mutants:all. The row stays, since the same

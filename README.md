@@ -214,10 +214,18 @@ stands as follows; its figures are in runs/signoff.csv:
   top's earliest registers now come at 351.2 ps and the path unit's latest
   at 445.4 ps.
 
-Release 1.2's `make signoff` from an empty build folder, the byte-for-byte
-comparison of two builds, `signoff run --release`, the cost table against
-1.1 and `make handoff` with the spare maps have not been run. The results
-in the tables above are those of release 1.1.
+A second build of main from an empty build folder in a clean clone (the
+partitions at 9f02141, whose stages 948dec3 does not change, then `make -j2
+signoff CPUS=0-14` at 948dec3) gave the same verdicts and figures at every
+level, except that the top's mutants item passed there (26 of 30, mutant
+29's proof finished), so the top read `SIGNOFF OPEN` on its ir tool row
+alone. `scripts/build_digest.py --compare` found every level's GDS, LEF,
+Liberty, DEF, netlist and stage keys byte-identical to the working build's
+(65 files; runs/2026-12-26-skew-floor.rst).
+
+No release has been cut from main: `signoff run --release`, the cost table
+against 1.1 and `make handoff` with the spare maps have not been run. The
+results in the tables above are those of release 1.1.
 
 Every check that does not pass stands in signoff/pending with its figure.
 Two rows stand, both tool rows:
