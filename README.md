@@ -190,7 +190,8 @@ through a route reset; bfbc98c, f5ccc67, 60f4049), with their bench tests
 (fb76719). The path unit's synthesis maps its carry networks to Kogge-Stone
 networks, and its gate-skew step at global route balances each clock gate
 (0ac071d; Implementation, Synthesis; Floorplan, power and clock, Clock
-tree). Their working build on 2026-12-26 (runs/2026-12-26-path-unit-closure.rst),
+tree), and the top's ECO holds its registers to a floor of the route
+clock's arrival (285e302; same section). Their working build on 2026-12-26 (runs/2026-12-26-path-unit-closure.rst),
 laid out from synthesis at every level at the pinned thread counts,
 stands as follows; its figures are in runs/signoff.csv:
 
@@ -233,9 +234,9 @@ Two rows stand, both tool rows:
 - The top's mutants item: the proof of one equivalent mutant (the reset
   condition of `window_last` in `path_tick`) finished within the sign-off
   command's 20 s CPU limit at a2953df, in the whole run of 0ac071d's
-  working build and in CI at 237650d (26 of 30), and did not in three runs
-  from 60f4049 on, in
-  CI at 02cca95 and 6ca035b, nor in the whole run of the top with the skew
+  working build, in CI at 237650d and in the second build of 948dec3 (26
+  of 30), and did not in three runs from 60f4049 on, in CI at 02cca95 and
+  6ca035b, nor in the working build's whole run of the top with the skew
   floor, where the draw reads 25 of 30 against the limit of 85%. No own
   check stands in; the reasoning is in runs/2026-12-25-issue-29.rst.
 
@@ -279,8 +280,8 @@ Known weaknesses, not checked by sign-off:
   `score_valid` reset to 1). Reasons in runs/2026-12-25-mutants.rst.
 - At the top, sign-off's proof that mutant 29 (the reset condition of
   `window_last` in `path_tick`) is equivalent finished within its 20 s CPU
-  limit at a2953df, in the whole run of 0ac071d's working build and in CI
-  at 237650d, and did not in three runs from 60f4049 on, in CI at 02cca95
+  limit at a2953df, in the whole run of 0ac071d's working build, in CI at
+  237650d and in the second build of 948dec3, and did not in three runs from 60f4049 on, in CI at 02cca95
   and 6ca035b, nor in
   the whole run of the top with the skew floor (runs/2026-12-25-issue-29.rst,
   runs/2026-12-26-path-unit-closure.rst, runs/2026-12-26-skew-floor.rst), so
