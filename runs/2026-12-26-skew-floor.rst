@@ -199,6 +199,10 @@ mutant 29's proof finished there, and the command noted that nothing failed
 under the pending row srg_top:mutants:all. The row stays, since the same
 proof did not finish in the whole run above.
 
+CI at baf9ac6, on the idle machine, printed ``ci: 13 passed, 0 failed`` in
+615 s, with the top's mutants item open on that row: mutant 29's proof did
+not finish there.
+
 Not run
 -------
 
