@@ -1495,7 +1495,40 @@ module srg_tb;
     wait_not_busy();
     route_reset(0.5, 4, drain_cycles(vector_settings));
     replay_and_check("stream_a");
+    short_route_resets();
     tick_lowered_in_drain();
+  endtask
+
+  // route resets shorter than one clk_route cycle, started at eight phases of it, each after a
+  // fabric reset alone and a commit: the fabric reset leaves the route side's reload toggle low and
+  // the commit leaves its transfer toggle high. Both sides of every toggle pair must be cleared by
+  // a reset of any length (Clocking, Setting transfer), so the route domain asks for the reload,
+  // loads the committed set and starts, as after a longer reset, with traffic checked by rules. Each
+  // reset comes one clk_route cycle later than the last after the route domain is up, so that the
+  // clk_fabric phase moves as well.
+  task automatic short_route_resets();
+    real starts [8] = '{0.05, 0.17, 0.29, 0.41, 0.53, 0.65, 0.77, 0.85};
+    port_mode = PORT_FREE;
+    foreach (starts[n]) begin
+      fabric_reset(0.5, 4);
+      repeat (4) @(negedge clk_fabric);
+      write_settings();
+      commit();
+      wait_not_busy();
+      wait_route_up(80);
+      repeat (n) @(negedge clk_route);
+      @(posedge clk_route);
+      #(starts[n] * route_period);
+      rst_route_n = 1'b0;
+      route_reset_edges = 0;
+      route_quiet_until = 32'h7FFF_FFFF;
+      #(0.1 * route_period);
+      rst_route_n = 1'b1;
+      route_release_cycle = route_cycle;
+      route_quiet_until = route_cycle + 128 + drain_cycles(vector_settings);
+      $display("route reset of 0.1 cycle at %0.2f of a clk_route cycle, after a fabric reset and a commit", starts[n]);
+      wait_route_up(80);
+    end
   endtask
 
   // a drain of 100 ticks of 4 cycles, and about 200 cycles into it a commit that
