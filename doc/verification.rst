@@ -87,9 +87,10 @@ first_cycle            an AHB write in the first fabric cycle after each release
                        in cycle 0 of the run
 reset_phases           resets asserted at four phases of the clock, in both domains,
                        with and without ``test_mode``; route resets of a tenth of a
-                       ``clk_route`` cycle at eight phases, each after a fabric
-                       reset alone and a commit, after which the route domain must
-                       reload the committed set and start
+                       ``clk_route`` cycle at four phases of ``clk_route`` and five
+                       of ``clk_fabric``, each after a fabric reset alone and a
+                       commit, after which the route domain must reload the
+                       committed set and start
 flowlet_wrap           idle times beyond 1,024 ticks, entries never used since
                        reset, flows across both use-bit shifts, decisions at the
                        edge of a window written after its shift

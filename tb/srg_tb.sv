@@ -1499,35 +1499,40 @@ module srg_tb;
     tick_lowered_in_drain();
   endtask
 
-  // route resets shorter than one clk_route cycle, started at eight phases of it, each after a
-  // fabric reset alone and a commit: the fabric reset leaves the route side's reload toggle low and
-  // the commit leaves its transfer toggle high. Both sides of every toggle pair must be cleared by
-  // a reset of any length (Clocking, Setting transfer), so the route domain asks for the reload,
-  // loads the committed set and starts, as after a longer reset, with traffic checked by rules. Each
-  // reset comes one clk_route cycle later than the last after the route domain is up, so that the
-  // clk_fabric phase moves as well.
+  // route resets shorter than one clk_route cycle, each after a fabric reset alone and a commit:
+  // the fabric reset leaves the route side's reload toggle low and the commit leaves its transfer
+  // toggle high. Both sides of every toggle pair must be cleared by a reset of any length
+  // (Clocking, Setting transfer), so the route domain asks for the reload, loads the committed set
+  // and starts, as after a longer reset, with traffic checked by rules. Each reset starts at one of
+  // four phases of clk_route, one to five clk_route edges after a clk_fabric edge; since five
+  // clk_route cycles span three clk_fabric cycles at the bench's periods, the five edge counts place
+  // it at five phases of clk_fabric a third of a nanosecond apart, whatever the two clocks' phase
+  // before.
   task automatic short_route_resets();
-    real starts [8] = '{0.05, 0.17, 0.29, 0.41, 0.53, 0.65, 0.77, 0.85};
+    real starts [4] = '{0.1, 0.3, 0.5, 0.7};
     port_mode = PORT_FREE;
-    foreach (starts[n]) begin
-      fabric_reset(0.5, 4);
-      repeat (4) @(negedge clk_fabric);
-      write_settings();
-      commit();
-      wait_not_busy();
-      wait_route_up(80);
-      repeat (n) @(negedge clk_route);
-      @(posedge clk_route);
-      #(starts[n] * route_period);
-      rst_route_n = 1'b0;
-      route_reset_edges = 0;
-      route_quiet_until = 32'h7FFF_FFFF;
-      #(0.1 * route_period);
-      rst_route_n = 1'b1;
-      route_release_cycle = route_cycle;
-      route_quiet_until = route_cycle + 128 + drain_cycles(vector_settings);
-      $display("route reset of 0.1 cycle at %0.2f of a clk_route cycle, after a fabric reset and a commit", starts[n]);
-      wait_route_up(80);
+    for (int edges = 1; edges <= 5; edges++) begin
+      foreach (starts[n]) begin
+        fabric_reset(0.5, 4);
+        repeat (4) @(negedge clk_fabric);
+        write_settings();
+        commit();
+        wait_not_busy();
+        wait_route_up(80);
+        @(posedge clk_fabric);
+        repeat (edges) @(posedge clk_route);
+        #(starts[n] * route_period);
+        rst_route_n = 1'b0;
+        route_reset_edges = 0;
+        route_quiet_until = 32'h7FFF_FFFF;
+        #(0.1 * route_period);
+        rst_route_n = 1'b1;
+        route_release_cycle = route_cycle;
+        route_quiet_until = route_cycle + 128 + drain_cycles(vector_settings);
+        $display("route reset of 0.1 cycle at %0.1f of the cycle after clk_route edge %0d from a clk_fabric edge",
+                 starts[n], edges);
+        wait_route_up(80);
+      end
     end
   endtask
 
