@@ -92,6 +92,9 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-26  plane_slice  0ac071d  routed, ECO  +4.5      0         +5.1   0         0                  2026-12-26-path-unit-closure.rst
 2026-12-26  srg_top      0ac071d  routed, ECO  +57.8     0         +4.8   0         0      2,200.4     2026-12-26-path-unit-closure.rst
 2026-12-26  srg_top      285e302  routed, ECO  +74.3     0         +5.0   0         0      2,201.7     2026-12-26-skew-floor.rst
+2026-12-27  plane_slice  d302b29  routed, ECO  +4.5      0         +5.1   0         0      2,596.1     2026-12-26-issue-36.rst
+2026-12-27  path_unit    d302b29  routed, ECO  +2.5      0         +5.0   0         0      4,903.3     2026-12-26-issue-36.rst
+2026-12-27  srg_top      d302b29  routed, ECO  +74.3     0         +5.0   0         0      2,201.7     2026-12-26-issue-36.rst
 ==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
 
 Rows whose commit reads trial were built in scratch worktrees from a
@@ -119,3 +122,7 @@ layout runs and release 1.1 rebuilt).
 The rows of 2026-12-26 give setup and hold of the whole runs.
 2026-12-26-skew-floor.rst holds the route clock's skew across the levels
 and the top's ECO step that mends it.
+2026-12-26-issue-36.rst holds the bench case of route resets shorter than
+one ``clk_route`` cycle and the build from an empty folder whose whole runs
+ran it at gate level; its rows, dated by the end of those runs, give setup
+and hold of the whole runs.

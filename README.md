@@ -187,7 +187,9 @@ rebuilds of release 1.2 and the mends of four defects (toggle pairs after a
 reset of either domain, the liveness window for DRAIN.TICKS above 479, the
 drain's tick after a commit that lowers TICK.CYCLES, a CTRL write held
 through a route reset; bfbc98c, f5ccc67, 60f4049), with their bench tests
-(fb76719). The path unit's synthesis maps its carry networks to Kogge-Stone
+(fb76719), and a bench case of route resets shorter than one `clk_route`
+cycle, each after a fabric reset alone and a commit (d302b29, in the
+reset_phases run; runs/2026-12-26-issue-36.rst). The path unit's synthesis maps its carry networks to Kogge-Stone
 networks, and its gate-skew step at global route balances each clock gate
 (0ac071d; Implementation, Synthesis; Floorplan, power and clock, Clock
 tree), and the top's ECO holds its registers to a floor of the route
@@ -224,6 +226,12 @@ alone. `scripts/build_digest.py --compare` found every level's GDS, LEF,
 Liberty, DEF, netlist and stage keys byte-identical to the working build's
 (65 files; runs/2026-12-26-skew-floor.rst).
 
+On a replaced machine, `make -j2 signoff CPUS=0-14` from an empty build
+folder, with the sign-off runs reading d302b29's bench (its new short route
+reset case in the gatesim of every level), gave the same verdicts and
+figures again: the partitions `SIGNOFF PASS`, the top `SIGNOFF OPEN` on its
+two tool rows, and every own check passing (runs/2026-12-26-issue-36.rst).
+
 No release has been cut from main: `signoff run --release`, the cost table
 against 1.1 and `make handoff` with the spare maps have not been run. The
 results in the tables above are those of release 1.1.
@@ -237,12 +245,13 @@ Two rows stand, both tool rows:
   working build, in CI at 237650d and in the second build of 948dec3 (26
   of 30), and did not in three runs from 60f4049 on, in CI at 02cca95 and
   6ca035b, nor in the working build's whole run of the top with the skew
-  floor, where the draw reads 25 of 30 against the limit of 85%. No own
+  floor, nor in CI at cb209ef and d302b29 and the whole run of d302b29's
+  build, where the draw reads 25 of 30 against the limit of 85%. No own
   check stands in; the reasoning is in runs/2026-12-25-issue-29.rst.
 
 - The top's ir figure is a tool row: signoff 1.6d still puts each block's
   current on one M1 node at the block's centre, where the block has no M1
-  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, on the working top at 60f4049, on that of 0ac071d and on the top with the skew floor: 9.7746% at `u_slice1` and 9.8907% on VSS at the path unit's centre).
+  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, on the working top at 60f4049, on that of 0ac071d and on the top with the skew floor and on d302b29's build: 9.7746% at `u_slice1` and 9.8907% on VSS at the path unit's centre).
   `check_ir_sum.py --grid` stands in: it solves the top's grid with each
   block's power at its vias from M5 to M6 and adds each block's own worst
   drop, and passes at 2.134% against 3%.
@@ -283,8 +292,10 @@ Known weaknesses, not checked by sign-off:
   limit at a2953df, in the whole run of 0ac071d's working build, in CI at
   237650d and in the second build of 948dec3, and did not in three runs from 60f4049 on, in CI at 02cca95
   and 6ca035b, nor in
-  the whole run of the top with the skew floor (runs/2026-12-25-issue-29.rst,
-  runs/2026-12-26-path-unit-closure.rst, runs/2026-12-26-skew-floor.rst), so
+  the whole run of the top with the skew floor, in CI at cb209ef and d302b29
+  or in the whole run of d302b29's build (runs/2026-12-25-issue-29.rst,
+  runs/2026-12-26-path-unit-closure.rst, runs/2026-12-26-skew-floor.rst,
+  runs/2026-12-26-issue-36.rst), so
   the top's draw reads 26 or 25 of 30 (the limit is 85%) by whether that
   proof finishes in time, and its tool row stays.
 - The bench tests of the reset defects pass or fail by how the two clocks
@@ -292,7 +303,12 @@ Known weaknesses, not checked by sign-off:
   cases, 2 of 6 commit cases and 5 of 8 power-up phases failed); the
   power-up state before the power-up case comes only from a reset just
   after a load; the drain test bounds the drain from above only; and the
-  tests run at `VALIANT_COUNT` 3 alone.
+  tests run at `VALIANT_COUNT` 3 alone. The short route resets catch the
+  fault of issue 36 at 10 of their 20 pulses (a scratch copy of the bench
+  that goes on after a hang). With that fault, longer resets in `test_mode`
+  may also bring three transfers of the same set in place of one, which
+  changes only how long STATUS.BUSY stays high; no test checks that
+  duration.
 - The model applies a committed set whole at its load, so no vector
   changes the tick, aging or averaging settings in the middle of a run;
   and no commit in traffic meets a load on the cycle of a take. Gate-level
