@@ -119,13 +119,15 @@ hung.
 The reset_phases run ends at 13 us of simulated time, in 0.37 s of the
 scratch build's wall time.
 
-CI at cb209ef and d302b29
--------------------------
+CI at cb209ef, d302b29 and f86ae8e
+----------------------------------
 
-Both passed on a clean clone with an empty HOME, 13 of 13, in 988 s and
+The first two passed on a clean clone with an empty HOME, 13 of 13, in 988 s and
 804 s beside the build below. The top's mutants item stood open on its tool
 row both times (25 of 30, mutant 29's proof unfinished; control 19 of 20),
-as in earlier runs; the partitions' mutants items passed.
+as in earlier runs; the partitions' mutants items passed. CI passed again at
+f86ae8e, which adds this record, in 759 s on the otherwise idle machine, with
+the same items.
 
 Whole runs with the new case
 ----------------------------
