@@ -77,11 +77,15 @@ domain).
 Start of the run state
 ----------------------
 
-The top's start-up state (clocking chapter) is a register. At the edge at
-which it enters the run state, the ``req_ready`` register is set as well, so
-``req_ready`` is high in the first cycle of the run state, which is called
-cycle 0 of the run. At every edge the top's hold register loads
-(``route_valid`` and not ``route_ready``) or (the state is not run), and the
-path unit registers it again at its boundary as ``route_hold``. The aging
+The top's start-up state (clocking chapter) is a register. The first cycle
+of the run state is called cycle 0 of the run. At the edge at which the
+state enters the run state, the ``req_ready`` register is set as well, so
+``req_ready`` is high in cycle 0. When a transfer waits in the route domain
+in the cycle before that edge, its set is loaded at the edge, and
+``req_ready`` is low in cycle 0 and follows the credits from cycle 1
+(Function, Settings in the route domain). At every edge the top's hold
+register loads (``route_valid`` and not ``route_ready``) or (the state is
+not run), and the path unit registers it again at its boundary as
+``route_hold``. The aging
 period sent to the slices is AGE.PERIOD in the run state and zero in every
 other state. Hints are taken in every cycle of the drain and run states.

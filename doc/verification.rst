@@ -31,10 +31,14 @@ The testbench (tb/) instantiates ``srg_top`` as ``dut`` and runs twelve
 tests, selected by ``+test=NAME``. Vectors are made in a closed loop: the
 generator (tests/cases/make_vectors.py) drives the model as a valid/ready
 source would, holding each request until it is taken, and writes the inputs
-and the expected outputs of every cycle. The bench waits for cycle 0 of the
-run, replays the inputs and compares ``req_ready``, ``route_valid`` and
-``route_data`` in every cycle, then reads the counters over AHB-Lite and
-compares them with the model's. Around resets and commits, where the two
+and the expected outputs of every cycle. The bench takes the first cycle
+with ``req_ready`` high as cycle 0 of the run. That is exact only when no
+transfer waits in the route domain at the edge that enters the run state
+(Pipeline, Start of the run state). In every replay the set reaches the
+route domain before the drain state begins, which was read from the bench
+and is not checked by an assertion. The bench replays the inputs, compares
+``req_ready``, ``route_valid`` and ``route_data`` in every cycle, then reads
+the counters over AHB-Lite and compares them with the model's. Around resets and commits, where the two
 clocks make the cycle of an event uncertain, the bench checks the rules of
 the clocking chapter directly. Every route taken in any run is also walked
 hop by hop from the own router to the destination with the set of its
