@@ -2,7 +2,7 @@ Path unit closure: Kogge-Stone carry networks and a balancing gate-skew step
 ===========================================================================
 
 At 9aac7de the path unit of the mended RTL missed setup at SS by 41.3 ps
-after both ECO rounds (runs/2026-12-25-issue-29.rst). This record covers the
+after both ECO rounds (runs/2026-12-25-defect-mends.rst). This record covers the
 scratch runs of 2026-12-26 that found the cause and the change, and the
 layout and sign-off runs of the working build that followed (aa20e4b and
 later). The RTL is that of 60f4049 throughout.

@@ -5,10 +5,10 @@ Each row is one run at one level. Timing is at SS with 5% OCV and the
 specification's uncertainty. Hold, overflow and DRC are empty where the run
 did not reach the stage that gives them.
 
-==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
+==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  =================================
 date        level        commit   stage        WNS ps    TNS ps    hold   overflow  DRC    cell area   record
                                                                                            um2
-==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
+==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  =================================
 2026-12-21  plane_slice  2ed62e8  placement    -167.3    -6,025                                        2026-12-21-placement.rst
 2026-12-21  plane_slice  5d4ace7  placement    -72.4     -1,943                                        2026-12-21-placement.rst
 2026-12-21  path_unit    5d4ace7  placement    -32.2     -229                                          2026-12-21-placement.rst
@@ -83,19 +83,19 @@ date        level        commit   stage        WNS ps    TNS ps    hold   overfl
 2026-12-25  path_unit    a2ce89d  glob. route  -24.9     -145      +5.1   0                            2026-12-25-spares.rst
 2026-12-25  path_unit    3ba4e29  glob. route  -27.1     -157      +6.4   0                            2026-12-25-path-unit-eco.rst
 2026-12-25  path_unit    3ba4e29  routed       -42.2     -233      +4.1             7                  2026-12-25-path-unit-eco.rst
-2026-12-25  path_unit    f5ccc67  glob. route  -82.9     -478                0                            2026-12-25-issue-29.rst
-2026-12-25  path_unit    aabfe25  glob. route  -53.1     -216      -0.8   0                            2026-12-25-issue-29.rst
-2026-12-25  path_unit    aabfe25  routed       -76.6     -800                        2                  2026-12-25-issue-29.rst
-2026-12-25  path_unit    a2953df  routed, ECO  -41.3     -188      +5.0   0         0                  2026-12-25-issue-29.rst
-2026-12-25  plane_slice  a2953df  routed, ECO  +4.5      0         +5.3   0         0                  2026-12-25-issue-29.rst
+2026-12-25  path_unit    f5ccc67  glob. route  -82.9     -478                0                            2026-12-25-defect-mends.rst
+2026-12-25  path_unit    aabfe25  glob. route  -53.1     -216      -0.8   0                            2026-12-25-defect-mends.rst
+2026-12-25  path_unit    aabfe25  routed       -76.6     -800                        2                  2026-12-25-defect-mends.rst
+2026-12-25  path_unit    a2953df  routed, ECO  -41.3     -188      +5.0   0         0                  2026-12-25-defect-mends.rst
+2026-12-25  plane_slice  a2953df  routed, ECO  +4.5      0         +5.3   0         0                  2026-12-25-defect-mends.rst
 2026-12-26  path_unit    0ac071d  routed, ECO  +2.5      0         +5.0   0         0      4,903.3     2026-12-26-path-unit-closure.rst
 2026-12-26  plane_slice  0ac071d  routed, ECO  +4.5      0         +5.1   0         0                  2026-12-26-path-unit-closure.rst
 2026-12-26  srg_top      0ac071d  routed, ECO  +57.8     0         +4.8   0         0      2,200.4     2026-12-26-path-unit-closure.rst
 2026-12-26  srg_top      285e302  routed, ECO  +74.3     0         +5.0   0         0      2,201.7     2026-12-26-skew-floor.rst
-2026-12-27  plane_slice  d302b29  routed, ECO  +4.5      0         +5.1   0         0      2,596.1     2026-12-26-issue-36.rst
-2026-12-27  path_unit    d302b29  routed, ECO  +2.5      0         +5.0   0         0      4,903.3     2026-12-26-issue-36.rst
-2026-12-27  srg_top      d302b29  routed, ECO  +74.3     0         +5.0   0         0      2,201.7     2026-12-26-issue-36.rst
-==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  ========================
+2026-12-27  plane_slice  d302b29  routed, ECO  +4.5      0         +5.1   0         0      2,596.1     2026-12-26-short-route-resets.rst
+2026-12-27  path_unit    d302b29  routed, ECO  +2.5      0         +5.0   0         0      4,903.3     2026-12-26-short-route-resets.rst
+2026-12-27  srg_top      d302b29  routed, ECO  +74.3     0         +5.0   0         0      2,201.7     2026-12-26-short-route-resets.rst
+==========  ===========  =======  ===========  ========  ========  =====  ========  =====  ==========  =================================
 
 Rows whose commit reads trial were built in scratch worktrees from a
 commit of the run's record with one change, which the record describes.
@@ -109,20 +109,20 @@ Functional runs: 2026-12-21-bench.rst (bench and mutants), 2026-12-21-size.rst
 unit's mutants after ee20bad, and again at ac6d937), 2026-12-25-mutants.rst (the survivors of the current draw at
 every level, with their reasons).
 
-The path unit's rows of 2026-12-25-issue-29.rst come from one working
+The path unit's rows of 2026-12-25-defect-mends.rst come from one working
 build: its stages up to the tree at f5ccc67, global route again at aabfe25,
 and the ECO at a2953df, whose flow files for that stage equal aabfe25's.
 
 Other records: 2026-12-25-eco-detour.rst (the cause of the path unit's long
 ECO net in release 1.1), 2026-12-25-path-unit-eco.rst (the path unit's ECO
 of release 1.2: hold repair at global route and the shorts beside a strap),
-2026-12-25-issue-29.rst (the mends of four defects, their tests, their
+2026-12-25-defect-mends.rst (the mends of four defects, their tests, their
 layout runs and release 1.1 rebuilt).
 
 The rows of 2026-12-26 give setup and hold of the whole runs.
 2026-12-26-skew-floor.rst holds the route clock's skew across the levels
 and the top's ECO step that mends it.
-2026-12-26-issue-36.rst holds the bench case of route resets shorter than
-one ``clk_route`` cycle and the build from an empty folder whose whole runs
-ran it at gate level; its rows, dated by the end of those runs, give setup
-and hold of the whole runs.
+2026-12-26-short-route-resets.rst holds the bench case of route resets
+shorter than one ``clk_route`` cycle and the build from an empty folder
+whose whole runs ran it at gate level; its rows, dated by the end of those
+runs, give setup and hold of the whole runs.

@@ -1,8 +1,9 @@
-A test for route resets shorter than one clock cycle (issue 36)
-===============================================================
+A test for route resets shorter than one clock cycle
+====================================================
 
-Issue 36 gives one fault that passes every CI test at e00aa87, in
-rtl/srg_top.sv, line 113::
+The fault below, which clears the route side of the toggle pairs only while
+both the synchronised route reset and its registered copy are high, passed
+every CI test at e00aa87. It is a change of rtl/srg_top.sv, line 113::
 
     old: assign route_handshake_reset = route_reset_raw | route_reset | fabric_down;
     new: assign route_handshake_reset = route_reset_raw & route_reset | fabric_down;
@@ -101,7 +102,7 @@ scratch clones of d302b29's tree:
 RTL                           result
 ============================  ==================================================================
 main (unchanged)              PASS, 16 of 16 items
-with the fault of issue 36    FAIL: test=reset_phases: req_ready still low 81 cycles after the
+with the fault                FAIL: test=reset_phases: req_ready still low 81 cycles after the
                               settings and the drain time, after the route reset at 0.7 of the
                               cycle after clk_route edge 1
 ============================  ==================================================================

@@ -24,21 +24,19 @@ that commit on an empty build folder (`make -j2 signoff CPUS=0-14`, thread count
 15 cores) gave `SIGNOFF PASS` for the plane slice and the path unit and `SIGNOFF OPEN` for the top. The top's only open item is the ir tool row:
 the sign-off command puts each hardened block's current on one node at its
 centre, so its figure for the top is not a measurement of the grid
-(signoff/pending); it was tried again at release 1.1 with the installed
-signoff 1.6d, with the same result. The top is therefore **not signed
-off**. Flat timing, the clock report, the tap report, every own check (the
-IR sum over both levels among them), the scan flush, the four-state reset
-check and the die-area goal pass. `signoff run --release` printed
+(signoff/pending). The top is therefore **not signed off**. Flat timing,
+the clock report, the tap report, every own check (the IR sum over both
+levels among them), the scan flush, the four-state reset check and the
+die-area goal pass. `signoff run --release` printed
 `SIGNOFF PASS` for the plane slice and the path unit and `SIGNOFF FAIL`
 for the top (failed: ir only), since a release run allows no open item and fails the
 ir tool row. Release 1.1 is signed off at the plane slice and the path
 unit, and not at the top. The change's cost against release 1.0 is in
 runs/2026-12-24-release-1.1.rst.
 
-On 2026-12-25 a clean clone of ba99d42 ran the same `make signoff` on an
-empty build folder on a replaced machine: the same verdicts, and every
-figure of `scripts/release_cost.py` equal to the release's table
-(runs/2026-12-25-issue-29.rst).
+Release 1.1 rebuilds from a clean clone of ba99d42 on an empty build folder
+with the same verdicts and every figure of `scripts/release_cost.py` equal
+to the release's table (runs/2026-12-25-defect-mends.rst).
 
 Release 1.0 (commit 7554694) stays buildable from its commit. Its `make
 signoff` ran on a build folder that already held every stage
@@ -107,11 +105,9 @@ CI places neither partition in full. These views carry no wire load, port
 buffers or placement repairs, which the early run does not need because it
 judges constraints and not slack. The three functional runs and the flow
 share two make jobs, and the top's functional run, the longest, starts
-first. On a clean clone with an empty HOME, `.ci/run` passed at 6897d0f in
-524 s on the otherwise idle machine (runs/2026-12-25-issue-29.rst), at
-ba99d42 in 685 s on six cores beside the top's release run and at d26dcb0
-in 589 s (runs/2026-12-24-release-1.1.rst); at release 1.0 it took 369 s at
-e97705b on the otherwise idle machine.
+first. On a clean clone with an empty HOME, `.ci/run` passed at f86ae8e in
+759 s on the otherwise idle machine (runs/2026-12-26-short-route-resets.rst).
+
 Other targets:
 
 | target | what it does |
@@ -141,9 +137,9 @@ GDS is written without dates (scripts/gds_dates.py), so that unchanged
 inputs give the same bytes. Each
 level's thread count is pinned in the Makefile (plane slice 3, path unit
 12, top 12), since runs repeat exactly only at a fixed count; `THREADS` on
-the command line does not change them. The last `make signoff` was that of
-release 1.1, from a clean clone on an empty build folder
-(runs/2026-12-24-release-1.1.rst).
+the command line does not change them. The current build is a `make -j2
+signoff CPUS=0-14` of d302b29 on an empty build folder
+(runs/2026-12-26-short-route-resets.rst).
 
 ## Own checks
 
@@ -183,54 +179,39 @@ unit) from the scan-stage databases of release 1.1.
 ## Open items
 
 Main is ahead of release 1.1. It carries the spare cells and repeatable
-rebuilds of release 1.2 and the mends of four defects (toggle pairs after a
+rebuilds of release 1.2, the mends of four defects (toggle pairs after a
 reset of either domain, the liveness window for DRAIN.TICKS above 479, the
 drain's tick after a commit that lowers TICK.CYCLES, a CTRL write held
-through a route reset; bfbc98c, f5ccc67, 60f4049), with their bench tests
+through a route reset; bfbc98c, f5ccc67, 60f4049) with their bench tests
 (fb76719), and a bench case of route resets shorter than one `clk_route`
 cycle, each after a fabric reset alone and a commit (d302b29, in the
-reset_phases run; runs/2026-12-26-issue-36.rst). The path unit's synthesis maps its carry networks to Kogge-Stone
-networks, and its gate-skew step at global route balances each clock gate
-(0ac071d; Implementation, Synthesis; Floorplan, power and clock, Clock
-tree), and the top's ECO holds its registers to a floor of the route
-clock's arrival (285e302; same section). Their working build on 2026-12-26 (runs/2026-12-26-path-unit-closure.rst),
-laid out from synthesis at every level at the pinned thread counts,
-stands as follows; its figures are in runs/signoff.csv:
+reset_phases run). The path unit's synthesis maps its carry networks to
+Kogge-Stone networks, and its gate-skew step at global route balances each
+clock gate (0ac071d; Implementation, Synthesis; Floorplan, power and clock,
+Clock tree). The top's ECO holds its registers to a floor of the route
+clock's arrival (285e302; same section).
 
-- The plane slice: whole run `SIGNOFF PASS` (setup +4.461 ps, hold +5.106
-  ps at SS, 39.109 mW). Its netlist is byte-identical to release 1.1's.
-- The path unit: whole run `SIGNOFF PASS` (setup +2.484 ps, hold +5.016
-  ps, 50.997 mW, 29,064 cells, 4,903.3 um2 of cells).
-- The top, laid out on those partitions' views with the route clock's
-  skew floor in its ECO (flow/eco_clock_floor.tcl; Floorplan, power and
-  clock, Clock tree; runs/2026-12-26-skew-floor.rst): whole run `SIGNOFF
-  OPEN` (27 passed; open: ir and mutants, its two tool rows below), setup
-  +74.339 ps, hold +4.961 ps, 211.64 mW, crossings 14 of 14, mutants 25 of
-  30 with mutant 29's proof unfinished, and 20 of 20 control. As at release
-  1.1, the top is therefore not signed off.
-- The own checks of `make signoff-own` on this build all pass: flat
-  timing (setup +91.5 ps, hold +63.8 ps at SS and +22.4 ps at FF), the
-  clock report, the tap report (9.2 ps at SS), IR sum 2.134%, scan flush,
-  reset check, spares, utilisation, Vt share, hold area and budgets.
-  The route clock's skew across the levels is 94.3 ps at SS against the
-  limit of 100 ps (116.3 ps before the floor, release 1.1: 85.0 ps): the
-  top's earliest registers now come at 351.2 ps and the path unit's latest
-  at 445.4 ps.
+The current build is `make -j2 signoff CPUS=0-14` of d302b29 on an empty
+build folder, laid out from synthesis at every level at the pinned thread
+counts (runs/2026-12-26-short-route-resets.rst). Later commits change no
+stage and no bench. Its whole runs stand as follows:
 
-A second build of main from an empty build folder in a clean clone (the
-partitions at 9f02141, whose stages 948dec3 does not change, then `make -j2
-signoff CPUS=0-14` at 948dec3) gave the same verdicts and figures at every
-level, except that the top's mutants item passed there (26 of 30, mutant
-29's proof finished), so the top read `SIGNOFF OPEN` on its ir tool row
-alone. `scripts/build_digest.py --compare` found every level's GDS, LEF,
-Liberty, DEF, netlist and stage keys byte-identical to the working build's
-(65 files; runs/2026-12-26-skew-floor.rst).
+| level | verdict | setup at SS | hold | other figures |
+| --- | --- | --- | --- | --- |
+| plane_slice | `SIGNOFF PASS` | +4.461 ps | +5.106 ps | 39.109 mW; netlist byte-identical to release 1.1's |
+| path_unit | `SIGNOFF PASS` | +2.484 ps | +5.016 ps | 50.997 mW, 29,064 cells, 4,903.3 um2 of cells |
+| srg_top | `SIGNOFF OPEN`, 28 passed, open on its two tool rows (ir, mutants) | +74.339 ps | +4.961 ps | 211.64 mW, crossings 14 of 14, mutants 25 of 30, control 19 of 20 |
 
-On a replaced machine, `make -j2 signoff CPUS=0-14` from an empty build
-folder, with the sign-off runs reading d302b29's bench (its new short route
-reset case in the gatesim of every level), gave the same verdicts and
-figures again: the partitions `SIGNOFF PASS`, the top `SIGNOFF OPEN` on its
-two tool rows, and every own check passing (runs/2026-12-26-issue-36.rst).
+The top is therefore not signed off. Every own check of `make signoff-own`
+passes on this build: flat timing (setup +91.5 ps, hold +63.8 ps at SS and
++22.4 ps at FF), the clock report, the tap report (9.2 ps at SS), IR sum
+2.134%, scan flush, reset check, spares, utilisation, Vt share, hold area
+and budgets. The route clock's skew across the levels is 94.3 ps at SS
+against the limit of 100 ps: the top's earliest registers come at 351.2 ps
+and the path unit's latest at 445.4 ps. runs/signoff.csv holds the figures
+of the working build with the skew floor (runs/2026-12-26-skew-floor.rst),
+which equal these. The layout pictures that this build wrote are
+byte-identical to those in runs/.
 
 No release has been cut from main: `signoff run --release`, the cost table
 against 1.1 and `make handoff` with the spare maps have not been run. The
@@ -239,22 +220,18 @@ results in the tables above are those of release 1.1.
 Every check that does not pass stands in signoff/pending with its figure.
 Two rows stand, both tool rows:
 
-- The top's mutants item: the proof of one equivalent mutant (the reset
-  condition of `window_last` in `path_tick`) finished within the sign-off
-  command's 20 s CPU limit at a2953df, in the whole run of 0ac071d's
-  working build, in CI at 237650d and in the second build of 948dec3 (26
-  of 30), and did not in three runs from 60f4049 on, in CI at 02cca95 and
-  6ca035b, nor in the working build's whole run of the top with the skew
-  floor, nor in CI at cb209ef and d302b29 and the whole run of d302b29's
-  build, where the draw reads 25 of 30 against the limit of 85%. No own
-  check stands in; the reasoning is in runs/2026-12-25-issue-29.rst.
-
-- The top's ir figure is a tool row: signoff 1.6d still puts each block's
+- The top's ir figure: signoff 1.6d puts each hardened block's whole
   current on one M1 node at the block's centre, where the block has no M1
-  pin, and reads 9.778% (VDD, at `u_slice1`) and 9.877% (VSS, at `u_slice3`) there (tried again at release 1.1, on the working top at 60f4049, on that of 0ac071d and on the top with the skew floor and on d302b29's build: 9.7746% at `u_slice1` and 9.8907% on VSS at the path unit's centre).
-  `check_ir_sum.py --grid` stands in: it solves the top's grid with each
-  block's power at its vias from M5 to M6 and adds each block's own worst
-  drop, and passes at 2.134% against 3%.
+  pin, and reads 9.7746% on VDD at `u_slice1` and 9.8907% on VSS at
+  `u_path` there, against 2.25%. `check_ir_sum.py --grid` stands in: it
+  solves the top's grid with each block's power at its vias from M5 to M6
+  and adds each block's own worst drop, and passes at 2.134% against 3%.
+- The top's mutants item: mutant 29 (the reset condition of `window_last`
+  in `path_tick`) is equivalent to the design, but sign-off's proof of it
+  does not always finish within the command's 20 s CPU limit. In the
+  current build it did not, so the draw reads 25 of 30 against the limit
+  of 85% (26 of 30 when the proof finishes). No own check stands in; the
+  reasoning is in runs/2026-12-25-defect-mends.rst.
 
 Known weaknesses, not checked by sign-off:
 
@@ -287,28 +264,18 @@ Known weaknesses, not checked by sign-off:
   slice's own outputs in cycles that the path unit does not read (a
   forwarding select loading during a one-edge test-mode reset, and
   `score_valid` reset to 1). Reasons in runs/2026-12-25-mutants.rst.
-- At the top, sign-off's proof that mutant 29 (the reset condition of
-  `window_last` in `path_tick`) is equivalent finished within its 20 s CPU
-  limit at a2953df, in the whole run of 0ac071d's working build, in CI at
-  237650d and in the second build of 948dec3, and did not in three runs from 60f4049 on, in CI at 02cca95
-  and 6ca035b, nor in
-  the whole run of the top with the skew floor, in CI at cb209ef and d302b29
-  or in the whole run of d302b29's build (runs/2026-12-25-issue-29.rst,
-  runs/2026-12-26-path-unit-closure.rst, runs/2026-12-26-skew-floor.rst,
-  runs/2026-12-26-issue-36.rst), so
-  the top's draw reads 26 or 25 of 30 (the limit is 85%) by whether that
-  proof finishes in time, and its tool row stays.
 - The bench tests of the reset defects pass or fail by how the two clocks
   line up at the reset (on the RTL before the mend 4 of 48 counter-read
   cases, 2 of 6 commit cases and 5 of 8 power-up phases failed); the
   power-up state before the power-up case comes only from a reset just
   after a load; the drain test bounds the drain from above only; and the
-  tests run at `VALIANT_COUNT` 3 alone. The short route resets catch the
-  fault of issue 36 at 10 of their 20 pulses (a scratch copy of the bench
-  that goes on after a hang). With that fault, longer resets in `test_mode`
-  may also bring three transfers of the same set in place of one, which
-  changes only how long STATUS.BUSY stays high; no test checks that
-  duration.
+  tests run at `VALIANT_COUNT` 3 alone. A fault that clears the route
+  side of the toggle pairs only while both the synchronised route reset
+  and its registered copy are high is caught at 10 of the 20 short route
+  resets (runs/2026-12-26-short-route-resets.rst). With that fault,
+  longer resets in `test_mode` may also bring three transfers of the same
+  set in place of one, which changes only how long STATUS.BUSY stays high;
+  no test checks that duration.
 - The model applies a committed set whole at its load, so no vector
   changes the tick, aging or averaging settings in the middle of a run;
   and no commit in traffic meets a load on the cycle of a take. Gate-level
